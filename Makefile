@@ -43,7 +43,7 @@ STACK_STAMP = $(PLATFORM_OUT)/.stack
 FLOORPLAN   = $(WORK)/floorplan/floorplan.tcl
 OPENROAD    = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: stack synth floorplan gpl place place-repair check-gpl check-floorplan test-checks clean-flow
+.PHONY: stack synth floorplan gpl place place-repair cts grt route final gds views check-gpl check-floorplan test-checks clean-flow
 .DELETE_ON_ERROR:
 
 stack: $(STACK_STAMP)
@@ -83,6 +83,41 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place_post.tcl
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Hand-off views: an abstract and one Liberty file for each corner, each
+# written in a session of its own so that no corner's delays leak into another
+VIEWS = $(WORK)/views
+views: $(VIEWS)/iqa.lef $(VIEWS)/iqa_slow.lib $(VIEWS)/iqa_fast.lib
+
+$(VIEWS)/iqa_%.lib: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=$*
+	cp $(RESULTS)/iqa_$*.lib $@
+
+$(VIEWS)/iqa.lef: $(VIEWS)/iqa_slow.lib
+	cp $(RESULTS)/iqa.lef $@
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+
 check-gpl: $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) flow/check_gpl.py --db $< --platform $(PLATFORM_OUT) --log $(LOGS)/check_gpl --threads $(NUM_CORES)
 
@@ -118,3 +153,7 @@ DB ?= 3_5_place_dp.odb
 .PHONY: timing-report
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_timing.tcl IQA_REPORT_DB=$(DB) IQA_REPORT_SDC=2_floorplan.sdc
+
+# Own checks of the layout and of the function
+include flow/checks.mk
+-include tb/checks.mk

@@ -77,8 +77,19 @@ set iqa_ports(ahb_in) [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite
 set iqa_ports(ahb_out) [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 set iqa_resets {rst_core_n clk_core rst_sample_n clk_sample rst_fabric_n clk_fabric}
 
+# Mean clock arrival at the port registers, found once for each clock
+# Each search times the whole design, and set_input_delay does not move it.
+array unset ::iqa_outside
+proc iqa_outside {clock} {
+  global iqa_outside
+  if {![info exists iqa_outside($clock)]} {
+    set iqa_outside($clock) [at_mean_arrival $clock]
+  }
+  return $iqa_outside($clock)
+}
+
 proc iqa_port_budget {clock budget inputs outputs} {
-  set outside [at_mean_arrival $clock]
+  set outside [iqa_outside $clock]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
     set_input_delay {*}$outside -min 0.0 $inputs
@@ -226,7 +237,7 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set budget [expr {$iqa_mode eq "shift" ? 4000.0 : 0.0}]
   set add {}
   foreach clock $clocks {
-    set outside [at_mean_arrival $clock]
+    set outside [iqa_outside $clock]
     if {$direction eq "in"} {
       set_input_delay {*}$outside -max $budget {*}$add $port
       set_input_delay {*}$outside -min 0.0 -add_delay $port

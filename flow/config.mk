@@ -53,6 +53,9 @@ export POST_DETAIL_PLACE_TCL = $(IQA_ROOT)/flow/detail_place_post.tcl
 export IQA_SCAN_CHAINS       = 20
 export IQA_SCAN_MAX_LENGTH   = 800
 
+# Clock tree
+export PRE_CTS_TCL = $(IQA_ROOT)/flow/pre_cts.tcl
+
 # Timing repair
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 20
