@@ -115,11 +115,20 @@ Ports
 Resets
 ------
 
-Each reset port is synchronized by two flops in its own clock domain. A
-reset takes effect at the second rising edge of its clock at which the port
-is low, and ends at the second rising edge at which it is high again. The
-clocks must run during a reset. What a reset of one domain alone does is
-given in the plan.
+Each reset port is synchronized by three flops in its own clock domain. A
+reset takes effect at the third rising edge of its clock at which the port
+is low, and ends at the third rising edge at which it is high again.
+``s_smp_tready`` and ``ahb_hreadyout`` are low from the first cycle in
+which the reset is in effect, because their flops take the reset one cycle
+early from the second stage. The clocks must run during a reset. What a
+reset of one domain alone does is given in the plan.
+
+At power-up the three reset ports must be low together for at least 8
+cycles of the slowest clock (about 33 ns) with all clocks running. The
+record output stage and the AHB-Lite response are cleared at once only
+when they see all three resets in effect, because a reset of their own
+domain alone is deferred to finish an open transfer. Without that overlap
+``m_rec_tvalid`` can come up high and offer a random beat.
 
 Sample port
 -----------
@@ -185,7 +194,15 @@ A core reset while beat 0 is on offer or has been taken without its second
 beat keeps the output stage running until that beat is taken and a closing
 beat (ABORT, TLAST) follows it. A beat 1 already on offer is simply
 finished. The stage then takes the reset, and records queued behind it are
-lost.
+lost. When all three resets are in effect together, as at power-up, the
+stage is cleared at once. ``m_rec_tvalid`` falls and no closing beat is
+sent.
+
+The record FIFO holds four records, and the record whose beats are on offer
+counts as one of them until its second beat is taken. A record that finds
+the FIFO full is dropped whole, so no beat of it reaches the port. While
+``m_rec_tready`` is held low for four symbol periods with both streams
+locked, eight records are produced, four are kept and four are dropped.
 
 AHB-Lite port
 -------------
@@ -206,19 +223,30 @@ read ends with ERROR. That includes a read already waiting on the bridge
 when the core's ready level falls. After its reset the core ignores a
 request that is already raised until it has seen it dropped.
 
-During a fabric reset ``ahb_hreadyout`` is low. When the reset ends, if
-``ahb_hready`` was low in the reset's last cycle an access was stalled in
-its data phase, and the slave ends it with ERROR; it never ends such an
-access with OKAY. The first access after a reset is taken normally.
+During a fabric reset ``ahb_hreadyout`` is low. A transfer to the slave is
+in its data phase from its address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ
+or SEQ and ``ahb_hready`` high) until ``ahb_hready`` is high again, and the
+slave remembers this through a fabric reset. If such a transfer is still
+stalled in the reset's last cycle, the slave ends it with ERROR and never
+with OKAY. An idle data phase that was stalled by the low
+``ahb_hreadyout`` ends with OKAY. The first access after a reset is taken
+normally. After a power-up reset (all three resets together) no transfer is
+open.
 
 Register map
 ------------
 
 Configuration registers are in the fabric domain. The core works on its own
-copy, which is loaded from them when you write 1 to ``CTRL.APPLY``. The
-apply also restarts both correlators, so both streams return to
-acquisition. A fabric reset returns the registers to their reset values
-but leaves the core's copy as it was.
+copy, which is loaded from them when you write 1 to ``CTRL.APPLY`` and
+after every core reset. The apply is taken at once in any state of the
+loops, also while a stream is in acquisition and finds no symbol, and it
+restarts both correlators, so both streams return to acquisition.
+
+After a core reset the core asks the bridge for the registers' current
+values, applied or not, and ``STATUS.CORE_READY`` stays low until it has
+them. An apply that is pending at the core reset is carried out by this
+load. A fabric reset returns the registers to their reset values but leaves
+the core's copy as it was, so a later core reset loads the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +420,14 @@ Where requests meet
      - the read ends with ERROR
    * - fabric reset during a data phase
      - ``ahb_hreadyout`` low during the reset, then ERROR
+   * - core reset while the core's load is on the bridge
+     - the load is sent again after the reset
+   * - core reset while the fabric is in reset
+     - the core runs on the reset values of its copy, and
+       ``STATUS.CORE_READY`` rises only after the fabric reset has ended and
+       the load is done
 
 After a core reset the core is not ready until the twiddle tables are
-filled (about 10,000 cycles) and the accumulators are cleared (256 cycles);
-``STATUS.CORE_READY`` then rises.
+filled (about 10,000 cycles), the accumulators are cleared (256 cycles) and
+the configuration is loaded (about 20 fabric cycles, in parallel with the
+tables). ``STATUS.CORE_READY`` then rises.

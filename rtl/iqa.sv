@@ -70,6 +70,32 @@ module iqa #(
     .rst_next (rst_fabric_next)
   );
 
+  // Bring the other reset ports to the core and fabric domains
+  // The record output stage and the AHB response defer their reset, so they are cleared at once only when all three resets overlap, as they must at power-up.
+  logic [1:0] other_reset_n_core;
+  logic [1:0] other_reset_n_fabric;
+  logic       rst_core_all;
+  logic       rst_fabric_all;
+
+  iqa_sync #(
+    .WIDTH (2)
+  ) u_other_reset_core (
+    .clk (clk_core),
+    .d   ({rst_fabric_n, rst_sample_n}),
+    .q   (other_reset_n_core)
+  );
+
+  iqa_sync #(
+    .WIDTH (2)
+  ) u_other_reset_fabric (
+    .clk (clk_fabric),
+    .d   ({rst_core_n, rst_sample_n}),
+    .q   (other_reset_n_fabric)
+  );
+
+  assign rst_core_all   = rst_core & ~|other_reset_n_core;
+  assign rst_fabric_all = rst_fabric & ~|other_reset_n_fabric;
+
   // Sample port and FIFOs
   logic [1:0]  fifo_wr_en;
   logic [33:0] fifo_wr_data;
@@ -106,6 +132,7 @@ module iqa #(
     .wr_ready (fifo_wr_ready[0]),
     .rclk     (clk_core),
     .rrst     (rst_core),
+    .rrst_all (rst_core_all),
     .rd_pop   (fifo_rd_pop[0]),
     .rd_data  (fifo_rd_data[0]),
     .rd_valid (fifo_rd_valid[0]),
@@ -121,6 +148,7 @@ module iqa #(
     .wr_ready (fifo_wr_ready[1]),
     .rclk     (clk_core),
     .rrst     (rst_core),
+    .rrst_all (rst_core_all),
     .rd_pop   (fifo_rd_pop[1]),
     .rd_data  (fifo_rd_data[1]),
     .rd_valid (fifo_rd_valid[1]),
@@ -524,6 +552,7 @@ module iqa #(
   iqa_rec u_rec (
     .clk          (clk_core),
     .rst          (rst_core),
+    .rst_all      (rst_core_all),
     .scan_en      (scan_en),
     .rec_valid    (rec_valid),
     .rec_data     (rec_data),
@@ -545,6 +574,7 @@ module iqa #(
     .clk_fabric        (clk_fabric),
     .rst_fabric        (rst_fabric),
     .rst_fabric_next   (rst_fabric_next),
+    .rst_fabric_all    (rst_fabric_all),
     .clk_core          (clk_core),
     .rst_core          (rst_core),
     .ahb_hsel          (ahb_hsel),

@@ -4,6 +4,7 @@ module iqa_ahb (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_next,
+  input  logic         rst_all,
 
   // AHB-Lite
   input  logic         ahb_hsel,
@@ -117,6 +118,7 @@ module iqa_ahb (
   assign held_hit = accumulator_mapped && ahb_haddr[2] && held_valid && (ahb_haddr[13:3] == held_word);
 
   // Data phase and response
+  logic        phase_open;
   logic        phase_write;
   logic        phase_local;
   logic        phase_held;
@@ -128,6 +130,18 @@ module iqa_ahb (
 
   assign bridge_finished = phase_bridge && read_done && !read_error;
 
+  // Remember an open data phase of this slave through a fabric reset
+  // Only the overlap of all three resets clears it, so that a reset of this domain alone still ends a stalled access.
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      phase_open <= 1'b0;
+    end else if (select) begin
+      phase_open <= 1'b1;
+    end else if (ahb_hready) begin
+      phase_open <= 1'b0;
+    end
+  end
+
   // The response flops take their reset one cycle early from rst_next, so ahb_hreadyout is low in every cycle of a fabric reset.
   always_ff @(posedge clk) begin
     if (rst_next) begin
@@ -137,7 +151,7 @@ module iqa_ahb (
       phase_write   <= 1'b0;
       phase_local   <= 1'b0;
       phase_bridge  <= 1'b0;
-    end else if (rst && !ahb_hready) begin
+    end else if (rst && phase_open && !ahb_hready) begin
       // End an access stalled over the reset with ERROR
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;

@@ -13,6 +13,7 @@ module iqa_async_fifo #(
 
   input  logic             rclk,
   input  logic             rrst,
+  input  logic             rrst_all,
   input  logic             rd_pop,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
@@ -133,8 +134,13 @@ module iqa_async_fifo #(
 
   // Run the flush exchange
   // The read side drives every exchange and a write-side reset only asks for one, so two resets at once cannot deadlock.
+  // Power-up, with every reset in effect, starts a fresh exchange from a known state, since the exchange flops have no plain reset.
   always_ff @(posedge rclk) begin
-    if (rd_release) begin
+    if (rrst_all) begin
+      rd_request <= 1'b1;
+      rd_release <= 1'b0;
+      rd_pending <= 1'b0;
+    end else if (rd_release) begin
       // Leave once the acknowledge has fallen, keeping the request low until then
       if (!wr_acknowledge_sync) begin
         rd_request <= rd_start;

@@ -20,6 +20,8 @@ module iqa_bridge (
   // Core side
   input  logic         clk_core,
   input  logic         rst_core,
+  input  logic         core_ready,
+  output logic         ready_level,
   output logic [8:0]   cfg_window,
   output logic [7:0]   cfg_thr,
   output logic [16:0]  cfg_power_min,
@@ -76,11 +78,23 @@ module iqa_bridge (
   logic request_sync;
   logic acknowledge;
   logic acknowledge_sync;
+  logic load_wanted;
+  logic load_wanted_sync;
+  logic request_stale;
+  logic request_stale_sync;
 
   iqa_sync u_acknowledge_sync (
     .clk (clk_fabric),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  iqa_sync #(
+    .WIDTH (2)
+  ) u_load_sync (
+    .clk (clk_fabric),
+    .d   ({request_stale, load_wanted}),
+    .q   ({request_stale_sync, load_wanted_sync})
   );
 
   iqa_sync u_request_sync (
@@ -99,6 +113,8 @@ module iqa_bridge (
   logic [8:0]    word_rb;
 
   logic [1:0]    request_command;
+  logic          request_load;
+  logic          request_apply;
   logic [130:0]  request_configuration;
   logic          request_accumulator;
   logic          request_stream;
@@ -106,8 +122,9 @@ module iqa_bridge (
   logic [5:0]    request_offset;
 
   // Choose the next command
+  // A load after a core reset is an apply of the current registers and goes ahead of everything else.
   always_comb begin
-    if (apply_request) begin
+    if (load_wanted_sync || apply_request) begin
       next_command = COMMAND_APPLY;
     end else if (clear_request) begin
       next_command = COMMAND_CLEAR;
@@ -116,8 +133,8 @@ module iqa_bridge (
     end
   end
 
-  assign start = (fabric_state == FABRIC_IDLE) && !acknowledge_sync && fabric_core_ready
-               && (apply_request || clear_request || read_request);
+  assign start = (fabric_state == FABRIC_IDLE) && !acknowledge_sync
+               && (load_wanted_sync || (fabric_core_ready && (apply_request || clear_request || read_request)));
 
   // Split the accumulator word into stream and RB
   assign word_index  = read_address[10:1] - 10'd512;
@@ -125,10 +142,10 @@ module iqa_bridge (
   assign word_rb     = word_stream ? word_index[8:0] - 9'(RB_PER_STREAM) : word_index[8:0];
 
   // Report finished commands
-  assign answered    = (fabric_state == FABRIC_REQUEST) && acknowledge_sync && fabric_core_ready;
+  assign answered    = (fabric_state == FABRIC_REQUEST) && acknowledge_sync && (fabric_core_ready || request_load);
   assign read_done   = read_request && (!fabric_core_ready || (answered && request_command == COMMAND_READ));
   assign read_error  = !fabric_core_ready;
-  assign apply_taken = answered && request_command == COMMAND_APPLY;
+  assign apply_taken = answered && request_command == COMMAND_APPLY && request_apply;
   assign clear_taken = answered && request_command == COMMAND_CLEAR;
 
   // Step the request handshake
@@ -145,15 +162,16 @@ module iqa_bridge (
           end
         end
         FABRIC_LOAD: begin
-          if (fabric_core_ready) begin
+          if (fabric_core_ready || request_load) begin
             fabric_state <= FABRIC_REQUEST;
             request      <= 1'b1;
           end else begin
             fabric_state <= FABRIC_IDLE;
           end
         end
+        // Drop a load that the core will never answer because it was reset after seeing the request
         FABRIC_REQUEST: begin
-          if (acknowledge_sync || !fabric_core_ready) begin
+          if (acknowledge_sync || (request_load ? request_stale_sync : !fabric_core_ready)) begin
             fabric_state <= FABRIC_RELEASE;
             request      <= 1'b0;
           end
@@ -172,6 +190,8 @@ module iqa_bridge (
   always_ff @(posedge clk_fabric) begin
     if (start) begin
       request_command     <= next_command;
+      request_load        <= load_wanted_sync;
+      request_apply       <= apply_request;
       request_accumulator <= read_accumulator;
       request_stream      <= word_stream;
       request_rb          <= word_rb;
@@ -220,6 +240,7 @@ module iqa_bridge (
       core_state     <= CORE_WAIT_LOW;
       acknowledge    <= 1'b0;
       abandoned      <= 1'b0;
+      load_wanted    <= 1'b1;
       cfg_window     <= 9'd288;
       cfg_thr        <= 8'd128;
       cfg_power_min  <= 17'd16;
@@ -244,6 +265,7 @@ module iqa_bridge (
                 {cfg_inj_index, cfg_inj_stream, cfg_inj_mask, cfg_acc_en, cfg_occ_thr,
                  cfg_lock, cfg_long_min, cfg_power_min, cfg_thr, cfg_window} <= request_configuration;
                 cfg_apply   <= 1'b1;
+                load_wanted <= 1'b0;
                 acknowledge <= 1'b1;
                 core_state  <= CORE_ACKNOWLEDGE;
               end
@@ -293,6 +315,24 @@ module iqa_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Mark a request left over from before the reset until it falls
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      request_stale <= 1'b1;
+    end else if (!request_sync) begin
+      request_stale <= 1'b0;
+    end
+  end
+
+  // Report ready only once the configuration is loaded
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      ready_level <= 1'b0;
+    end else begin
+      ready_level <= core_ready & ~load_wanted;
     end
   end
 

@@ -4,6 +4,7 @@ module iqa_host (
   input  logic        clk_fabric,
   input  logic        rst_fabric,
   input  logic        rst_fabric_next,
+  input  logic        rst_fabric_all,
   input  logic        clk_core,
   input  logic        rst_core,
 
@@ -62,6 +63,7 @@ module iqa_host (
   input  logic [1:0]  ovf_toggle
 );
 
+  logic         ready_level;
   logic         fabric_core_ready;
   logic         read_request;
   logic         read_accumulator;
@@ -79,6 +81,7 @@ module iqa_host (
     .clk               (clk_fabric),
     .rst               (rst_fabric),
     .rst_next          (rst_fabric_next),
+    .rst_all           (rst_fabric_all),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -90,7 +93,7 @@ module iqa_host (
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
     .irq               (irq),
-    .core_ready        (core_ready),
+    .core_ready        (ready_level),
     .lock              (lock),
     .track             (track),
     .busy              (busy),
@@ -131,6 +134,8 @@ module iqa_host (
     .configuration     (configuration),
     .clk_core          (clk_core),
     .rst_core          (rst_core),
+    .core_ready        (core_ready),
+    .ready_level       (ready_level),
     .cfg_window        (cfg_window),
     .cfg_thr           (cfg_thr),
     .cfg_power_min     (cfg_power_min),

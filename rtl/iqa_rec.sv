@@ -3,6 +3,7 @@
 module iqa_rec (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_all,
   input  logic         scan_en,
   input  logic [1:0]   rec_valid,
   input  logic [127:0] rec_data [2],
@@ -94,10 +95,14 @@ module iqa_rec (
   // Free the entry when its second beat moves to the port
   assign pop = !(rst || closing) && m_rec_tvalid && m_rec_tready && !m_rec_tlast;
 
-  // A core reset waits for the beat on offer and closes a cut record before it takes effect.
-  // The order of the tests below also drives an unknown m_rec_tvalid to 0 in the first reset cycle.
+  // A core reset alone waits for the beat on offer and closes a cut record before it takes effect.
+  // When all three resets overlap, as at power-up, the stage is cleared at once, because its own state is not yet defined.
   always_ff @(posedge clk) begin
-    if (rst || closing) begin
+    if (rst_all) begin
+      m_rec_tvalid <= 1'b0;
+      m_rec_tlast  <= 1'b0;
+      closing      <= 1'b0;
+    end else if (rst || closing) begin
       if (m_rec_tvalid && !m_rec_tready) begin
         closing <= 1'b1;
       end else if (m_rec_tvalid && !m_rec_tlast) begin

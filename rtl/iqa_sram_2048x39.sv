@@ -1,5 +1,6 @@
 // SRAM wrapper, 2048x39
 
+(* keep_hierarchy *)
 module iqa_sram_2048x39 (
   input  logic        clk,
   input  logic        rst,

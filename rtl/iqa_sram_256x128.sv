@@ -1,5 +1,6 @@
 // SRAM wrapper, 256x128
 
+(* keep_hierarchy *)
 module iqa_sram_256x128 (
   input  logic        clk,
   input  logic        rst,

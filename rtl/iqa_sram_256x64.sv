@@ -1,5 +1,6 @@
 // SRAM wrapper, 256x64
 
+(* keep_hierarchy *)
 module iqa_sram_256x64 (
   input  logic        clk,
   input  logic        rst,

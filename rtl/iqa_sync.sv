@@ -1,5 +1,6 @@
 // Level synchronizer
 
+(* keep_hierarchy *)
 module iqa_sync #(
   parameter int WIDTH = 1
 ) (
@@ -8,14 +9,16 @@ module iqa_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] sync_reg [2];
+  // Give each bit its own two stages, so that sync_reg[0] names only first stages in the netlist
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+    logic [1:0] sync_reg;
 
-  // Two stages, each bit on its own
-  always_ff @(posedge clk) begin
-    sync_reg[0] <= d;
-    sync_reg[1] <= sync_reg[0];
+    always_ff @(posedge clk) begin
+      sync_reg[0] <= d[b];
+      sync_reg[1] <= sync_reg[0];
+    end
+
+    assign q[b] = sync_reg[1];
   end
-
-  assign q = sync_reg[1];
 
 endmodule
