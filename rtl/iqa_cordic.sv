@@ -23,6 +23,47 @@ module iqa_cordic (
     28'sd10430,    28'sd5215,     28'sd2608,     28'sd1304
   };
 
+  // Add four terms, a constant and a late carry-in
+  // The late bit takes the free lowest place of the last carry row.
+  function automatic logic [17:0] add_four(input logic [19:0] a, input logic [19:0] b,
+                                           input logic [19:0] c, input logic [19:0] d,
+                                           input logic [1:0] constant, input logic late);
+    logic [19:0] sum_first;
+    logic [19:0] carry_first;
+    logic [19:0] sum_second;
+    logic [19:0] carry_second;
+    logic [19:0] sum_third;
+    logic [19:0] carry_third;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [19:0] total;
+    // verilator lint_on UNUSEDSIGNAL
+    sum_first    = a ^ b ^ c;
+    carry_first  = ((a & b) | (c & (a | b))) << 1;
+    sum_second   = sum_first ^ carry_first ^ d;
+    carry_second = ((sum_first & carry_first) | (d & (sum_first | carry_first))) << 1;
+    sum_third    = sum_second ^ carry_second ^ 20'(constant);
+    carry_third  = ((sum_second & carry_second) | (20'(constant) & (sum_second | carry_second))) << 1;
+    total        = sum_third + (carry_third | 20'(late));
+    add_four     = total[17:0];
+  endfunction
+
+  // Find the leading one by halves
+  function automatic logic [4:0] leading_one(input logic [27:0] value);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    // verilator lint_on UNUSEDSIGNAL
+    leading_one[4] = |value[27:16];
+    half           = leading_one[4] ? {4'd0, value[27:16]} : value[15:0];
+    leading_one[3] = |half[15:8];
+    quarter        = leading_one[3] ? half[15:8] : half[7:0];
+    leading_one[2] = |quarter[7:4];
+    eighth         = leading_one[2] ? quarter[7:4] : quarter[3:0];
+    leading_one[1] = |eighth[3:2];
+    leading_one[0] = leading_one[1] ? eighth[3] : eighth[1];
+  endfunction
+
   // Arbitrate, stream 0 first
   logic                  held;
   logic                  issue;
@@ -75,71 +116,76 @@ module iqa_cordic (
     .gclk    (gated_clk)
   );
 
-  // Hold stream 1 while stream 0 goes first
-  logic [27:0] held_x;
-  logic [27:0] held_y;
+  // Find the leading one of each stream's larger part
+  // The ones' complement stands in for the magnitude here, which keeps the
+  // carry chain of a negation out of the arbitration cycle. The bit length
+  // is the position plus one, and it is one short only for a part equal to
+  // -2^length, which the next cycle corrects. Parts of 0 and -1 give
+  // position 0 and are shifted right correctly by one.
+  logic [4:0] position [2];
 
-  always_ff @(posedge gated_clk) begin
-    if (req[0] && req[1]) begin
-      held_x <= x[1];
-      held_y <= y[1];
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      position[s] = leading_one((x[s] ^ {28{x[s][27]}}) | (y[s] ^ {28{y[s][27]}}));
     end
   end
 
-  // Find the bit length of the larger part
-  logic [27:0] source_x;
-  logic [27:0] source_y;
-  logic [27:0] magnitude_x;
-  logic [27:0] magnitude_y;
-  logic [27:0] magnitude_bits;
-  logic [4:0]  length;
+  // Hold stream 1 while stream 0 goes first
+  logic [27:0] held_x;
+  logic [27:0] held_y;
+  logic [4:0]  held_position;
 
-  always_comb begin
-    if (req[0]) begin
-      source_x = x[0];
-      source_y = y[0];
-    end else if (held) begin
-      source_x = held_x;
-      source_y = held_y;
-    end else begin
-      source_x = x[1];
-      source_y = y[1];
-    end
-    magnitude_x    = source_x[27] ? -source_x : source_x;
-    magnitude_y    = source_y[27] ? -source_y : source_y;
-    magnitude_bits = magnitude_x | magnitude_y;
-    length         = '0;
-    for (int i = 0; i < 28; i++) begin
-      if (magnitude_bits[i]) begin
-        length = 5'(i + 1);
-      end
+  always_ff @(posedge gated_clk) begin
+    if (req[0] && req[1]) begin
+      held_x        <= x[1];
+      held_y        <= y[1];
+      held_position <= position[1];
     end
   end
 
   // Capture the vector
   logic [27:0] capture_x;
   logic [27:0] capture_y;
-  logic [4:0]  capture_length;
+  logic [4:0]  capture_position;
 
   always_ff @(posedge gated_clk) begin
-    capture_x      <= source_x;
-    capture_y      <= source_y;
-    capture_length <= length;
+    if (req[0]) begin
+      capture_x        <= x[0];
+      capture_y        <= y[0];
+      capture_position <= position[0];
+    end else if (held) begin
+      capture_x        <= held_x;
+      capture_y        <= held_y;
+      capture_position <= held_position;
+    end else begin
+      capture_x        <= x[1];
+      capture_y        <= y[1];
+      capture_position <= position[1];
+    end
   end
 
   // Normalize to 16 significant bits
+  // A right shift of (v << 16) by the bit length gives both the left and the
+  // right normalizing shift. A part equal to -2^length takes one more bit
+  // of shift.
+  logic [27:0]        power_mask;
+  logic               length_short;
   logic signed [43:0] extended_x;
   logic signed [43:0] extended_y;
+  logic        [18:0] shifted_x;
+  logic        [18:0] shifted_y;
   logic signed [17:0] normal_x;
   logic signed [17:0] normal_y;
 
-  // A right shift of (v << 16) by the bit length gives both the left and the
-  // right normalizing shift.
   always_comb begin
-    extended_x = $signed({capture_x, 16'd0});
-    extended_y = $signed({capture_y, 16'd0});
-    normal_x   = 18'(extended_x >>> capture_length);
-    normal_y   = 18'(extended_y >>> capture_length);
+    power_mask   = 28'hfff_fffe << capture_position;
+    length_short = (capture_x == power_mask) || (capture_y == power_mask);
+    extended_x   = $signed({capture_x[27], capture_x, 15'd0});
+    extended_y   = $signed({capture_y[27], capture_y, 15'd0});
+    shifted_x    = 19'(extended_x >>> capture_position);
+    shifted_y    = 19'(extended_y >>> capture_position);
+    normal_x     = length_short ? shifted_x[18:1] : shifted_x[17:0];
+    normal_y     = length_short ? shifted_y[18:1] : shifted_y[17:0];
   end
 
   // Pre-rotate into the right half plane
@@ -219,22 +265,18 @@ module iqa_cordic (
       localparam logic signed [27:0] DOWN_UP   = ANGLE[FIRST] - ANGLE[FIRST-1];
       localparam logic signed [27:0] DOWN_DOWN = -(ANGLE[FIRST-1] + ANGLE[FIRST]);
 
-      logic signed [27:0] step;
+      logic signed [27:0] z_sum [4];
 
       assign x_in = {2'b00, rotate_x[k-1]};
       assign y_in = 20'(rotate_y[k-1]);
       assign z_in = rotate_z[k-1];
 
-      always_comb begin
-        case ({rotate_late[k-1], first_up})
-          2'b11:   step = UP_UP;
-          2'b10:   step = UP_DOWN;
-          2'b01:   step = DOWN_UP;
-          default: step = DOWN_DOWN;
-        endcase
-      end
-
-      assign z_next = z_in + step;
+      // Add every step and select by the signs
+      assign z_sum[3] = z_in + UP_UP;
+      assign z_sum[2] = z_in + UP_DOWN;
+      assign z_sum[1] = z_in + DOWN_UP;
+      assign z_sum[0] = z_in + DOWN_DOWN;
+      assign z_next   = z_sum[{rotate_late[k-1], first_up}];
     end
 
     always_ff @(posedge gated_clk) begin
@@ -244,40 +286,57 @@ module iqa_cordic (
 
     // The last stage needs only its second sign
     if (k < NUM_STAGES - 1) begin : g_vector
-      logic        [17:0] x_first;
-      logic signed [17:0] y_first;
-      logic signed [19:0] x_mid;
-      logic signed [19:0] y_mid;
-      logic signed [19:0] x_mid_step;
-      logic signed [19:0] y_mid_step;
-      logic        [17:0] x_up;
-      logic signed [17:0] y_up;
-      logic        [17:0] x_down;
-      logic signed [17:0] y_down;
+      logic signed [19:0] x_step_first;
+      logic signed [19:0] y_step_first;
+      logic signed [19:0] x_step_second;
+      logic signed [19:0] y_step_second;
+      logic signed [19:0] q;
+      logic signed [19:0] p;
+      logic signed [19:0] q_step;
+      logic signed [19:0] p_step;
+      logic        [SECOND:0] x_low;
+      logic        [SECOND:0] y_low;
+      logic               x_carry;
+      logic               y_carry;
+      // verilator lint_off UNUSEDSIGNAL
+      logic signed [19:0] y_first;
+      // verilator lint_on UNUSEDSIGNAL
+      logic        [17:0] x_second [2];
+      logic signed [17:0] y_second [2];
 
-      // Apply the first rotation
-      assign x_first    = first_up ? 18'(x_in + (y_in >>> FIRST)) : 18'(x_in - (y_in >>> FIRST));
-      assign y_first    = first_up ? 18'(y_in - (x_in >>> FIRST)) : 18'(y_in + (x_in >>> FIRST));
-      assign second_up  = !y_first[17];
-      assign x_mid      = {2'b00, x_first};
-      assign y_mid      = 20'(y_first);
-      assign x_mid_step = x_mid >>> SECOND;
-      assign y_mid_step = y_mid >>> SECOND;
+      assign x_step_first  = x_in >>> FIRST;
+      assign y_step_first  = y_in >>> FIRST;
+      assign x_step_second = x_in >>> SECOND;
+      assign y_step_second = y_in >>> SECOND;
 
-      // Form the second rotation both ways
-      assign x_up   = 18'(x_mid + y_mid_step);
-      assign y_up   = 18'(y_mid - x_mid_step);
-      assign x_down = 18'(x_mid - y_mid_step);
-      assign y_down = 18'(y_mid + x_mid_step);
+      // Form both outcomes of the second rotation from the stage inputs
+      // The first rotation adds q to x and p to y, each with a carry-in.
+      // Its result shifted right by SECOND equals the shifted terms plus the
+      // carry out of their low bits, so each outcome of the second rotation
+      // is one sum of four terms, and its sign only steers the final select.
+      assign q      = first_up ? y_step_first : ~y_step_first;
+      assign p      = first_up ? ~x_step_first : x_step_first;
+      assign q_step = q >>> SECOND;
+      assign p_step = p >>> SECOND;
+
+      // Find the carries out of the low bits
+      assign x_low   = {1'b0, x_in[SECOND-1:0]} + {1'b0, q[SECOND-1:0]} + (SECOND+1)'(!first_up);
+      assign y_low   = {1'b0, y_in[SECOND-1:0]} + {1'b0, p[SECOND-1:0]} + (SECOND+1)'(first_up);
+      assign x_carry = x_low[SECOND];
+      assign y_carry = y_low[SECOND];
+
+      // Take the sign of the first rotation
+      assign y_first   = y_in + p + 20'(first_up);
+      assign second_up = !y_first[17];
+
+      assign x_second[1] = add_four(x_in, q, y_step_second, p_step, 2'(!first_up), y_carry);
+      assign x_second[0] = add_four(x_in, q, ~y_step_second, ~p_step, 2'(!first_up) + 2'd1, !y_carry);
+      assign y_second[1] = add_four(y_in, p, ~x_step_second, ~q_step, 2'(first_up) + 2'd1, !x_carry);
+      assign y_second[0] = add_four(y_in, p, x_step_second, q_step, 2'(first_up), x_carry);
 
       always_ff @(posedge gated_clk) begin
-        if (second_up) begin
-          rotate_x[k] <= x_up;
-          rotate_y[k] <= y_up;
-        end else begin
-          rotate_x[k] <= x_down;
-          rotate_y[k] <= y_down;
-        end
+        rotate_x[k] <= x_second[second_up];
+        rotate_y[k] <= y_second[second_up];
       end
     end else begin : g_last
       assign second_up = first_up ? (y_in >= (x_in >>> FIRST))
@@ -286,9 +345,16 @@ module iqa_cordic (
   end
 
   // Add the last angle and take the frequency word
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [27:0] final_up;
+  logic signed [27:0] final_down;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign final_up   = rotate_z[NUM_STAGES-1] + ANGLE[15];
+  assign final_down = rotate_z[NUM_STAGES-1] - ANGLE[15];
+
   always_ff @(posedge gated_clk) begin
-    out_freq <= 16'((rotate_z[NUM_STAGES-1]
-                     + (rotate_late[NUM_STAGES-1] ? ANGLE[15] : -ANGLE[15])) >>> 12);
+    out_freq <= rotate_late[NUM_STAGES-1] ? final_up[27:12] : final_down[27:12];
   end
 
 endmodule

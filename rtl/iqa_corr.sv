@@ -29,6 +29,62 @@ module iqa_corr (
   output logic        used_dbl_err
 );
 
+  // Carry-save helpers
+  // Rows are added modulo 2^44, which is exact for every sum taken here.
+  typedef logic [39:0][43:0] row_set;
+
+  function automatic logic [43:0] product_row(input logic [15:0] a, input logic [15:0] b, input int j);
+    logic [43:0] extended;
+    extended = 44'($signed(a));
+    if (j == 15) begin
+      product_row = ~(b[15] ? extended : 44'd0) << 15;
+    end else begin
+      product_row = (b[j] ? extended : 44'd0) << j;
+    end
+  endfunction
+
+  function automatic logic [43:0] square_row(input logic [17:0] a, input int j);
+    logic [43:0] extended;
+    extended = 44'($signed(a));
+    if (j == 17) begin
+      square_row = ~(a[17] ? extended : 44'd0) << 17;
+    end else begin
+      square_row = (a[j] ? extended : 44'd0) << j;
+    end
+  endfunction
+
+  function automatic row_set compress(input row_set rows, input int count);
+    int groups;
+    groups   = count / 3;
+    compress = '0;
+    for (int g = 0; g < 13; g++) begin
+      if (g < groups) begin
+        compress[2*g]     = rows[3*g] ^ rows[3*g + 1] ^ rows[3*g + 2];
+        compress[2*g + 1] = ((rows[3*g] & rows[3*g + 1])
+                             | (rows[3*g + 2] & (rows[3*g] | rows[3*g + 1]))) << 1;
+      end
+    end
+    for (int r = 0; r < 40; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        compress[r - groups] = rows[r];
+      end
+    end
+  endfunction
+
+  function automatic logic [87:0] reduce(input row_set rows, input int count);
+    row_set work;
+    int     remaining;
+    work      = rows;
+    remaining = count;
+    for (int level = 0; level < 9; level++) begin
+      if (remaining > 2) begin
+        work      = compress(work, remaining);
+        remaining = remaining - remaining / 3;
+      end
+    end
+    reduce = {work[1], work[0]};
+  endfunction
+
   // Clamp the window
   logic [8:0]  window_clamped;
   logic [7:0]  threshold;
@@ -87,31 +143,22 @@ module iqa_corr (
   end
 
   // Step the sample through its passes
-  logic stage1_valid;
-  logic stage2_valid;
-  logic stage3_valid;
-  logic stage4_valid;
-  logic stage5_valid;
+  // Bit k is set k cycles after smp_valid.
+  logic [11:1] stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-      stage5_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      stage1_valid <= smp_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-      stage5_valid <= stage4_valid;
+      stage_valid <= {stage_valid[10:1], smp_valid};
     end
   end
 
   // Hold the sample's controls and reads
   // Samples are at least five cycles apart, so these stay put for every
-  // pass of the sample and need no copies further down the pipeline.
+  // pass of the sample and need no copies further down the pipeline. The
+  // first sample after a restart clears the sums, which keeps the restart
+  // off the adders.
   logic        sample_enter_product;
   logic        sample_leave_product;
   logic        sample_leave_power;
@@ -129,7 +176,7 @@ module iqa_corr (
       sample_enter_product <= enter_product_on && !sample_dbl;
       sample_leave_product <= leave_product_on && !sample_dbl;
       sample_leave_power   <= leave_power_on && !sample_dbl;
-      sample_clear         <= sample_dbl;
+      sample_clear         <= sample_dbl || (count == '0);
       sample_ready_held    <= sample_ready && !sample_dbl;
       sample_sgl_held      <= sample_sgl;
       sample_dbl_held      <= sample_dbl;
@@ -163,7 +210,7 @@ module iqa_corr (
       left[3]  <= smp_r[15:0];
       right[3] <= ~smp_r_n[31:16];
       addend   <= smp_r[15:0];
-    end else if (stage1_valid) begin
+    end else if (stage_valid[1]) begin
       left[0]  <= sample_r_l[15:0];
       right[0] <= sample_r_ln[15:0] & {16{leave_on}};
       left[1]  <= sample_r_l[31:16];
@@ -186,92 +233,103 @@ module iqa_corr (
     end
   end
 
-  // Multiply by the low and high bytes
-  logic signed [23:0] product_low  [4];
-  logic signed [23:0] product_high [4];
-  logic signed [15:0] product_addend;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      product_low[k]  <= 24'($signed(left[k]) * $signed({1'b0, right[k][7:0]}));
-      product_high[k] <= 24'($signed(left[k]) * $signed(right[k][15:8]));
-    end
-    product_addend <= $signed(addend);
-  end
-
-  // Add the byte products
-  logic signed [32:0] term_first;
-  logic signed [32:0] term_second;
+  // Reduce the partial products to two rows
+  // Each pair of products and its addend is summed in carry-save form and
+  // registered, and the carry-propagate add follows in the next cycle.
+  row_set      first_rows;
+  row_set      second_rows;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [87:0] first_pair;
+  logic [87:0] second_pair;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [32:0] first_sum;
+  logic [32:0] first_carry;
+  logic [32:0] second_sum;
+  logic [32:0] second_carry;
 
   always_comb begin
-    term_first  = 33'(product_low[0]) + (33'(product_high[0]) <<< 8)
-                + 33'(product_low[1]) + (33'(product_high[1]) <<< 8);
-    term_second = 33'(product_low[2]) + (33'(product_high[2]) <<< 8)
-                + 33'(product_low[3]) + (33'(product_high[3]) <<< 8)
-                + 33'(product_addend);
+    first_rows  = '0;
+    second_rows = '0;
+    for (int j = 0; j < 16; j++) begin
+      first_rows[j]       = product_row(left[0], right[0], j);
+      first_rows[16 + j]  = product_row(left[1], right[1], j);
+      second_rows[j]      = product_row(left[2], right[2], j);
+      second_rows[16 + j] = product_row(left[3], right[3], j);
+    end
+    first_rows[32]  = 44'(1) << 16;
+    second_rows[32] = 44'(1) << 16;
+    second_rows[33] = 44'($signed(addend));
+    first_pair  = reduce(first_rows, 33);
+    second_pair = reduce(second_rows, 34);
   end
 
-  // Scale the terms by 2^-14
-  // After pass 1 these are the entering products, after pass 3 the powers.
+  always_ff @(posedge clk) begin
+    first_sum    <= first_pair[32:0];
+    first_carry  <= first_pair[76:44];
+    second_sum   <= second_pair[32:0];
+    second_carry <= second_pair[76:44];
+  end
+
+  // Add the rows and scale by 2^-14
+  // After pass 1 these are the entering products, after pass 2 the leaving
+  // products and after pass 3 the powers.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [32:0]        first_total;
+  logic [32:0]        second_total;
+  // verilator lint_on UNUSEDSIGNAL
   logic signed [18:0] scaled_first;
   logic signed [18:0] scaled_second;
 
+  assign first_total  = first_sum + first_carry;
+  assign second_total = second_sum + second_carry;
+
   always_ff @(posedge clk) begin
-    scaled_first  <= 19'(term_first >>> 14);
-    scaled_second <= 19'(term_second >>> 14);
+    scaled_first  <= first_total[32:14];
+    scaled_second <= second_total[32:14];
+  end
+
+  // Hold the entering products for the leaving pass
+  logic [27:0] enter_re;
+  logic [27:0] enter_im;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      enter_re <= sample_enter_product ? 28'(scaled_first) : 28'd0;
+      enter_im <= sample_enter_product ? 28'(scaled_second) : 28'd0;
+    end
   end
 
   // Update the product sums
-  // The leaving product is still in byte products here, so its shift is
-  // folded into one adder tree: a - floor(x / 2^14) is bits 41:14 of
-  // a*2^14 + 2^14 - 1 - x.
-  logic [27:0] sum_re_next;
-  logic [27:0] sum_im_next;
+  logic [27:0] base_re;
+  logic [27:0] base_im;
 
-  logic [41:0] total_re;
-  logic [41:0] total_im;
-
-  always_comb begin
-    total_re = {(sample_clear ? 28'd0 : sum_re), 14'd0}
-             + {(sample_enter_product ? 28'(scaled_first) : 28'd0), 14'd0} + 42'd16383
-             - 42'(product_low[0]) - (42'(product_high[0]) << 8)
-             - 42'(product_low[1]) - (42'(product_high[1]) << 8);
-    total_im = {(sample_clear ? 28'd0 : sum_im), 14'd0}
-             + {(sample_enter_product ? 28'(scaled_second) : 28'd0), 14'd0} + 42'd16383
-             - 42'(product_low[2]) - (42'(product_high[2]) << 8)
-             - 42'(product_low[3]) - (42'(product_high[3]) << 8)
-             - 42'(product_addend);
-    sum_re_next = 28'(total_re >> 14);
-    sum_im_next = 28'(total_im >> 14);
-  end
+  assign base_re = sample_clear ? 28'd0 : sum_re;
+  assign base_im = sample_clear ? 28'd0 : sum_im;
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      sum_re <= '0;
-      sum_im <= '0;
-    end else if (stage3_valid) begin
-      sum_re <= sum_re_next;
-      sum_im <= sum_im_next;
+    if (stage_valid[4]) begin
+      sum_re <= base_re + enter_re - 28'(scaled_first);
+      sum_im <= base_im + enter_im - 28'(scaled_second);
     end
   end
 
   // Update the power sum
   logic [26:0] energy;
-  logic [26:0] energy_next;
+  logic [26:0] energy_base;
+  logic [26:0] energy_leave;
 
-  assign energy_next = (sample_clear ? 27'd0 : energy)
-                     + 27'(scaled_first[17:0])
-                     - (sample_leave_power ? 27'(scaled_second[17:0]) : 27'd0);
+  assign energy_base  = sample_clear ? 27'd0 : energy;
+  assign energy_leave = sample_leave_power ? 27'(scaled_second[17:0]) : 27'd0;
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      energy <= '0;
-    end else if (stage5_valid) begin
-      energy <= energy_next;
+    if (stage_valid[5]) begin
+      energy <= energy_base + 27'(scaled_first[17:0]) - energy_leave;
     end
   end
 
   // Mark the sums
+  // sum_valid leads the sums by one cycle, which is when the loop decides
+  // on the vector, and the CORDIC reads the sums in the cycle after it.
   logic sum_sgl;
   logic sum_dbl;
 
@@ -280,103 +338,103 @@ module iqa_corr (
       sum_valid <= 1'b0;
       sum_ready <= 1'b0;
     end else begin
-      sum_valid <= stage3_valid;
-      if (stage3_valid) begin
+      sum_valid <= stage_valid[3];
+      if (stage_valid[3]) begin
         sum_ready <= sample_ready_held;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage3_valid) begin
+    if (stage_valid[3]) begin
       sum_index <= sample_index;
       sum_sgl   <= sample_sgl_held;
       sum_dbl   <= sample_dbl_held;
     end
   end
 
-  // Step the test through its passes
-  logic test1_valid;
-  logic test2_valid;
-  logic test3_valid;
-  logic test4_valid;
-  logic test5_valid;
+  // Load the squarer with p_re and p_im, then with e
+  logic [17:0] square_first;
+  logic [17:0] square_second;
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      test1_valid <= 1'b0;
-      test2_valid <= 1'b0;
-      test3_valid <= 1'b0;
-      test4_valid <= 1'b0;
-      test5_valid <= 1'b0;
+    if (stage_valid[5]) begin
+      square_first  <= sum_re[27:10];
+      square_second <= sum_im[27:10];
     end else begin
-      test1_valid <= sum_valid;
-      test2_valid <= test1_valid;
-      test3_valid <= test2_valid;
-      test4_valid <= test3_valid;
-      test5_valid <= test4_valid;
+      square_first  <= {1'b0, energy[26:10]};
+      square_second <= '0;
     end
   end
 
-  // Square p_re, p_im and then e through one squarer
-  // The operand register copies each value as it is written, so the
-  // squarer starts from a flop rather than a select.
-  logic signed [17:0] square_input;
-  logic signed [26:0] square_low;
-  logic signed [26:0] square_high;
-  logic        [35:0] square;
+  // Square and reduce to two rows
+  row_set      square_rows;
+  logic [36:0] square_sum;
+  logic [36:0] square_carry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [87:0] square_pair;
+  logic [36:0] square_total;
+  // verilator lint_on UNUSEDSIGNAL
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      square_input <= $signed(sum_re_next[27:10]);
-    end else if (sum_valid) begin
-      square_input <= $signed(sum_im[27:10]);
-    end else if (stage5_valid) begin
-      square_input <= $signed({1'b0, energy_next[26:10]});
+  always_comb begin
+    square_rows = '0;
+    for (int j = 0; j < 18; j++) begin
+      square_rows[j]      = square_row(square_first, j);
+      square_rows[18 + j] = square_row(square_second, j);
     end
+    square_rows[36] = 44'(1) << 18;
+    square_pair = reduce(square_rows, 37);
   end
 
   always_ff @(posedge clk) begin
-    square_low  <= 27'(square_input * $signed({1'b0, square_input[8:0]}));
-    square_high <= 27'(square_input * $signed(square_input[17:9]));
+    square_sum   <= square_pair[36:0];
+    square_carry <= square_pair[80:44];
   end
 
-  assign square = 36'(square_low) + (36'(square_high) << 9);
+  assign square_total = square_sum + square_carry;
 
-  // Add the magnitude and check readiness and power
-  logic [35:0] square_held;
+  // Take the magnitude and check readiness and power
+  logic [33:0] energy_square;
   logic        test_ok;
+  logic        test_sgl;
+  logic        test_dbl;
 
   always_ff @(posedge clk) begin
-    square_held <= square;
-  end
-
-  always_ff @(posedge clk) begin
-    if (test2_valid) begin
-      test_mag <= square_held + square;
-      test_ok  <= sum_ready && (energy[26:10] >= power_min);
-    end
-  end
-
-  // Weigh the threshold against the magnitude
-  logic [41:0] threshold_product;
-
-  always_ff @(posedge clk) begin
-    threshold_product <= threshold * square_held[33:0];
-  end
-
-  // Hold the index and errors for the result
-  // The next sample's sums can arrive before this result, so they are
-  // copied out of the sum registers.
-  logic test_sgl;
-  logic test_dbl;
-
-  always_ff @(posedge clk) begin
-    if (test4_valid) begin
+    if (stage_valid[7]) begin
+      test_mag   <= square_total[35:0];
       test_index <= sum_index;
       test_sgl   <= sum_sgl;
       test_dbl   <= sum_dbl;
+      test_ok    <= sum_ready && (energy[26:10] >= power_min);
     end
+    if (stage_valid[8]) begin
+      energy_square <= square_total[33:0];
+    end
+  end
+
+  // Weigh the threshold against the squared power
+  // Every row is positive here, so the two rows add up to the product
+  // without wrapping.
+  row_set      threshold_rows;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [87:0] threshold_pair;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [41:0] threshold_sum;
+  logic [41:0] threshold_carry;
+  logic [41:0] threshold_product;
+
+  always_comb begin
+    threshold_rows = '0;
+    for (int j = 0; j < 8; j++) begin
+      threshold_rows[j] = threshold[j] ? (44'(energy_square) << j) : 44'd0;
+    end
+    threshold_pair = reduce(threshold_rows, 8);
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_sum     <= threshold_pair[41:0];
+    threshold_carry   <= threshold_pair[85:44];
+    threshold_product <= threshold_sum + threshold_carry;
   end
 
   // Report the errors and the result
@@ -387,10 +445,10 @@ module iqa_corr (
       used_sgl_err <= 1'b0;
       used_dbl_err <= 1'b0;
     end else begin
-      test_valid   <= test5_valid;
-      test_pass    <= test5_valid && test_ok && ({test_mag, 8'd0} >= {2'b00, threshold_product});
-      used_sgl_err <= test5_valid && test_sgl;
-      used_dbl_err <= test5_valid && test_dbl;
+      test_valid   <= stage_valid[11];
+      test_pass    <= stage_valid[11] && test_ok && ({test_mag, 8'd0} >= {2'b00, threshold_product});
+      used_sgl_err <= stage_valid[11] && test_sgl;
+      used_dbl_err <= stage_valid[11] && test_dbl;
     end
   end
 

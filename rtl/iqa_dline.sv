@@ -184,8 +184,12 @@ module iqa_dline #(
 
   // Split the window into words and macros
   // The quotient is (x * 171) >> 9, which is x / 3 for every x below 512.
+  // The window comes from the correlator, so it is registered here first.
+  logic [8:0] window_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      window_held  <= 9'(RESET_WINDOW);
       lag_quotient <= 8'(RESET_WINDOW / 3);
       lag_low      <= 2'(RESET_WINDOW);
       lag_word     <= 11'(RESET_WINDOW / 3);
@@ -193,8 +197,9 @@ module iqa_dline #(
       long_word    <= 11'((RESET_WINDOW + 4096) / 3);
       long_macro   <= 2'((RESET_WINDOW + 4096) % 3);
     end else begin
-      lag_quotient <= 8'((17'(window) * 17'd171) >> 9);
-      lag_low      <= window[1:0];
+      window_held  <= window;
+      lag_quotient <= 8'((17'(window_held) * 17'd171) >> 9);
+      lag_low      <= window_held[1:0];
       lag_word     <= 11'(lag_quotient);
       lag_macro    <= lag_low - 2'(lag_quotient[1:0] * 2'd3);
       long_word    <= lag_word + SYMBOL_WORDS + 11'(lag_macro == 2'd2);
@@ -666,8 +671,10 @@ module iqa_dline #(
     end
   end
 
+  // Load the output whenever it is free
+  // ld_valid marks the cycles in which this holds a group.
   always_ff @(posedge clk) begin
-    if (group_take) begin
+    if (!ld_valid || ld_ready) begin
       for (int i = 0; i < NUM_CMUL; i++) begin
         ld_data[32*i +: 32] <= buffer_head[lane_macro[i]];
       end
@@ -675,13 +682,22 @@ module iqa_dline #(
   end
 
   // Count the load read errors of each cycle
+  // The flags are registered straight out of the decoder and added a cycle
+  // later, which keeps the adder off the path from the macro.
+  logic [2:0] load_single;
+  logic [2:0] load_double;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      single_new <= 2'd0;
-      double_new <= 2'd0;
+      load_single <= 3'b000;
+      load_double <= 3'b000;
+      single_new  <= 2'd0;
+      double_new  <= 2'd0;
     end else begin
-      single_new <= 2'(load_back[0] & read_single[0]) + 2'(load_back[1] & read_single[1]) + 2'(load_back[2] & read_single[2]);
-      double_new <= 2'(load_back[0] & read_double[0]) + 2'(load_back[1] & read_double[1]) + 2'(load_back[2] & read_double[2]);
+      load_single <= load_back & read_single;
+      load_double <= load_back & read_double;
+      single_new  <= 2'(load_single[0]) + 2'(load_single[1]) + 2'(load_single[2]);
+      double_new  <= 2'(load_double[0]) + 2'(load_double[1]) + 2'(load_double[2]);
     end
   end
 

@@ -68,29 +68,48 @@ module iqa_loop #(
 
   assign drop = restart || used_dbl_err;
 
+  // Derive the window bounds from the predicted end
+  // The bounds trail the predicted end by a cycle. The next test result
+  // comes at least five cycles after a step, so they are always in time.
+  logic [31:0] predicted_end;
+  logic [31:0] window_start;
+  logic [23:0] window_after;
+  logic [31:0] window_final;
+
+  always_ff @(posedge clk) begin
+    window_start <= predicted_end - 32'd128;
+    window_after <= 24'((predicted_end + 32'd128) >> 8);
+    window_final <= predicted_end + 32'd127;
+  end
+
   // Place the sample against the search window
   // The correlator holds a sample's index and magnitude from its sums until
   // its next sample, so the comparisons are registered a cycle before
-  // test_valid.
-  logic [31:0] predicted_end;
+  // test_valid. The window is 256 samples from window_start, so the upper
+  // index bits match window_start or, after a borrow from the low byte,
+  // window_after. The three parts are registered apart and combined in the
+  // test_valid cycle, which keeps the borrow off the wide compares.
   logic [7:0]  count;
   logic [35:0] peak_mag;
   logic [31:0] peak_index;
-  logic [31:0] offset;
+  logic        low_borrow;
+  logic        start_match;
+  logic        after_match;
   logic        in_window;
   logic        window_last;
   logic        mag_larger;
   logic        better;
 
-  assign offset = test_index - predicted_end;
-
   always_ff @(posedge clk) begin
-    in_window   <= (offset[31:7] == '0) || (offset[31:7] == '1);
-    window_last <= offset == 32'd127;
+    low_borrow  <= test_index[7:0] < window_start[7:0];
+    start_match <= test_index[31:8] == window_start[31:8];
+    after_match <= test_index[31:8] == window_after;
+    window_last <= test_index == window_final;
     mag_larger  <= test_mag > peak_mag;
   end
 
-  assign better = (count == 8'd0) || mag_larger;
+  assign in_window = low_borrow ? after_match : start_match;
+  assign better    = (count == 8'd0) || mag_larger;
 
   // Judge the closed window
   logic               close_pending;
@@ -256,8 +275,9 @@ module iqa_loop #(
     end
   end
 
-  // The correlator holds its sums until its next sample, at least five
-  // cycles on, so the vector goes to the CORDIC without a register.
+  // The correlator writes its sums at the end of the sum_valid cycle and
+  // holds them until its next sample, at least five cycles on, so the
+  // vector goes to the CORDIC without a register.
   assign cordic_req    = sym_end;
   assign cordic_x      = sum_re;
   assign cordic_y      = sum_im;
@@ -269,29 +289,39 @@ module iqa_loop #(
   assign freq_word = cordic_freq;
 
   // Smooth the reported frequency
+  // The step is registered before it is added. The record that reads the
+  // result follows more than a hundred samples later.
   logic        [15:0] freq_value;
   logic        [15:0] freq_report;
   logic               freq_new;
+  logic               freq_apply;
+  logic               freq_replace;
   logic signed [16:0] freq_difference;
   logic        [15:0] freq_correction;
 
   assign freq_update     = freq_new && track && !drop;
   assign freq_difference = $signed({freq_value[15], freq_value})
                          - $signed({freq_report[15], freq_report});
-  assign freq_correction = 16'(freq_difference >>> freq_shift);
+
+  always_ff @(posedge clk) begin
+    freq_correction <= 16'(freq_difference >>> freq_shift);
+    freq_replace    <= first_freq;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       freq_value  <= '0;
       freq_report <= '0;
       freq_new    <= 1'b0;
+      freq_apply  <= 1'b0;
     end else begin
-      freq_new <= cordic_valid && track && !drop;
+      freq_new   <= cordic_valid && track && !drop;
+      freq_apply <= freq_update;
       if (cordic_valid) begin
         freq_value <= cordic_freq;
       end
-      if (freq_update) begin
-        if (first_freq) begin
+      if (freq_apply) begin
+        if (freq_replace) begin
           freq_report <= freq_value;
         end else begin
           freq_report <= freq_report + freq_correction;
@@ -334,6 +364,23 @@ module iqa_loop #(
 
   assign rec_data = {beat1, beat0};
 
+  // Register the events ahead of the counters
+  logic       skip_event;
+  logic [1:0] corrected_new;
+  logic [1:0] detected_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_event    <= 1'b0;
+      corrected_new <= 2'd0;
+      detected_new  <= 2'd0;
+    end else begin
+      skip_event    <= xform_skipped;
+      corrected_new <= 2'(used_sgl_err) + 2'(load_sgl_err);
+      detected_new  <= 2'(used_dbl_err) + 2'(load_dbl_err);
+    end
+  end
+
   // Count the events and keep the last record's end and frequency
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,12 +398,12 @@ module iqa_loop #(
         stat_last_end <= predicted_end;
         stat_freq     <= freq_report;
       end
-      if (xform_skipped) begin
+      if (skip_event) begin
         stat_skips  <= stat_skips + 32'd1;
         skip_toggle <= !skip_toggle;
       end
-      stat_ecc_corr <= stat_ecc_corr + 32'(used_sgl_err) + 32'(load_sgl_err);
-      stat_ecc_det  <= stat_ecc_det + 32'(used_dbl_err) + 32'(load_dbl_err);
+      stat_ecc_corr <= stat_ecc_corr + 32'(corrected_new);
+      stat_ecc_det  <= stat_ecc_det + 32'(detected_new);
       ecc_toggle    <= ecc_toggle ^ dbl_event;
     end
   end
