@@ -50,6 +50,12 @@ module iqa_acc (
   logic [2:0]  host_valid;
   logic [1:0]  host_macro [3];
 
+  logic        sum_valid;
+  logic [1:0]  sum_macro;
+  logic [7:0]  sum_address;
+  logic [34:0] sum_power;
+  logic        sum_occupied;
+
   logic        write_valid;
   logic [1:0]  write_macro;
   logic [7:0]  write_address;
@@ -68,10 +74,40 @@ module iqa_acc (
   logic [48:0] power_sum;
   logic [16:0] count_sum;
 
+  function automatic logic [48:0] prefix_add(input logic [47:0] a, input logic [47:0] b, input logic carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 48; span = span * 2) begin
+      for (int i = 47; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[47], a ^ b ^ {generate_bits[46:0], carry_in}};
+  endfunction
+
   // Stream s, RB r lies in macro r mod 3 at word 91*s + r div 3. The
   // quotient is (r * 171) >> 9, exact for every 9-bit r.
   function automatic logic [7:0] word_of(input logic stream, input logic [8:0] rb);
-    return 8'((18'(rb) * 18'd171 + (stream ? 18'(91 * 512) : 18'd0)) >> 9);
+    logic [5:0][17:0] rows;
+    logic [1:0][17:0] level_1;
+    logic [1:0][17:0] level_2;
+    logic [1:0][17:0] level_3;
+    logic [1:0][17:0] level_4;
+    rows    = {18'(rb), 18'(rb) << 1, 18'(rb) << 3, 18'(rb) << 5, 18'(rb) << 7,
+               stream ? 18'(91 * 512) : 18'd0};
+    level_1 = carry_save(rows[0], rows[1], rows[2]);
+    level_2 = carry_save(rows[3], rows[4], rows[5]);
+    level_3 = carry_save(level_1[0], level_1[1], level_2[0]);
+    level_4 = carry_save(level_3[0], level_3[1], level_2[1]);
+    return 8'(prefix_add(48'(level_4[0]), 48'(level_4[1]), 1'b0) >> 9);
+  endfunction
+
+  function automatic logic [35:0] carry_save(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
   // Sum the base-4 digits, since 4 is 1 mod 3
@@ -183,12 +219,14 @@ module iqa_acc (
     if (rst) begin
       update_valid <= '0;
       host_valid   <= '0;
+      sum_valid    <= 1'b0;
       write_valid  <= 1'b0;
       rd_ack       <= 1'b0;
     end else begin
       update_valid <= {update_valid[1:0], entry_issue};
       host_valid   <= {host_valid[1:0], read_issue};
-      write_valid  <= update_valid[2];
+      sum_valid    <= update_valid[2];
+      write_valid  <= sum_valid;
       rd_ack       <= host_valid[2];
     end
   end
@@ -208,19 +246,28 @@ module iqa_acc (
     end
   end
 
-  // Add to the stored word, saturating both fields
-  assign old_word  = bank_rdata[update_macro[2]];
-  assign power_sum = {1'b0, old_word[47:0]} + 49'(update_power[2]);
-  assign count_sum = {1'b0, old_word[63:48]} + 17'(update_occupied[2]);
-
+  // Take the stored word in the cycle after the read, so that the macro
+  // select and the add fall in separate cycles
   always_ff @(posedge clk) begin
-    write_macro   <= update_macro[2];
-    write_address <= update_address[2];
-    write_data    <= {count_sum[16] ? 16'hFFFF : count_sum[15:0],
-                      power_sum[48] ? 48'hFFFF_FFFF_FFFF : power_sum[47:0]};
+    old_word     <= bank_rdata[update_macro[2]];
+    sum_macro    <= update_macro[2];
+    sum_address  <= update_address[2];
+    sum_power    <= update_power[2];
+    sum_occupied <= update_occupied[2];
     if (host_valid[2]) begin
       rd_data <= bank_rdata[host_macro[2]];
     end
+  end
+
+  // Add to the stored word, saturating both fields
+  assign power_sum = prefix_add(old_word[47:0], 48'(sum_power), 1'b0);
+  assign count_sum = {1'b0, old_word[63:48]} + 17'(sum_occupied);
+
+  always_ff @(posedge clk) begin
+    write_macro   <= sum_macro;
+    write_address <= sum_address;
+    write_data    <= {count_sum[16] ? 16'hFFFF : count_sum[15:0],
+                      power_sum[48] ? 48'hFFFF_FFFF_FFFF : power_sum[47:0]};
   end
 
   // Clear after reset and on request, never while an update pass runs.
@@ -252,7 +299,7 @@ module iqa_acc (
       if (clear) begin
         clear_pending <= 1'b1;
       end
-      if ((clear_pending || clear) && !rb_pass && !entry_valid && update_valid == 3'b000 && !write_valid) begin
+      if ((clear_pending || clear) && !rb_pass && !entry_valid && update_valid == 3'b000 && !sum_valid && !write_valid) begin
         clearing        <= 1'b1;
         clear_pending   <= 1'b0;
         clear_requested <= 1'b1;

@@ -32,25 +32,31 @@ module iqa_cmul (
   logic [15:0] first;
   logic [15:0] second;
 
-  logic signed [15:0] twiddle_cos;
-  logic signed [15:0] twiddle_sin;
+  logic [7:0]  cos_one;
+  logic [7:0]  cos_two;
+  logic [7:0]  cos_negative;
+  logic [7:0]  sin_one;
+  logic [7:0]  sin_two;
+  logic [7:0]  sin_negative;
   logic signed [17:0] operand_re;
   logic signed [17:0] operand_im;
   logic               operand_butterfly;
 
-  logic signed [25:0] re_cos_high;
-  logic signed [26:0] re_cos_low;
-  logic signed [25:0] im_sin_high;
-  logic signed [26:0] im_sin_low;
-  logic signed [25:0] im_cos_high;
-  logic signed [26:0] im_cos_low;
-  logic signed [25:0] re_sin_high;
-  logic signed [26:0] re_sin_low;
+  logic [18:0][35:0]  rows_re;
+  logic [18:0][35:0]  rows_im;
+  logic [3:0][35:0]   partial_re;
+  logic [3:0][35:0]   partial_im;
   logic               partial_butterfly;
 
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
   logic               sum_butterfly;
+
+  // Each Booth row is held with its sign bit inverted, which biases it by
+  // -2^18. The bias of all sixteen rows is folded into the rounding row.
+  localparam logic [35:0] RowBias        = 36'(21845) << 19;
+  localparam logic [35:0] RoundDerotate  = 36'd16384 - RowBias;
+  localparam logic [35:0] RoundButterfly = 36'd65536 - RowBias;
 
   iqa_clock_gate u_gate (
     .clk     (clk),
@@ -105,10 +111,17 @@ module iqa_cmul (
   assign first  = (octant_delay[2][0] ^ octant_delay[2][1]) ? entry_sin : entry_cos;
   assign second = (octant_delay[2][0] ^ octant_delay[2][1]) ? entry_cos : entry_sin;
 
+  // Booth-encode the twiddle, folding in its sign
   always_ff @(posedge datapath_clk) begin
     if (table_rvalid) begin
-      twiddle_cos <= (octant_delay[2][1] ^ octant_delay[2][2]) ? -first : first;
-      twiddle_sin <= octant_delay[2][2] ? -second : second;
+      for (int i = 0; i < 8; i++) begin
+        cos_one[i]      <= booth_one(first, i);
+        cos_two[i]      <= booth_two(first, i);
+        cos_negative[i] <= first[2*i+1] ^ octant_delay[2][1] ^ octant_delay[2][2];
+        sin_one[i]      <= booth_one(second, i);
+        sin_two[i]      <= booth_two(second, i);
+        sin_negative[i] <= second[2*i+1] ^ octant_delay[2][2];
+      end
     end
   end
 
@@ -120,27 +133,38 @@ module iqa_cmul (
     operand_butterfly <= butterfly;
   end
 
-  // Form the partial products on twiddle bytes
+  // Build the partial product rows. A negative Booth digit gives an
+  // inverted row, and rows 16 and 17 add the ones that complete them.
+  always_comb begin
+    rows_re[16] = '0;
+    rows_re[17] = '0;
+    rows_im[16] = '0;
+    rows_im[17] = '0;
+    for (int i = 0; i < 8; i++) begin
+      rows_re[i]   = booth_row(operand_re, cos_one[i], cos_two[i], cos_negative[i], i);
+      rows_re[i+8] = booth_row(operand_im, sin_one[i], sin_two[i], sin_negative[i], i);
+      rows_im[i]   = booth_row(operand_im, cos_one[i], cos_two[i], cos_negative[i], i);
+      rows_im[i+8] = booth_row(operand_re, sin_one[i], sin_two[i], !sin_negative[i], i);
+      rows_re[16][2*i] = cos_negative[i];
+      rows_re[17][2*i] = sin_negative[i];
+      rows_im[16][2*i] = cos_negative[i];
+      rows_im[17][2*i] = !sin_negative[i];
+    end
+    rows_re[18] = operand_butterfly ? RoundButterfly : RoundDerotate;
+    rows_im[18] = operand_butterfly ? RoundButterfly : RoundDerotate;
+  end
+
+  // Compress the rows to four
   always_ff @(posedge datapath_clk) begin
-    re_cos_high       <= operand_re * $signed(twiddle_cos[15:8]);
-    re_cos_low        <= operand_re * $signed({1'b0, twiddle_cos[7:0]});
-    im_sin_high       <= operand_im * $signed(twiddle_sin[15:8]);
-    im_sin_low        <= operand_im * $signed({1'b0, twiddle_sin[7:0]});
-    im_cos_high       <= operand_im * $signed(twiddle_cos[15:8]);
-    im_cos_low        <= operand_im * $signed({1'b0, twiddle_cos[7:0]});
-    re_sin_high       <= operand_re * $signed(twiddle_sin[15:8]);
-    re_sin_low        <= operand_re * $signed({1'b0, twiddle_sin[7:0]});
+    partial_re        <= compress(rows_re);
+    partial_im        <= compress(rows_im);
     partial_butterfly <= operand_butterfly;
   end
 
-  // Sum the products with the rounding constant
+  // Finish the sums
   always_ff @(posedge datapath_clk) begin
-    sum_re <= (36'(re_cos_high) <<< 8) + 36'(re_cos_low)
-            + (36'(im_sin_high) <<< 8) + 36'(im_sin_low)
-            + (partial_butterfly ? 36'sd65536 : 36'sd16384);
-    sum_im <= (36'(im_cos_high) <<< 8) + 36'(im_cos_low)
-            - (36'(re_sin_high) <<< 8) - 36'(re_sin_low)
-            + (partial_butterfly ? 36'sd65536 : 36'sd16384);
+    sum_re        <= finish(partial_re);
+    sum_im        <= finish(partial_im);
     sum_butterfly <= partial_butterfly;
   end
 
@@ -149,6 +173,76 @@ module iqa_cmul (
     product_re <= saturate(sum_butterfly ? sum_re >>> 17 : sum_re >>> 15);
     product_im <= saturate(sum_butterfly ? sum_im >>> 17 : sum_im >>> 15);
   end
+
+  function automatic logic booth_one(input logic [15:0] value, input int i);
+    logic low;
+    low = (i == 0) ? 1'b0 : value[2*i-1];
+    return value[2*i] ^ low;
+  endfunction
+
+  function automatic logic booth_two(input logic [15:0] value, input int i);
+    logic low;
+    low = (i == 0) ? 1'b0 : value[2*i-1];
+    return (value[2*i+1] && !value[2*i] && !low) || (!value[2*i+1] && value[2*i] && low);
+  endfunction
+
+  function automatic logic [35:0] booth_row(input logic [17:0] data, input logic one, input logic two,
+                                            input logic negative, input int i);
+    logic [18:0] magnitude;
+    logic [18:0] row;
+    magnitude = ({19{one}} & {data[17], data}) | ({19{two}} & {data, 1'b0});
+    row       = magnitude ^ {19{negative}};
+    return 36'({!row[18], row[17:0]}) << (2 * i);
+  endfunction
+
+  function automatic logic [71:0] carry_save(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [3:0][35:0] compress(input logic [18:0][35:0] rows);
+    logic [12:0][35:0] level_1;
+    logic [8:0][35:0]  level_2;
+    logic [5:0][35:0]  level_3;
+    logic [3:0][35:0]  level_4;
+    for (int k = 0; k < 6; k++) begin
+      {level_1[2*k+1], level_1[2*k]} = carry_save(rows[3*k], rows[3*k+1], rows[3*k+2]);
+    end
+    level_1[12] = rows[18];
+    for (int k = 0; k < 4; k++) begin
+      {level_2[2*k+1], level_2[2*k]} = carry_save(level_1[3*k], level_1[3*k+1], level_1[3*k+2]);
+    end
+    level_2[8] = level_1[12];
+    for (int k = 0; k < 3; k++) begin
+      {level_3[2*k+1], level_3[2*k]} = carry_save(level_2[3*k], level_2[3*k+1], level_2[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level_4[2*k+1], level_4[2*k]} = carry_save(level_3[3*k], level_3[3*k+1], level_3[3*k+2]);
+    end
+    return level_4;
+  endfunction
+
+  function automatic logic [35:0] finish(input logic [3:0][35:0] rows);
+    logic [1:0][35:0] level_1;
+    logic [1:0][35:0] level_2;
+    level_1 = carry_save(rows[0], rows[1], rows[2]);
+    level_2 = carry_save(level_1[0], level_1[1], rows[3]);
+    return 36'(prefix_add(level_2[0], level_2[1], 1'b0));
+  endfunction
+
+  function automatic logic [36:0] prefix_add(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
+    logic [35:0] generate_bits;
+    logic [35:0] propagate_bits;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 36; span = span * 2) begin
+      for (int i = 35; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[35], a ^ b ^ {generate_bits[34:0], carry_in}};
+  endfunction
 
   function automatic logic [15:0] saturate(input logic signed [35:0] value);
     if (value > 36'sd32767) begin

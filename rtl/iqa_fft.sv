@@ -67,9 +67,9 @@ module iqa_fft #(
   logic [12:0]            samples_left;
   logic                   accept;
   logic [1:0]             accept_count;
-  logic [NUM_CMUL*32-1:0] load_data [3];
-  logic [6:0]             load_valid;
-  logic [1:0]             load_count [7];
+  logic [NUM_CMUL*32-1:0] load_data [5];
+  logic [8:0]             load_valid;
+  logic [1:0]             load_count [9];
   logic [NUM_CMUL*12-1:0] nco_index [2];
   logic [1:0]             fill;
   logic [31:0]            held [3];
@@ -176,6 +176,38 @@ module iqa_fft #(
         lane_first = (c == 0) || ((c * NUM_CMUL + NUM_CMUL - 1) / 3 != ((c - 1) * NUM_CMUL + NUM_CMUL - 1) / 3);
       end
     end
+  endfunction
+
+  function automatic logic [18:0] prefix_add(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 18; span = span * 2) begin
+      for (int i = 17; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[17], a ^ b ^ {generate_bits[16:0], carry_in}};
+  endfunction
+
+  function automatic logic [17:0] add_four(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c,
+                                           input logic [17:0] d, input logic add_two);
+    logic [16:0] majority_1;
+    logic [16:0] majority_2;
+    logic [17:0] sum_1;
+    logic [17:0] carry_1;
+    logic [17:0] sum_2;
+    logic [17:0] carry_2;
+    sum_1      = a ^ b ^ c;
+    majority_1 = (a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]);
+    carry_1    = {majority_1, add_two};
+    sum_2      = sum_1 ^ carry_1 ^ d;
+    majority_2 = (sum_1[16:0] & carry_1[16:0]) | (sum_1[16:0] & d[16:0]) | (carry_1[16:0] & d[16:0]);
+    carry_2    = {majority_2, add_two};
+    return 18'(prefix_add(sum_2, carry_2, 1'b0));
   endfunction
 
   function automatic logic [15:0] round_quarter(input logic signed [17:0] value);
@@ -349,31 +381,33 @@ module iqa_fft #(
   assign accept       = load_active && ld_valid[stream];
   assign accept_count = ld_count[stream];
 
-  // Delay the samples to meet their twiddles
+  // Delay the samples to meet their twiddles. The NCO index trails the
+  // accept by two cycles, and the table read takes three more.
   always_ff @(posedge datapath_clk) begin
     load_data[0] <= ld_data[stream];
-    load_data[1] <= load_data[0];
-    load_data[2] <= load_data[1];
+    for (int i = 1; i < 5; i++) begin
+      load_data[i] <= load_data[i-1];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid <= '0;
     end else begin
-      load_valid <= {load_valid[5:0], accept};
+      load_valid <= {load_valid[7:0], accept};
     end
   end
 
   always_ff @(posedge clk) begin
     load_count[0] <= accept_count;
-    for (int i = 1; i < 7; i++) begin
+    for (int i = 1; i < 9; i++) begin
       load_count[i] <= load_count[i-1];
     end
   end
 
   // Pack the derotated samples four to a word
   always_comb begin
-    merged_total = 4'(fill) + 4'(load_count[6]);
+    merged_total = 4'(fill) + 4'(load_count[8]);
     for (int k = 0; k < Slots; k++) begin
       merged[k] = '0;
       for (int f = 0; f < 4; f++) begin
@@ -388,18 +422,18 @@ module iqa_fft #(
     end
   end
 
-  assign word_ready = load_valid[6] && merged_total >= 4'd4;
+  assign word_ready = load_valid[8] && merged_total >= 4'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
-    end else if (load_valid[6]) begin
+    end else if (load_valid[8]) begin
       fill <= 2'(word_ready ? merged_total - 4'd4 : merged_total);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (load_valid[6]) begin
+    if (load_valid[8]) begin
       for (int k = 0; k < 3; k++) begin
         if (word_ready) begin
           held[k] <= (k + 4 < Slots) ? merged[(k + 4) % Slots] : '0;
@@ -551,16 +585,17 @@ module iqa_fft #(
     end
   end
 
-  // Run the radix-4 butterfly
+  // Run the radix-4 butterfly. A subtracted point enters inverted, and
+  // the two ones this owes are the low carry bits of add_four.
   always_ff @(posedge datapath_clk) begin
-    u_re[0] <= 18'(x_re[0]) + 18'(x_re[1]) + 18'(x_re[2]) + 18'(x_re[3]);
-    u_im[0] <= 18'(x_im[0]) + 18'(x_im[1]) + 18'(x_im[2]) + 18'(x_im[3]);
-    u_re[1] <= 18'(x_re[0]) + 18'(x_im[1]) - 18'(x_re[2]) - 18'(x_im[3]);
-    u_im[1] <= 18'(x_im[0]) - 18'(x_re[1]) - 18'(x_im[2]) + 18'(x_re[3]);
-    u_re[2] <= 18'(x_re[0]) - 18'(x_re[1]) + 18'(x_re[2]) - 18'(x_re[3]);
-    u_im[2] <= 18'(x_im[0]) - 18'(x_im[1]) + 18'(x_im[2]) - 18'(x_im[3]);
-    u_re[3] <= 18'(x_re[0]) - 18'(x_im[1]) - 18'(x_re[2]) + 18'(x_im[3]);
-    u_im[3] <= 18'(x_im[0]) + 18'(x_re[1]) - 18'(x_im[2]) - 18'(x_re[3]);
+    u_re[0] <= add_four(18'(x_re[0]), 18'(x_re[1]), 18'(x_re[2]), 18'(x_re[3]), 1'b0);
+    u_im[0] <= add_four(18'(x_im[0]), 18'(x_im[1]), 18'(x_im[2]), 18'(x_im[3]), 1'b0);
+    u_re[1] <= add_four(18'(x_re[0]), 18'(x_im[1]), ~18'(x_re[2]), ~18'(x_im[3]), 1'b1);
+    u_im[1] <= add_four(18'(x_im[0]), ~18'(x_re[1]), ~18'(x_im[2]), 18'(x_re[3]), 1'b1);
+    u_re[2] <= add_four(18'(x_re[0]), ~18'(x_re[1]), 18'(x_re[2]), ~18'(x_re[3]), 1'b1);
+    u_im[2] <= add_four(18'(x_im[0]), ~18'(x_im[1]), 18'(x_im[2]), ~18'(x_im[3]), 1'b1);
+    u_re[3] <= add_four(18'(x_re[0]), ~18'(x_im[1]), ~18'(x_re[2]), 18'(x_im[3]), 1'b1);
+    u_im[3] <= add_four(18'(x_im[0]), 18'(x_re[1]), ~18'(x_im[2]), ~18'(x_re[3]), 1'b1);
   end
 
   // Scale the untwiddled outputs
@@ -585,15 +620,15 @@ module iqa_fft #(
   end
 
   // Feed the multipliers
-  assign cmul_lookup    = (pass == PassLoad) ? accept : issue_valid[1];
+  assign cmul_lookup    = (pass == PassLoad) ? load_valid[1] : issue_valid[1];
   assign cmul_butterfly = pass != PassLoad;
 
   always_comb begin
     for (int m = 0; m < NUM_CMUL; m++) begin
       cmul_exponent[m] = (pass == PassLoad) ? nco_index[stream][12*m +: 12] : exponent[m];
       if (pass == PassLoad) begin
-        cmul_re[m] = 18'($signed(load_data[2][32*m +: 16]));
-        cmul_im[m] = 18'($signed(load_data[2][32*m+16 +: 16]));
+        cmul_re[m] = 18'($signed(load_data[4][32*m +: 16]));
+        cmul_im[m] = 18'($signed(load_data[4][32*m+16 +: 16]));
       end else if (job_lane(issue_phase[4], m) != adder_lane(issue_phase[4])) begin
         cmul_re[m] = prior_re[job_leg(issue_phase[4], m)];
         cmul_im[m] = prior_im[job_leg(issue_phase[4], m)];

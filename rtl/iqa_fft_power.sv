@@ -24,14 +24,15 @@ module iqa_fft_power (
   localparam logic [8:0] FirstRb [4] = '{9'd137, 9'd222, 9'd0, 9'd52};
   localparam int         NumRb       = 273;
 
+  // Each Booth row is held with its sign bit inverted, which biases it by
+  // -2^16. The bias of all sixteen rows of a bin is added back in one row.
+  localparam logic [31:0] RowBias = 32'(21845) << 17;
+
   logic datapath_clk;
 
-  logic signed [7:0]   high [8];
-  logic [7:0]          low  [8];
+  logic [18:0][31:0]   rows    [4];
+  logic [2:0][31:0]    partial [4];
   logic                square_valid;
-  logic [14:0]         high_high [8];
-  logic signed [16:0]  high_low  [8];
-  logic [15:0]         low_low   [8];
 
   logic [9:0]  position;
   logic [3:0]  position_phase;
@@ -51,9 +52,14 @@ module iqa_fft_power (
   logic [3:0]  tail_start;
   logic [3:0]  rb_end;
 
-  logic [34:0] head_sum [3];
-  logic [34:0] rb_sum   [4];
-  logic [34:0] tail_init [4];
+  logic [34:0] head_sum    [3];
+  logic [34:0] head_carry  [3];
+  logic [34:0] rb_sum      [4];
+  logic [34:0] rb_carry    [4];
+  logic [34:0] tail_sum    [4];
+  logic [34:0] tail_carry  [4];
+  logic [34:0] start_sum   [4];
+  logic [34:0] start_carry [4];
   logic [3:0]  sum_end;
 
   logic [3:0]  buffer_valid;
@@ -74,30 +80,32 @@ module iqa_fft_power (
     .gclk    (datapath_clk)
   );
 
-  // Split every I and Q into a signed high and an unsigned low byte
+  // Build the Booth rows of I*I + Q*Q
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      high[2*q]   = points[q][15:8];
-      low[2*q]    = points[q][7:0];
-      high[2*q+1] = points[q][31:24];
-      low[2*q+1]  = points[q][23:16];
+      rows[q][16] = '0;
+      rows[q][17] = '0;
+      for (int i = 0; i < 8; i++) begin
+        rows[q][i]         = square_row(points[q][15:0], i);
+        rows[q][i+8]       = square_row(points[q][31:16], i);
+        rows[q][16][2*i]   = points[q][2*i+1];
+        rows[q][17][2*i]   = points[q][2*i+17];
+      end
+      rows[q][18] = -RowBias;
     end
   end
 
-  // Square the halves
-  always_ff @(posedge datapath_clk) begin
-    for (int k = 0; k < 8; k++) begin
-      high_high[k] <= high[k] * high[k];
-      high_low[k]  <= high[k] * $signed({1'b0, low[k]});
-      low_low[k]   <= low[k] * low[k];
-    end
-  end
-
-  // Add the halves into the bin power
+  // Compress the rows to three
   always_ff @(posedge datapath_clk) begin
     for (int q = 0; q < 4; q++) begin
-      power[q] <= 32'((34'(high_high[2*q]) << 16) + (34'(high_low[2*q]) <<< 9) + 34'(low_low[2*q])
-                    + (34'(high_high[2*q+1]) << 16) + (34'(high_low[2*q+1]) <<< 9) + 34'(low_low[2*q+1]));
+      partial[q] <= compress(rows[q]);
+    end
+  end
+
+  // Finish the bin powers
+  always_ff @(posedge datapath_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      power[q] <= finish(partial[q]);
     end
   end
 
@@ -148,26 +156,38 @@ module iqa_fft_power (
   end
 
   // Heads of RBs 136, 221 and 51 complete the tails in quarters 3, 0 and 2
-  assign tail_init[0] = head_sum[1];
-  assign tail_init[1] = '0;
-  assign tail_init[2] = head_sum[2];
-  assign tail_init[3] = head_sum[0];
+  assign tail_sum[0]   = head_sum[1];
+  assign tail_carry[0] = head_carry[1];
+  assign tail_sum[1]   = '0;
+  assign tail_carry[1] = '0;
+  assign tail_sum[2]   = head_sum[2];
+  assign tail_carry[2] = head_carry[2];
+  assign tail_sum[3]   = head_sum[0];
+  assign tail_carry[3] = head_carry[0];
 
-  // Run the head and RB sums
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      start_sum[q]   = tail_start[q] ? tail_sum[q] : 35'd0;
+      start_carry[q] = tail_start[q] ? tail_carry[q] : 35'd0;
+    end
+  end
+
+  // Run the head and RB sums in carry-save form. The sum and carry rows are
+  // exact, not modulo 2^35, because every total stays below 2^35.
   always_ff @(posedge datapath_clk) begin
     if (power_valid) begin
       if (head_add[0]) begin
-        head_sum[0] <= (head_first[0] ? 35'd0 : head_sum[0]) + 35'(power[0]);
+        {head_carry[0], head_sum[0]} <= accumulate(head_first[0] ? 35'd0 : head_sum[0], head_first[0] ? 35'd0 : head_carry[0], power[0]);
       end
       if (head_add[1]) begin
-        head_sum[1] <= (head_first[1] ? 35'd0 : head_sum[1]) + 35'(power[1]);
+        {head_carry[1], head_sum[1]} <= accumulate(head_first[1] ? 35'd0 : head_sum[1], head_first[1] ? 35'd0 : head_carry[1], power[1]);
       end
       if (head_add[2]) begin
-        head_sum[2] <= (head_first[2] ? 35'd0 : head_sum[2]) + 35'(power[3]);
+        {head_carry[2], head_sum[2]} <= accumulate(head_first[2] ? 35'd0 : head_sum[2], head_first[2] ? 35'd0 : head_carry[2], power[3]);
       end
       for (int q = 0; q < 4; q++) begin
         if (rb_add[q]) begin
-          rb_sum[q] <= (rb_start[q] ? (tail_start[q] ? tail_init[q] : 35'd0) : rb_sum[q]) + 35'(power[q]);
+          {rb_carry[q], rb_sum[q]} <= accumulate(rb_start[q] ? start_sum[q] : rb_sum[q], rb_start[q] ? start_carry[q] : rb_carry[q], power[q]);
         end
       end
     end
@@ -185,9 +205,9 @@ module iqa_fft_power (
   always_ff @(posedge datapath_clk) begin
     for (int q = 0; q < 4; q++) begin
       if (sum_end[q]) begin
-        buffer_power[q]    <= rb_sum[q];
+        buffer_power[q]    <= 35'(prefix_add(37'(rb_sum[q]), 37'(rb_carry[q]), 1'b0));
         buffer_index[q]    <= next_index[q];
-        buffer_occupied[q] <= rb_sum[q] >= {threshold, 3'b000};
+        buffer_occupied[q] <= at_least(rb_sum[q], rb_carry[q], {threshold, 3'b000});
       end
     end
   end
@@ -246,5 +266,87 @@ module iqa_fft_power (
       end
     end
   end
+
+  function automatic logic [37:0] prefix_add(input logic [36:0] a, input logic [36:0] b, input logic carry_in);
+    logic [36:0] generate_bits;
+    logic [36:0] propagate_bits;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 37; span = span * 2) begin
+      for (int i = 36; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[36], a ^ b ^ {generate_bits[35:0], carry_in}};
+  endfunction
+
+  function automatic logic [69:0] accumulate(input logic [34:0] sum, input logic [34:0] carry, input logic [31:0] value);
+    logic [34:0] addend;
+    addend = 35'(value);
+    return {((sum & carry) | (sum & addend) | (carry & addend)) << 1, sum ^ carry ^ addend};
+  endfunction
+
+  // Compare sum + carry with the limit by the sign of their difference,
+  // which fits 37 bits
+  function automatic logic at_least(input logic [34:0] sum, input logic [34:0] carry, input logic [34:0] limit);
+    logic [36:0] first;
+    logic [36:0] second;
+    logic [36:0] third;
+    first  = 37'(sum);
+    second = 37'(carry);
+    third  = ~37'(limit);
+    return !(1'(prefix_add(first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1, 1'b1) >> 36));
+  endfunction
+
+  function automatic logic [31:0] square_row(input logic [15:0] value, input int i);
+    logic        low;
+    logic        one;
+    logic        two;
+    logic [16:0] magnitude;
+    logic [16:0] row;
+    low       = (i == 0) ? 1'b0 : value[2*i-1];
+    one       = value[2*i] ^ low;
+    two       = (value[2*i+1] && !value[2*i] && !low) || (!value[2*i+1] && value[2*i] && low);
+    magnitude = ({17{one}} & {value[15], value}) | ({17{two}} & {value, 1'b0});
+    row       = magnitude ^ {17{value[2*i+1]}};
+    return 32'({!row[16], row[15:0]}) << (2 * i);
+  endfunction
+
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [2:0][31:0] compress(input logic [18:0][31:0] rows_in);
+    logic [12:0][31:0] level_1;
+    logic [8:0][31:0]  level_2;
+    logic [5:0][31:0]  level_3;
+    logic [3:0][31:0]  level_4;
+    logic [2:0][31:0]  level_5;
+    for (int k = 0; k < 6; k++) begin
+      {level_1[2*k+1], level_1[2*k]} = carry_save(rows_in[3*k], rows_in[3*k+1], rows_in[3*k+2]);
+    end
+    level_1[12] = rows_in[18];
+    for (int k = 0; k < 4; k++) begin
+      {level_2[2*k+1], level_2[2*k]} = carry_save(level_1[3*k], level_1[3*k+1], level_1[3*k+2]);
+    end
+    level_2[8] = level_1[12];
+    for (int k = 0; k < 3; k++) begin
+      {level_3[2*k+1], level_3[2*k]} = carry_save(level_2[3*k], level_2[3*k+1], level_2[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level_4[2*k+1], level_4[2*k]} = carry_save(level_3[3*k], level_3[3*k+1], level_3[3*k+2]);
+    end
+    {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[2] = level_4[3];
+    return level_5;
+  endfunction
+
+  function automatic logic [31:0] finish(input logic [2:0][31:0] rows_in);
+    logic [1:0][31:0] level_1;
+    level_1 = carry_save(rows_in[0], rows_in[1], rows_in[2]);
+    return 32'(prefix_add(37'(level_1[0]), 37'(level_1[1]), 1'b0));
+  endfunction
 
 endmodule

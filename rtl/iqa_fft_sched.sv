@@ -45,6 +45,7 @@ module iqa_fft_sched #(
   logic        decided;
   logic        decided_stream;
   logic        decided_grant;
+  logic [1:0]  low_full;
   logic        launch;
   logic        launch_stream;
 
@@ -85,6 +86,7 @@ module iqa_fft_sched #(
       start           <= 1'b0;
       start_stream    <= 1'b0;
       decided         <= 1'b0;
+      low_full        <= '0;
       stat_transforms <= '{default: '0};
     end else begin
       xform_started <= '0;
@@ -114,9 +116,20 @@ module iqa_fft_sched #(
           release_time[decided_stream]    <= request_due[decided_stream] + 16'(T_MAX);
           ld_end[decided_stream]          <= request_index[decided_stream];
           xform_started[decided_stream]   <= 1'b1;
-          stat_transforms[decided_stream] <= stat_transforms[decided_stream] + 32'd1;
         end else begin
           xform_skipped[decided_stream] <= 1'b1;
+        end
+      end
+
+      // Count each stream's grants. Decisions are at least two cycles
+      // apart, so the carry into the upper half is registered beforehand.
+      for (int s = 0; s < 2; s++) begin
+        low_full[s] <= &stat_transforms[s][15:0];
+        if (decided && decided_grant && decided_stream == 1'(s)) begin
+          stat_transforms[s][15:0] <= stat_transforms[s][15:0] + 16'd1;
+          if (low_full[s]) begin
+            stat_transforms[s][31:16] <= stat_transforms[s][31:16] + 16'd1;
+          end
         end
       end
 

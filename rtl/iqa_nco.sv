@@ -15,7 +15,12 @@ module iqa_nco #(
   logic [15:0] frequency;
   logic [27:0] frequency_wide;
   logic [27:0] step;
-  logic [27:0] phase [NUM_CMUL];
+  logic [27:0] phase_sum   [NUM_CMUL];
+  logic [27:0] phase_carry [NUM_CMUL];
+  logic [16:0] low_total   [NUM_CMUL];
+  logic        low_carry   [NUM_CMUL];
+  logic [11:0] high_sum    [NUM_CMUL];
+  logic [11:0] high_carry  [NUM_CMUL];
 
   // Load the word straight into its register
   always_ff @(posedge clk) begin
@@ -33,21 +38,40 @@ module iqa_nco #(
     step <= 28'(NUM_CMUL) * frequency_wide;
   end
 
-  // Phase of each lane, offset by half an index step for rounding
+  // Accumulate each lane's phase in carry-save form, offset by half an
+  // index step for rounding. The carry-propagate add follows in two
+  // cycles, so the index trails the phase by two cycles.
   always_ff @(posedge clk) begin
     for (int m = 0; m < NUM_CMUL; m++) begin
       if (start) begin
-        phase[m] <= 28'(m) * frequency_wide + 28'h000_8000;
+        phase_sum[m]   <= 28'(m) * frequency_wide + 28'h000_8000;
+        phase_carry[m] <= '0;
       end else if (advance) begin
-        phase[m] <= phase[m] + step;
+        phase_sum[m]   <= phase_sum[m] ^ phase_carry[m] ^ step;
+        phase_carry[m] <= ((phase_sum[m] & phase_carry[m]) | (phase_sum[m] & step) | (phase_carry[m] & step)) << 1;
       end
     end
   end
 
-  // Table index of each lane
+  // Resolve the carry out of the low half
   always_comb begin
     for (int m = 0; m < NUM_CMUL; m++) begin
-      index[12*m +: 12] = phase[m][27:16];
+      low_total[m] = 17'(phase_sum[m][15:0]) + 17'(phase_carry[m][15:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < NUM_CMUL; m++) begin
+      low_carry[m]  <= low_total[m][16];
+      high_sum[m]   <= phase_sum[m][27:16];
+      high_carry[m] <= phase_carry[m][27:16];
+    end
+  end
+
+  // Add the high half for the table index
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < NUM_CMUL; m++) begin
+      index[12*m +: 12] <= high_sum[m] + high_carry[m] + 12'(low_carry[m]);
     end
   end
 

@@ -10,21 +10,24 @@ module iqa_twiddle_init (
   output logic        done
 );
 
-  localparam int LastStep = 19;
+  localparam logic [5:0] LastTick = 6'd39;
 
   logic        running;
   logic        datapath_clk;
-  logic [8:0]  entry;
-  logic [4:0]  step;
+  logic [5:0]  tick;
+  logic [7:0]  pair;
   logic [4:0]  shift;
-  logic        loading;
-  logic        rotating;
-  logic        pairing;
-  logic signed [27:0] angle_step;
 
   logic signed [20:0] x;
   logic signed [20:0] y;
   logic signed [27:0] z;
+  logic signed [20:0] shifted_x;
+  logic signed [20:0] shifted_y;
+  logic signed [20:0] passed_x;
+  logic signed [20:0] passed_y;
+  logic signed [27:0] passed_z;
+  logic               counterclockwise;
+  logic signed [27:0] angle_step;
   logic [31:0]        even_entry;
   logic [15:0]        cosine;
   logic [15:0]        sine;
@@ -37,63 +40,59 @@ module iqa_twiddle_init (
     .gclk    (datapath_clk)
   );
 
-  // Count entries and steps
+  // Count the 40 cycles of each pair of entries
   always_ff @(posedge clk) begin
     if (rst) begin
       running     <= 1'b1;
-      entry       <= '0;
-      step        <= '0;
+      tick        <= LastTick;
+      pair        <= '1;
+      shift       <= '0;
       table_write <= 1'b0;
       done        <= 1'b0;
-      loading     <= 1'b1;
-      rotating    <= 1'b0;
-      pairing     <= 1'b0;
     end else begin
-      table_write <= running && (step == 5'(LastStep)) && entry[0];
+      table_write <= running && tick == 6'd37;
       if (running) begin
-        if (step == 5'(LastStep)) begin
-          step  <= '0;
-          entry <= entry + 9'd1;
-          if (entry == 9'd511) begin
-            running <= 1'b0;
-          end
+        if (tick == LastTick) begin
+          tick  <= '0;
+          pair  <= pair + 8'd1;
+          shift <= '0;
         end else begin
-          step <= step + 5'd1;
+          tick  <= tick + 6'd1;
+          shift <= 5'((tick + 6'd1) >> 1);
+        end
+        if (tick == 6'd37 && pair == 8'd255) begin
+          running <= 1'b0;
         end
       end
       if (table_write && !running) begin
         done <= 1'b1;
       end
-
-      // Decode the next step ahead of the datapath
-      loading  <= step == 5'(LastStep);
-      rotating <= step < 5'(LastStep - 1);
-      pairing  <= step == 5'(LastStep - 1);
     end
   end
 
-  // Look up the shift and angle of the next step
+  // The even and odd entry of a pair take turns in two register stages,
+  // so each micro-rotation has a cycle for its barrel shift and one for
+  // its add. Even entries rotate at the end of odd ticks.
   always_ff @(posedge datapath_clk) begin
-    shift      <= step;
-    angle_step <= angle(step);
+    shifted_x        <= x >>> shift;
+    shifted_y        <= y >>> shift;
+    passed_x         <= x;
+    passed_y         <= y;
+    passed_z         <= z;
+    counterclockwise <= !z[27];
+    angle_step       <= z[27] ? angle(shift) : -angle(shift);
   end
 
-  // Rotate one micro-step per cycle
+  // Load the next entry or rotate
   always_ff @(posedge datapath_clk) begin
-    if (loading) begin
+    if (tick == LastTick || tick == 6'd0) begin
       x <= 21'sd159188;
       y <= '0;
-      z <= {3'b000, entry, 16'h0000};
-    end else if (rotating) begin
-      if (!z[27]) begin
-        x <= x - (y >>> shift);
-        y <= y + (x >>> shift);
-        z <= z - angle_step;
-      end else begin
-        x <= x + (y >>> shift);
-        y <= y - (x >>> shift);
-        z <= z + angle_step;
-      end
+      z <= (tick == 6'd0) ? {3'b000, pair, 1'b1, 16'h0000} : {3'b000, 8'(pair + 8'd1), 1'b0, 16'h0000};
+    end else begin
+      x <= 21'(prefix_add(28'(passed_x), counterclockwise ? ~28'(shifted_y) : 28'(shifted_y), counterclockwise));
+      y <= 21'(prefix_add(28'(passed_y), counterclockwise ? 28'(shifted_x) : ~28'(shifted_x), !counterclockwise));
+      z <= 28'(prefix_add(passed_z, angle_step, 1'b0));
     end
   end
 
@@ -101,17 +100,31 @@ module iqa_twiddle_init (
   assign cosine = clamp(x);
   assign sine   = clamp(y);
 
-  // Pair even and odd entries into one word
+  // Pair the even and odd entry into one word
   always_ff @(posedge datapath_clk) begin
-    if (pairing) begin
-      if (entry[0]) begin
-        table_data    <= {sine, cosine, even_entry};
-        table_address <= entry[8:1];
-      end else begin
-        even_entry <= {sine, cosine};
-      end
+    if (tick == 6'd36) begin
+      even_entry <= {sine, cosine};
+    end
+    if (tick == 6'd37) begin
+      table_data    <= {sine, cosine, even_entry};
+      table_address <= pair;
     end
   end
+
+  function automatic logic [28:0] prefix_add(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
+    logic [27:0] generate_bits;
+    logic [27:0] propagate_bits;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 28; span = span * 2) begin
+      for (int i = 27; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return {generate_bits[27], a ^ b ^ {generate_bits[26:0], carry_in}};
+  endfunction
 
   function automatic logic [15:0] clamp(input logic signed [20:0] value);
     logic signed [20:0] rounded;
