@@ -164,10 +164,79 @@ are recorded in runs/.
        figure.
      - the static IR drop check at the workload's power
 
+   * - 18
+     - Mixed prefixes in one stream. A 0.5 ms slot at 122.88 Msps is one
+       symbol with a 352-sample prefix and 13 with 288. A loop that always
+       added 4,384 samples would take the long symbol's angle and start its
+       transform 64 samples early, and the short symbols after it would
+       carry up to 64 products of non-prefix samples.
+     - serious
+     - None needed. The loop decides the prefix for every symbol from the
+       passing count and adds 64 after a long one, with no timing error.
+       The plan now says that a stream may mix the two.
+     - ``freq_step``, whose stream 1 carries whole slots with 352-sample
+       prefixes on symbols 3 and 17 and 13 of 288 between (lock held, every
+       record's LONG, frequency and timing as the model gives, and the next
+       END 4,448 samples after a long symbol)
+   * - 19
+     - Apply in acquisition. A plateau threshold too high for the signal is
+       applied, and the stream stays in acquisition. If an apply waited for
+       a symbol boundary, the corrected threshold would never be taken.
+     - serious
+     - None needed. The bridge takes an apply at once in any state of the
+       loops. The interface specification now says so.
+     - ``power_min`` (PLATEAU_THR 255 with POWER_MIN 0x1FFFF gives no record
+       and no lock, then the case's thresholds are applied in acquisition
+       and both streams lock). THR alone cannot stop a signal at 30 dB SNR.
+   * - 20
+     - Configuration after a core reset alone. Non-default thresholds and
+       windows are applied and ``rst_core_n`` is pulsed. The core's copy
+       returns to the reset values while the registers still read back the
+       programmed ones, and nothing sends them again.
+     - serious
+     - The core reset sets a load level. The bridge sends the registers'
+       current values ahead of any other command, and ``CORE_READY`` rises
+       only after the load. A core reset during the load makes the fabric
+       side drop the request and send it again.
+     - ``reset_core`` on the case ``resets``, which sets WINDOW 320,
+       PLATEAU_THR 144, POWER_MIN 24, LOCK_COUNT 1 and OCC_THR 0x2000 (no
+       apply after the core reset, the registers read back, and records,
+       lock after one hit and accumulators as the model gives)
+   * - 21
+     - Power-up state of the record output and the AHB flag. The record
+       output stage defers its reset to finish the beat on offer, so random
+       power-up state can offer a random beat, or a TLAST beat without
+       ABORT. In four-state simulation the unknown state blocks its own
+       reset. The AHB slave took a low ``ahb_hready`` in the reset's last
+       cycle as a stalled access, which ends an idle data phase with ERROR
+       when the interconnect's HREADY comes from this slave.
+     - serious
+     - All three resets must overlap at power-up. The core and fabric
+       domains synchronize the other two reset ports and clear the output
+       stage and a new AHB data-phase flag at once when all three are in
+       effect. Open transfers are finished only when a domain is reset
+       alone.
+     - ``make check-reset-x`` (four-state, every flop unknown), the
+       power-up check at the start of every bench run (outputs idle with
+       ``m_rec_tready`` low), and ``reset_core`` for a core reset alone
+       with a beat on offer
+   * - 22
+     - Record FIFO full. With both streams locked and ``m_rec_tready`` low
+       for four symbol periods, eight records meet a four-record FIFO.
+     - minor
+     - None needed. The new record is dropped whole and counted in
+       ``REC_DROPPED`` with the ``REC_DROP`` interrupt, and the beat on
+       offer does not change. The plan now counts the record on offer as
+       one of the four, so four of the eight are dropped.
+     - ``protocol`` (``m_rec_tready`` low for four symbol periods, eight
+       records, the four oldest kept intact and in order, four dropped and
+       counted with ``REC_DROP`` set, and the waiting beat unchanged)
+
 The bench runs named above all pass on the RTL of commit fd501f3 (run 02
 in runs/). Not yet run: the loop-latency measurement as a script of the
 project (the correlator's unit test measured 17 and 18 cycles), the
 four-state reset simulation and gate-level simulation (finding 12), global
 routing of the bank row (finding 15), the CORDIC's placed path (finding 16,
 whose unit sits among the failing endpoints of run 03) and the IR drop at
-the workload's power (finding 17).
+the workload's power (finding 17). Findings 18 to 22 come from a second
+reading of the plan against the RTL and have no covering bench run yet.

@@ -205,9 +205,17 @@ and stream 1 one cycle later.
    ``f = z >>> 12``, a 16-bit signed number in units of 2^-28 turn per
    sample (0.458 Hz).
 
-Two dependent micro-rotations do not fit one cycle at LVT, so each of the
-eight stages computes its second rotation for both signs and selects by the
-first.
+Two dependent micro-rotations do not fit one cycle at LVT, so no stage
+waits for its first rotation. The shifted result of the first rotation
+equals its terms shifted apart plus the carry out of their low bits, so
+both outcomes of the second rotation are each one sum of four terms taken
+straight from the stage's inputs, and the sign of the first rotation only
+selects between them.
+
+The bit length in step 1 is taken from the ones' complement of each part in
+the arbitration cycle, which keeps a negation out of that cycle. That length
+is one short only when a part is exactly ``-2^b`` for the length ``b``
+found, and the normalization cycle then shifts one bit further.
 
 Tracking loop
 -------------
@@ -245,6 +253,13 @@ saturating at 255) and finds the first passing sample with the largest
   and the miss count rises; at ``MISS_COUNT`` misses lock clears and the
   loop returns to acquisition from the next sample.
 
+The prefix length is decided for every symbol on its own, so a stream may
+mix them. A 0.5 ms NR slot at 30 kHz spacing is 61,440 samples and has one
+symbol with a 352-sample prefix followed by 13 with 288. The 64 samples
+added after a long symbol put the next prediction on the end of the short
+symbol that follows, and a long symbol gives no timing error, so the short
+symbols after it keep their timing and frequency words.
+
 For a long prefix ``e_k`` lies 64 samples before the symbol's true end, on
 the flat top. Its frequency estimate at ``e_k`` is still over a fully
 coherent window, and the transform window ``e_k - 4095`` to ``e_k`` then
@@ -277,16 +292,20 @@ loaded by the clock edge at the end of cycle 18 at the latest.
    * - 0
      - sample popped, prefetched r(n-4096), r(n-L), r(n-L-4096) ready
    * - 1
-     - sample registered by the delay line
-   * - 2 to 4
-     - operands registered, entering, leaving and power products through
-       one shared set of multipliers
+     - sample registered by the delay line, entering operands registered
+   * - 2
+     - entering partial products reduced to two rows, leaving operands
+       registered
+   * - 3
+     - entering products added and scaled, leaving partial products reduced
+   * - 4
+     - leaving products added and scaled
    * - 5
-     - moving sums updated
+     - moving sums updated, index compared with ``e_k`` by the loop
    * - 6
-     - CORDIC arbitration (the second stream waits one cycle)
+     - CORDIC arbitration and bit length (the second stream waits one cycle)
    * - 7
-     - normalization to 18 bits
+     - normalization to 18 bits and pre-rotation
    * - 8 to 15
      - 16 micro-rotations in eight stages
    * - 16
@@ -294,10 +313,23 @@ loaded by the clock edge at the end of cycle 18 at the latest.
    * - 17
      - frequency word loaded into the NCO (18 for the second stream)
 
-The multipliers start from registers, because a multiplier behind the
-operand select did not fit the cycle, and that costs the two spare cycles
-of the first budget: the second stream's word arrives in the last cycle
-allowed.
+Each step is the register written at the end of its cycle. The multipliers
+start from registers, because a multiplier behind the operand select did not
+fit the cycle, and each product takes two cycles. The partial products are
+reduced to two rows in carry-save form, and the carry-propagate add follows
+in the next cycle.
+
+The correlator asserts ``sum_valid`` in the cycle at whose end it writes the
+sums, so the loop compares the index while the sums are updated, and the
+CORDIC reads them in the next cycle. The extra multiplier cycle therefore
+costs no loop latency, and the second stream's word still arrives in the
+last cycle allowed. A simulation of the correlators, loops and CORDIC with
+both streams' samples popped in the same cycle gives 17 cycles for stream 0
+and 18 for stream 1.
+
+The plateau test and the power sum are not on this path. The power sum is
+updated in cycle 6, and the test result reaches the loop seven cycles after
+the moving sums, long before the loop needs it at ``e_k + 127``.
 
 NCO and derotation
 ------------------
@@ -307,6 +339,13 @@ transform window (``j = 0`` for sample ``e_k - 4095``) has phase
 ``ph(j) = j*f mod 2^28`` with ``f`` sign-extended, and table index
 ``p(j) = ((ph(j) + 2^15) >> 16) mod 4096``. The derotated sample is
 ``x * W^p`` with ``W = exp(-2 pi i / 4096)``.
+
+The NCO keeps the phase of each multiplier lane in carry-save form, so an
+advance costs one full-adder level, and resolves the table index over the
+next two cycles. The load pass therefore looks up the twiddles of a group
+two cycles after it accepts the samples, and the samples wait five cycles
+in all before they meet their twiddles. This adds two cycles to every
+transform.
 
 Twiddles
 --------
@@ -339,11 +378,22 @@ y -= x_old >>> i, z += A(i). ``C(t) = clamp((x + 4) >>> 3, 0, 32767)`` and
 {S(2w+1), C(2w+1), S(2w), C(2w)}, 16 bits each, bit 63 first. Every table
 holds the same 256 words.
 
+The two entries of a word are rotated in turns. The barrel shift of a
+micro-rotation takes one cycle and its additions the next, while the other
+entry is shifted. A word takes 40 cycles, and the tables are full 10,240
+cycles after a core reset.
+
 Complex products round half up: for data (a, b) and twiddle (c, s),
 
 * derotation: ``(sat16((a*c + b*s + 2^14) >>> 15), sat16((b*c - a*s + 2^14) >>> 15))``
 * butterfly twiddle: ``(sat16((a*c + b*s + 2^16) >>> 17), sat16((b*c - a*s + 2^16) >>> 17))``,
   which also takes the stage's scaling by 1/4
+
+The multiplier Booth-encodes the twiddle as it leaves the table. Each part
+of a product is 16 Booth rows with the rounding constant, reduced to four
+rows in carry-save form in the first cycle and added in the second, and the
+third cycle scales and saturates. The squarers of stage 5 form each bin
+power in the same way in two cycles.
 
 Transform
 ---------
@@ -474,8 +524,12 @@ Records
 
 A record is two 64-bit beats, identity and timing first, frequency and
 quality second with TLAST. The fields are in the interface specification.
-The formatter keeps four records; a record that finds the FIFO full is
-dropped and counted.
+The formatter keeps four records, counting the one whose beats are on offer
+until its second beat is taken. A record that finds the FIFO full is
+dropped whole and counted in ``REC_DROPPED``, and the ``REC_DROP``
+interrupt bit is set. When both streams deliver a record in the same cycle
+and only one place is free, stream 0's record is kept. The beat on offer
+never changes while ``m_rec_tvalid`` is high, and a drop never touches it.
 
 Clocks, resets and modes
 ------------------------
@@ -497,13 +551,17 @@ Clocks, resets and modes
      - AHB-Lite, register file, interrupt
 
 The three clocks are asynchronous. The crossings are the two sample FIFOs
-(Gray pointers, flush levels), the bridge handshake with held data, the
-synchronized status levels and the resets. Each gets a ``set_max_delay``
+(Gray pointers, flush levels), the bridge handshake with held data and its
+load levels, the synchronized status levels and the reset ports, which are
+also brought to the domains that check for power-up. Each gets a ``set_max_delay``
 with ``set_false_path -hold`` in the constraints, never a clock group.
 
-Each domain has its own active-low reset, synchronized by two flops in its
-domain and used as a synchronous reset, so every functional flop can be a
-scan flop. Clocks run during reset. A clock gate's enable is ORed with its
+Each domain has its own active-low reset, synchronized by three flops in
+its domain and used as a synchronous reset, so every functional flop can be
+a scan flop. Clocks run during reset. The look-ahead reset that holds
+``s_smp_tready`` and ``ahb_hreadyout`` low in the first reset cycle is taken
+from the second stage, because a first synchronizer stage may feed only the
+second. A clock gate's enable is ORed with its
 domain's reset, so gated flops see the reset, and each gated unit keeps its
 control state on the free-running clock.
 
@@ -512,12 +570,32 @@ A reset of one domain alone does the following:
 * core: both FIFOs are flushed, the loops lose lock, the accumulators are
   cleared and the twiddle tables refilled, and the record output stage
   first finishes the beat on offer, closing a cut record with a second beat
-  that has TLAST and the abort bit, before it takes the reset.
+  that has TLAST and the abort bit, before it takes the reset. The core's
+  copy of the configuration returns to the reset values and is then loaded
+  from the register file through the bridge, as an apply that software did
+  not write. ``STATUS.CORE_READY`` rises only after the load.
 * sample: ``s_smp_tready`` is low, both FIFOs are flushed and both loops
   drop to acquisition (the flush restarts the correlators).
 * fabric: the register file returns to its reset values, and the core
   keeps running on its own copy of the configuration until software writes
-  and applies a new one.
+  and applies a new one or the core is reset. The AHB-Lite slave
+  remembers a transfer stalled in its data phase and ends it with ERROR
+  after the reset.
+
+The core asks for its load with a level that is set by the core reset and
+cleared when the copy arrives. The bridge's fabric side sends the load
+ahead of every other command and without waiting for ``CORE_READY``. If
+the core is reset again after the load request reached it, the core waits
+for the request to fall, as after every reset, and reports this with a
+second level, on which the fabric side drops the request and sends the load
+again.
+
+At power-up all three resets overlap. Each of the core and fabric domains
+synchronizes the other two reset ports with a two-flop level synchronizer,
+and when its own reset and both others are in effect, the record output
+stage and the AHB-Lite data-phase flag are cleared at once. Their deferred
+reset cannot be used at power-up because it starts from their own state,
+which is random in silicon and unknown in simulation.
 
 A FIFO is flushed by a four-phase handshake. The side in reset raises a
 flush level and holds it until the other side echoes it, the other side

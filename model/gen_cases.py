@@ -46,14 +46,19 @@ class Case:
     long_min: int = 190
     lock_cfg: int = 0x2131
     occ_thr: int = 0x1000
+    thr: int = 128
+    power_min: int = 16
     injection: Injection = None
+    longs: tuple = ((LONG_SYMBOL,), (LONG_SYMBOL,))
 
 
 CASES = [
     Case("workload", seed=101),
-    Case("freq_step", seed=102,
+    # Give stream 1 a whole NR slot, one 352-sample prefix and 13 of 288, and the start of the next
+    Case("freq_step", seed=102, symbols=18,
          offsets=(((0, 2000.0), (6, -4000.0)), ((0, -3000.0),)),
-         injection=Injection(mask=0x04, stream=1, symbol=6, offset=-2048)),
+         injection=Injection(mask=0x04, stream=1, symbol=6, offset=-2048),
+         longs=((LONG_SYMBOL,), (3, 17))),
     Case("skew_late", seed=103, skew=256),
     Case("skew_early", seed=104, skew=-256),
     Case("rb_edges", seed=105, occupancy="edges", occ_thr=0x10000),
@@ -61,7 +66,9 @@ CASES = [
     Case("ecc", seed=106, symbols=10,
          injection=Injection(mask=0x21, stream=0, symbol=3, offset=model.SEARCH_AFTER + 600 - 288)),
     Case("window_change", seed=107, window2=320),
-    Case("resets", seed=108, symbols=10),
+    # Keep the window, thresholds and lock count off their reset values, so that a core
+    # that loses them in a core reset gives other records
+    Case("resets", seed=108, symbols=10, window=320, thr=144, power_min=24, occ_thr=0x2000),
     # Lead stream 1 by more than the 256-sample guard so that its reservations overlap stream 0's.
     # Sample n lies in delay line macro n mod 3, and the injected sample goes to macro 0.
     Case("skew_over", seed=109, skew=-400,
@@ -92,10 +99,10 @@ class Layout:
         return self.lengths[self.index(k)] == model.FFT_SIZE + model.LONG_PREFIX
 
 
-def make_layout(symbols, into):
+def make_layout(symbols, into, longs=(LONG_SYMBOL,)):
     lengths = []
     for k in range(-1, symbols + 1):
-        prefix = model.LONG_PREFIX if k == LONG_SYMBOL else model.SHORT_PREFIX
+        prefix = model.LONG_PREFIX if k in longs else model.SHORT_PREFIX
         lengths.append(model.FFT_SIZE + prefix)
     starts = list(np.cumsum([0] + lengths[:-1]))
     ends = [start + length - 1 for start, length in zip(starts, lengths)]
@@ -262,14 +269,16 @@ def stimulus_length(case, layouts):
 
 def build_beats(signals, count):
     beats = []
-    frame = [signal.layout.starts[signal.layout.index(LONG_SYMBOL)] - signal.layout.offset
-             for signal in signals]
+    frames = [{start - signal.layout.offset
+               for start, length in zip(signal.layout.starts, signal.layout.lengths)
+               if length == model.FFT_SIZE + model.LONG_PREFIX}
+              for signal in signals]
     for i in range(count):
         for stream, signal in enumerate(signals):
             position = signal.layout.offset + i
             word = ((int(signal.samples_q[position]) & 0xFFFF) << 16) \
                 | (int(signal.samples_i[position]) & 0xFFFF) | (stream << 32)
-            if i == frame[stream]:
+            if i in frames[stream]:
                 word |= 1 << 33
             beats.append(word)
     return beats
@@ -277,7 +286,8 @@ def build_beats(signals, count):
 
 def case_config(case, window=None):
     injection = case.injection
-    return model.Config(window=window or case.window, long_min=case.long_min,
+    return model.Config(window=window or case.window, thr=case.thr, power_min=case.power_min,
+                        long_min=case.long_min,
                         lock_cfg=case.lock_cfg, occ_thr=case.occ_thr, acc_en=1,
                         inj_mask=injection.mask if injection else 0,
                         inj_stream=injection.stream if injection else 0,
@@ -325,8 +335,8 @@ def write_lines(path, lines):
 
 
 def generate(case, out_root):
-    layouts = [make_layout(case.symbols, INTO_FIRST),
-               make_layout(case.symbols, INTO_FIRST - case.skew)]
+    layouts = [make_layout(case.symbols, INTO_FIRST, case.longs[0]),
+               make_layout(case.symbols, INTO_FIRST - case.skew, case.longs[1])]
     config = case_config(case)
     windows = [config] + ([case_config(case, case.window2)] if case.window2 else [])
     signals = []

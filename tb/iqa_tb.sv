@@ -9,6 +9,8 @@ module iqa_tb;
   localparam int  RBS           = 273;
   localparam int  ACC_WORDS     = 2 * RBS;
   localparam int  LONG_SYMBOL   = 4448;
+  localparam int  SHORT_SYMBOL  = 4384;
+  localparam int  RESET_STAGES  = 3;
   // Engine bound at NUM_CMUL = 2
   localparam int  T_MAX         = 12288;
   localparam int  DUE_0         = 32;
@@ -145,9 +147,22 @@ module iqa_tb;
     .scan_out      (scan_out)
   );
 
+  // Reset levels as each domain's synchronizer sees them
+  logic [RESET_STAGES-1:0] core_sync = '1;
+  logic [RESET_STAGES-1:0] sample_sync = '1;
+  logic [RESET_STAGES-1:0] fabric_sync = '1;
+
+  always @(posedge clk_core)   core_sync   <= {core_sync[RESET_STAGES-2:0], !rst_core_n};
+  always @(posedge clk_sample) sample_sync <= {sample_sync[RESET_STAGES-2:0], !rst_sample_n};
+  always @(posedge clk_fabric) fabric_sync <= {fabric_sync[RESET_STAGES-2:0], !rst_fabric_n};
+
+  wire core_in_reset   = core_sync[RESET_STAGES-1];
+  wire sample_in_reset = sample_sync[RESET_STAGES-1];
+  wire fabric_in_reset = fabric_sync[RESET_STAGES-1];
+
   iqa_tb_ahb ahb (
     .clk       (clk_fabric),
-    .rst_n     (rst_fabric_n),
+    .in_reset  (fabric_in_reset),
     .live      (live),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -199,19 +214,6 @@ module iqa_tb;
       finish_run();
     end
   end
-
-  // Reset levels as each domain's synchronizer sees them
-  logic [1:0] core_sync = 2'b11;
-  logic [1:0] sample_sync = 2'b11;
-  logic [1:0] fabric_sync = 2'b11;
-
-  always @(posedge clk_core)   core_sync   <= {core_sync[0], !rst_core_n};
-  always @(posedge clk_sample) sample_sync <= {sample_sync[0], !rst_sample_n};
-  always @(posedge clk_fabric) fabric_sync <= {fabric_sync[0], !rst_fabric_n};
-
-  wire core_in_reset   = core_sync[1];
-  wire sample_in_reset = sample_sync[1];
-  wire fabric_in_reset = fabric_sync[1];
 
   int      aborts = 0;
   bit      abort_allowed = 0;
@@ -925,15 +927,25 @@ module iqa_tb;
   //--------------------------------------------------------------------------
 
   task automatic reset_all();
+    rec_hold = 1;
     rst_core_n = 0;
     rst_sample_n = 0;
     rst_fabric_n = 0;
-    repeat (6) @(negedge clk_fabric);
+    repeat (9) @(negedge clk_sample);
 
     // Judge outputs once every reset has acted
     wait (core_in_reset && sample_in_reset && fabric_in_reset);
     repeat (4) @(negedge clk_fabric);
     live = 1;
+
+    // Overlapping resets clear the record stage at once, even with the port held
+    @(negedge clk_core);
+    if (m_rec_tvalid !== 1'b0) fail($sformatf("m_rec_tvalid is %b with all three resets in effect and m_rec_tready low", m_rec_tvalid));
+    if (s_smp_tready !== 1'b0) fail($sformatf("s_smp_tready is %b with all three resets in effect", s_smp_tready));
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("hreadyout/hresp/irq are %b/%b/%b with all three resets in effect", ahb_hreadyout, ahb_hresp, irq));
+    rec_hold = 0;
+    note("outputs idle with all three resets in effect");
 
     @(negedge clk_sample);
     rst_sample_n = 1;
@@ -1328,22 +1340,6 @@ module iqa_tb;
     return target;
   endfunction
 
-  // The record after the largest frequency step of stream 0
-  function automatic longint freq_step_target();
-    int best = 0;
-    int step = 0;
-    for (int i = 1; i < rec_lines[0].size(); i++) begin
-      int change = $signed(rec_lines[0][i][79:64]) - $signed(rec_lines[0][i - 1][79:64]);
-      if (change < 0) change = -change;
-      if (change > step) begin
-        step = change;
-        best = i;
-      end
-    end
-    if (best + 1 >= rec_lines[0].size()) return -1;
-    return longint'(rec_lines[0][best + 1][63:32]);
-  endfunction
-
   // The first record that carries the ECC flag
   function automatic longint ecc_target();
     int s = cfg["inj_stream"] & 1;
@@ -1388,7 +1384,6 @@ module iqa_tb;
     bit          whole;
 
     case (test_name)
-      "freq_step":        target = freq_step_target();
       "ecc":              target = ecc_target();
       "skew", "rb_edges": target = xform_target(3);
       "skew_over":        target = xform_target(3, 10);
@@ -1448,6 +1443,8 @@ module iqa_tb;
       note($sformatf("skipped records: %0d on stream 0, %0d on stream 1", skipped[0], skipped[1]));
     end
 
+    if (test_name == "freq_step") check_slot(1);
+
     if (test_name == "skew") begin
       for (int s = 0; s < 2; s++)
         foreach (history[s][i])
@@ -1484,6 +1481,37 @@ module iqa_tb;
         fail($sformatf("both streams' transforms take %0d cycles, the budget is below %0d", total, TRANSFORM_BUDGET));
     end
   endtask
+
+  // A stream with whole NR slots holds lock through each long prefix and steps
+  // 4,448 samples after it, 4,384 plus the timing correction after a short one
+  function automatic void check_slot(int s);
+    int first = -1;
+    int longs = 0;
+    int expected_longs = 0;
+    foreach (history[s][i]) if (first < 0 && history[s][i].beat0[6]) first = i;
+    if (first < 0) begin
+      fail($sformatf("stream %0d never locked in the slot run", s));
+      return;
+    end
+    for (int i = first; i < history[s].size(); i++) begin
+      logic [63:0] b0 = history[s][i].beat0;
+      if (!b0[6] || !b0[8]) fail($sformatf("stream %0d lost lock or missed in the slot: %s", s, describe(b0, history[s][i].beat1)));
+      if (b0[7]) longs++;
+      if (i + 1 < history[s].size()) begin
+        longint step = longint'(history[s][i + 1].beat0[63:32]) - longint'(b0[63:32]);
+        longint want = b0[7] ? LONG_SYMBOL : SHORT_SYMBOL + ($signed(history[s][i].beat1[55:40]) >>> ((cfg["lock_cfg"] >> 8) & 15));
+        if (step != want)
+          fail($sformatf("stream %0d: next END %0d samples after %s, expected %0d", s, step, describe(b0, history[s][i].beat1), want));
+      end
+    end
+    foreach (sym_lines[s][i])
+      if (sym_lines[s][i][56] && longint'(sym_lines[s][i][31:0]) >= longint'(history[s][first].beat0[63:32]) &&
+          longint'(sym_lines[s][i][31:0]) <= longint'(history[s][$].beat0[63:32]))
+        expected_longs++;
+    if (longs != expected_longs || longs < 2)
+      fail($sformatf("stream %0d: %0d long records while locked, the symbol table has %0d (at least 2 needed)", s, longs, expected_longs));
+    note($sformatf("stream %0d slot pattern: %0d locked records, %0d long, lock held", s, history[s].size() - first, longs));
+  endfunction
 
   // Accumulator word pairs read while the transforms update them
   typedef struct { int s; int r; } word_t;
@@ -1646,15 +1674,45 @@ module iqa_tb;
     acc_read(0, probe, word);
     if (word != 0) fail($sformatf("accumulator of stream 0 RB %0d is %h after the core reset", probe, word));
 
-    // The core's copy of the configuration went with the reset
-    apply_config(0);
-    note("configuration applied again, stimulus resumed");
+    // The core reloads the register file before CORE_READY, so no apply follows.
+    // The case's configuration is off its reset values in every field the records show.
+    check_case_config("after the core reset");
+    note("no apply after the core reset, stimulus resumed");
     stim_pause = 0;
 
     target = relock_target(flush_end_count[0], cfg["window"], lock_count());
     stop_after(target < 0 ? stim.size() * 2 : target + 300, "one transform after relock");
     drain();
     after_disturbance_checks();
+    for (int s = 0; s < 2; s++) check_lock_count(s);
+  endtask
+
+  // Lock follows LOCK_COUNT hits from the start of tracking after the reset
+  function automatic void check_lock_count(int s);
+    int hits = 0;
+    for (int i = life_start[s]; i < history[s].size(); i++) begin
+      logic [63:0] b0 = history[s][i].beat0;
+      if (history[s][i].epoch != 1 || !b0[8]) break;
+      hits++;
+      if (b0[6] != (hits >= lock_count())) begin
+        fail($sformatf("stream %0d: LOCK %0d after %0d hits with LOCK_COUNT %0d: %s", s, b0[6], hits,
+                       lock_count(), describe(b0, history[s][i].beat1)));
+        break;
+      end
+    end
+    if (hits == 0) fail($sformatf("stream %0d: no hit after the core reset", s));
+  endfunction
+
+  task automatic check_case_config(input string when);
+    logic [31:0] ctrl;
+    expect_reg(REG_WINDOW, cfg["window"], {"WINDOW ", when});
+    expect_reg(REG_PLATEAU_THR, cfg["thr"], {"PLATEAU_THR ", when});
+    expect_reg(REG_POWER_MIN, cfg["power_min"], {"POWER_MIN ", when});
+    expect_reg(REG_LONG_MIN, cfg["long_min"], {"LONG_MIN ", when});
+    expect_reg(REG_LOCK_CFG, cfg["lock_cfg"], {"LOCK_CFG ", when});
+    expect_reg(REG_OCC_THR, cfg["occ_thr"], {"OCC_THR ", when});
+    reg_read(REG_CTRL, ctrl);
+    if (ctrl[1:0] != 2'b00) fail($sformatf("CTRL reads 0x%08h %s, expected APPLY and ACC_CLEAR low", ctrl, when));
   endtask
 
   function automatic void require_new_epoch(bit need_transform);
@@ -1791,16 +1849,21 @@ module iqa_tb;
     end
   endtask
 
-  // A POWER_MIN above any window energy of 16-bit samples keeps both streams in acquisition
+  // Thresholds too high for the signal keep both streams in acquisition, and the
+  // correct ones must be taken there, with no symbol boundary to wait for.
+  // PLATEAU_THR alone cannot do it: at 30 dB SNR the peak still passes at 255,
+  // so POWER_MIN goes above any window energy of 16-bit samples as well.
   task automatic run_power_min();
     longint      pause;
     longint      target;
     logic [31:0] status;
 
+    reg_write(REG_PLATEAU_THR, 32'hFF);
     reg_write(REG_POWER_MIN, 32'h1_FFFF);
     apply_config(0);
+    expect_reg(REG_PLATEAU_THR, 32'hFF, "PLATEAU_THR after the change");
     expect_reg(REG_POWER_MIN, 32'h1_FFFF, "POWER_MIN after the change");
-    note("POWER_MIN set to 0x1FFFF");
+    note("PLATEAU_THR set to 255 and POWER_MIN to 0x1FFFF");
 
     // Drive two symbols past the first valid output, then pause where a restart is clean
     pause = 4096 + cfg["window"] + 2 * LONG_SYMBOL;
@@ -1808,26 +1871,30 @@ module iqa_tb;
     stim_stop = lines_for_count(pause);
     wait_drive_done();
     #(400 * SAMPLE_PERIOD);
-    if (records_seen != 0) fail($sformatf("%0d records with POWER_MIN at 0x1FFFF", records_seen));
+    if (records_seen != 0) fail($sformatf("%0d records with the thresholds too high", records_seen));
     reg_read(REG_STATUS, status);
-    if (status[4:1] != 0) fail($sformatf("STATUS is 0x%08h with POWER_MIN at 0x1FFFF, expected no lock or tracking", status));
+    if (status[4:1] != 0) fail($sformatf("STATUS is 0x%08h with the thresholds too high, expected no lock or tracking", status));
     for (int s = 0; s < 2; s++)
-      expect_reg(stream_reg(s, RECORDS), 32'h0, $sformatf("RECORDS of stream %0d with POWER_MIN at 0x1FFFF", s));
+      expect_reg(stream_reg(s, RECORDS), 32'h0, $sformatf("RECORDS of stream %0d with the thresholds too high", s));
     note($sformatf("no plateau in %0d samples", accepted[0]));
 
-    // Restore the case's value and expect the loops to lock again
+    // Apply the case's thresholds in acquisition and expect the loops to lock
+    reg_write(REG_PLATEAU_THR, cfg["thr"]);
     reg_write(REG_POWER_MIN, cfg["power_min"]);
     for (int s = 0; s < 2; s++) begin
       epoch[s] = 1;
       offset[s] = 0;
     end
     apply_config(0);
-    note($sformatf("POWER_MIN restored to %0d at sample %0d", cfg["power_min"], accepted[0]));
+    note($sformatf("PLATEAU_THR %0d and POWER_MIN %0d applied in acquisition at sample %0d", cfg["thr"],
+                   cfg["power_min"], accepted[0]));
 
-    target = relock_target(accepted[0], cfg["window"], 0);
-    stop_after(target < 0 ? stim.size() * 2 : target + 300, "first record after relock");
+    target = relock_target(accepted[0], cfg["window"], lock_count() - 1);
+    stop_after(target < 0 ? stim.size() * 2 : target + 300, "a locked record after the good thresholds");
     drain();
     after_disturbance_checks(0);
+    for (int s = 0; s < 2; s++)
+      if (locked_seen[s][1] == 0) fail($sformatf("stream %0d never locked after the good thresholds were applied", s));
   endtask
 
   // Register and interrupt behaviour, a fabric reset, then back-pressure until records drop
@@ -1919,14 +1986,17 @@ module iqa_tb;
     note("lock interrupt seen");
     while (!(locked_seen[0][0] > 0 && locked_seen[1][0] > 0) && !drive_done()) #(100.0);
 
-    // Hold the record port until six records are made, two more than the FIFO keeps
+    // Hold the record port for four symbol periods, so eight records meet a FIFO of four
     drop_allowed = 1;
     rec_hold = 1;
     held_before = records_made();
+    hold_start = $realtime;
     note("record port held");
     fabric_reset_test();
     held_high_test();
-    while (records_made() - held_before < 6 && !drive_done()) #(1000.0);
+    while (records_made() - held_before < 8 && !drive_done()) #(1000.0);
+    if (records_made() - held_before < 8) fail($sformatf("only %0d records made during the hold", records_made() - held_before));
+    hold_end = $realtime;
     rec_hold = 0;
     note($sformatf("record port released after %0d records were made", records_made() - held_before));
 
@@ -1938,6 +2008,7 @@ module iqa_tb;
     for (int s = 0; s < 2; s++) dropped[s] += records_made_by(s) - rec_next[s];
     if (dropped[0] + dropped[1] == 0) fail("no record was dropped during the back-pressure");
     note($sformatf("records dropped: %0d on stream 0, %0d on stream 1", dropped[0], dropped[1]));
+    check_drops_newest();
     reg_read(REG_IRQ_STATUS, pending);
     if (!pending[8]) fail($sformatf("IRQ_STATUS.REC_DROP not set after drops (0x%08h)", pending));
     check_counters();
@@ -1949,6 +2020,44 @@ module iqa_tb;
           acc_add_symbol(s, sym_of_end[s][longint'(rec_lines[s][i][63:32])]);
     compare_acc("the transformed lines of rec_s*.hex");
   endtask
+
+  realtime hold_start = 0;
+  realtime hold_end = 0;
+
+  // Window close time of a model record, or -1 before the driven samples
+  function automatic realtime close_time(int s, logic [127:0] line);
+    longint close = longint'(line[63:32]) + 127;
+    if (close >= accept_time[s].size()) return -1;
+    return accept_time[s][close];
+  endfunction
+
+  // A full FIFO drops the new record whole: the kept ones are the oldest of the
+  // hold, and the record on offer counts as one of the four
+  function automatic void check_drops_newest();
+    realtime newest_kept = 0;
+    realtime oldest_dropped = 0;
+    int      made = 0;
+    int      kept = 0;
+    for (int s = 0; s < 2; s++)
+      foreach (rec_lines[s][i]) begin
+        realtime close = close_time(s, rec_lines[s][i]);
+        bit      delivered = 0;
+        if (close < hold_start || close > hold_end) continue;
+        made++;
+        foreach (history[s][h]) if (history[s][h].beat0 == rec_lines[s][i][63:0]) delivered = 1;
+        if (delivered) begin
+          kept++;
+          if (close > newest_kept) newest_kept = close;
+        end else if (oldest_dropped == 0 || close < oldest_dropped) begin
+          oldest_dropped = close;
+        end
+      end
+    note($sformatf("back-pressure: %0d records closed during the hold, %0d kept", made, kept));
+    if (made < 8) fail($sformatf("only %0d records closed during the hold", made));
+    if (kept != 4) fail($sformatf("%0d of the records made during the hold were kept, expected 4", kept));
+    if (oldest_dropped != 0 && oldest_dropped < newest_kept)
+      fail($sformatf("a record closed at %0.1f ns was dropped while a later one (%0.1f ns) was kept", oldest_dropped, newest_kept));
+  endfunction
 
   // Records whose search windows have closed on the driven samples
   function automatic int records_made_by(int s);

@@ -4,7 +4,7 @@
 
 module iqa_tb_ahb (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        in_reset,
   input  logic        live,
 
   output logic        hsel,
@@ -41,11 +41,6 @@ module iqa_tb_ahb (
     errors++;
     $display("FAIL [%0.3f us] AHB: %s", $realtime / 1000.0, text);
   endfunction
-
-  // Reset level seen by the slave (two-flop synchronizer)
-  logic [1:0] sync = 2'b11;
-  always @(posedge clk) sync <= {sync[0], !rst_n};
-  wire in_reset = sync[1];
 
   // Claim and release the bus in order of request
   int ticket_next = 0;

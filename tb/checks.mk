@@ -1,0 +1,67 @@
+# Own checks: loop latency and four-state reset
+
+CHECKS_OUT   ?= $(BUILD)/checks
+CHECK_JOBS   ?= 4
+LATENCY_CASE ?= tests/cases/freq_step
+RESET_STAGES ?= 3
+
+LATENCY_DIR = $(CHECKS_OUT)/loop_latency
+LATENCY_BIN = $(LATENCY_DIR)/obj/loop_latency
+RESET_X_DIR = $(CHECKS_OUT)/reset_x
+RESET_X_VVP = $(RESET_X_DIR)/reset_x.vvp
+CHECK_RTL   = $(sort $(wildcard rtl/*.sv))
+
+.PHONY: checks check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative
+
+checks: check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative
+
+$(LATENCY_BIN): $(CHECK_RTL) tb/checks/loop_latency_tb.sv tb/checks/iqa_models.v tb/iqa_tb_ahb.sv
+	@mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(CHECK_JOBS) \
+	  --Mdir $(LATENCY_DIR)/obj --top-module loop_latency_tb -o loop_latency \
+	  tb/checks/iqa_models.v $(CHECK_RTL) tb/iqa_tb_ahb.sv tb/checks/loop_latency_tb.sv > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+
+check-loop-latency: $(LATENCY_BIN)
+	@echo "check-loop-latency: running on $(LATENCY_CASE), log in $(LATENCY_DIR)/run.log"
+	$(LATENCY_BIN) +case=$(LATENCY_CASE) | tee $(LATENCY_DIR)/run.log
+	@grep -q "^LOOP LATENCY PASS" $(LATENCY_DIR)/run.log
+
+# A limit of 12 cycles is below any loop that meets the specification, so the check must fail
+check-loop-latency-negative: $(LATENCY_BIN)
+	@echo "check-loop-latency-negative: limit 12 cycles, a failure is expected"
+	-$(LATENCY_BIN) +case=$(LATENCY_CASE) +limit=12 > $(LATENCY_DIR)/negative.log 2>&1
+	@grep -E "over the limit|^LOOP LATENCY" $(LATENCY_DIR)/negative.log
+	@grep -q "over the limit of 12" $(LATENCY_DIR)/negative.log && grep -q "^LOOP LATENCY FAIL" $(LATENCY_DIR)/negative.log \
+	  && echo "check-loop-latency-negative: PASS (failed as expected)" \
+	  || { echo "check-loop-latency-negative: FAIL (the limit was not enforced)"; exit 1; }
+
+# Icarus cannot read parts of the RTL (unpacked array parameters, '{default: ...}
+# on arrays), so Yosys writes it out as plain Verilog first. The only initial
+# blocks allowed there fill the constant tables that case statements become.
+$(RESET_X_DIR)/iqa_plain.v: $(CHECK_RTL) tb/checks/iqa_models.v
+	@mkdir -p $(RESET_X_DIR)
+	yosys -q -l $(RESET_X_DIR)/yosys.log -p "read_verilog -lib tb/checks/iqa_models.v; \
+	  read_slang $(CHECK_RTL) --top iqa; hierarchy -top iqa; proc; bwmuxmap; opt_clean; \
+	  write_verilog -noattr $@.tmp"
+	awk '/^ *initial begin/ {inside = 1; next} inside && /^ *end$$/ {inside = 0; next} \
+	  inside && !/proc_rom/ {print "initial value: " $$0; bad = 1} END {exit bad}' $@.tmp
+	mv $@.tmp $@
+
+$(RESET_X_VVP): $(RESET_X_DIR)/iqa_plain.v tb/checks/reset_x_tb.sv tb/checks/iqa_models.v
+	iverilog -g2012 -o $@ -s reset_x_tb tb/checks/iqa_models.v $(RESET_X_DIR)/iqa_plain.v tb/checks/reset_x_tb.sv
+
+check-reset-x: $(RESET_X_VVP)
+	@echo "check-reset-x: four-state power-up, log in $(RESET_X_DIR)/run.log"
+	timeout 900 vvp -n $(RESET_X_VVP) +stages=$(RESET_STAGES) | tee $(RESET_X_DIR)/run.log
+	@grep -q "^RESET X PASS" $(RESET_X_DIR)/run.log
+
+# With the core reset never asserted the core's outputs stay unknown, so the check must fail
+check-reset-x-negative: $(RESET_X_VVP)
+	@echo "check-reset-x-negative: core reset left high, a failure is expected"
+	-timeout 900 vvp -n $(RESET_X_VVP) +stages=$(RESET_STAGES) +skip_core_reset +run_us=5 > $(RESET_X_DIR)/negative.log 2>&1
+	@grep -E "^FAIL|^RESET X" $(RESET_X_DIR)/negative.log | head -5
+	@grep -q "m_rec_tvalid or m_rec_tlast is X" $(RESET_X_DIR)/negative.log && grep -q "^RESET X FAIL" $(RESET_X_DIR)/negative.log \
+	  && echo "check-reset-x-negative: PASS (failed as expected)" \
+	  || { echo "check-reset-x-negative: FAIL (unknown outputs were not caught)"; exit 1; }
