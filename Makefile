@@ -148,9 +148,15 @@ ci-flow: gpl
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci-early
 	$(OPENROAD) -python flow/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(WORK)/floorplan/floorplan.json flow/config.mk
 
+# Clock insertion delay and skew at the port registers of a stage's database
+CLOCKS_DB ?= 6_final
+check-clocks:
+	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
+	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.75 IQA_SKEW_LIMIT=0.05
+
 # Timing and cell mix of a stage's database: make timing-report DB=3_5_place_dp.odb
 DB ?= 3_5_place_dp.odb
-.PHONY: timing-report
+.PHONY: timing-report check-clocks
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_timing.tcl IQA_REPORT_DB=$(DB) IQA_REPORT_SDC=2_floorplan.sdc
 

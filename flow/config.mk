@@ -24,6 +24,10 @@ export ADDER_MAP_FILE      :=
 export SYNTH_ARGS           = -noabc
 export SYNTH_HIERARCHICAL   = 0
 
+# Give ABC a delay target below the clock period: at the period it turned the
+# carry-save multipliers' final adders back into ripple chains near 850 ps
+export ABC_CLOCK_PERIOD_IN_PS = 700
+
 # Leave timing repair to placement: the floorplan-stage repair spent over ten
 # minutes on 128,000 cells without moving the worst slack
 export REMOVE_ABC_BUFFERS   = 1
@@ -58,6 +62,10 @@ export PRE_CTS_TCL = $(IQA_ROOT)/flow/pre_cts.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN     = 0
+
+# Work on the worst 30% of the failing endpoints: a full pass over 140,000
+# cells did not end in 40 minutes
+export TNS_END_PERCENT        = 30
 export HOLD_SLACK_MARGIN      = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(IQA_ROOT)/flow/post_cts.tcl

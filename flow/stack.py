@@ -15,6 +15,17 @@ def names_removed(text):
     return NAME.search(text) is not None
 
 
+# V9 and Pad stand above M9 and join nothing else. Left above M7 with no via
+# into them, they crashed the detailed router's track assignment (signal 11
+# in FlexTAWorker::initFixedObjs), so their layers and tracks go too.
+STRANDED = ("V9", "Pad")
+STRANDED_NAME = re.compile(r"(?<![A-Za-z0-9_])(?:%s)(?![A-Za-z0-9_])" % "|".join(STRANDED))
+
+
+def names_stranded(text):
+    return STRANDED_NAME.search(text) is not None
+
+
 def report(path, what, items):
     for item in items:
         print(f"  {path}: removed {what} {item}")
@@ -41,6 +52,8 @@ def cut_lef(text, path):
         block = "".join(lines[index:end + 1])
         if names_removed(name) or names_removed(block):
             report(path, kind, [name])
+        elif kind == "LAYER" and names_stranded(name):
+            report(path, "stranded LAYER", [name])
         else:
             out.extend(lines[index:end + 1])
         index = end + 1
@@ -48,10 +61,10 @@ def cut_lef(text, path):
 
 
 # Tcl lines (tracks, set_layer_rc)
-def cut_lines(text, path, what):
+def cut_lines(text, path, what, stranded=False):
     out = []
     for line in text.splitlines(keepends=True):
-        if names_removed(line):
+        if names_removed(line) or (stranded and names_stranded(line)):
             report(path, what, [line.strip()])
         else:
             out.append(line)
@@ -118,7 +131,7 @@ def main():
 
     # Cut each file that defines the upper layers
     edit(args.out, "lef/asap7_tech_1x_201209.lef", cut_lef)
-    edit(args.out, "openRoad/make_tracks.tcl", cut_lines, "tracks")
+    edit(args.out, "openRoad/make_tracks.tcl", cut_lines, "tracks", True)
     edit(args.out, "setRC.tcl", cut_lines, "RC setting")
     edit(args.out, "openlane/config.tcl", cut_env_lists)
     edit(args.out, "KLayout/asap7.lyt", cut_lyt)
