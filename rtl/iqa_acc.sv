@@ -81,10 +81,8 @@ module iqa_acc (
     propagate_bits   = a ^ b;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int span = 1; span < 48; span = span * 2) begin
-      for (int i = 47; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & ~(~propagate_bits << span);
     end
     return {generate_bits[47], a ^ b ^ {generate_bits[46:0], carry_in}};
   endfunction

@@ -29,10 +29,8 @@ module iqa_corr (
   output logic        used_dbl_err
 );
 
-  // Carry-save helpers
+  // Partial product rows
   // Rows are added modulo 2^44, which is exact for every sum taken here.
-  typedef logic [39:0][43:0] row_set;
-
   function automatic logic [43:0] product_row(input logic [15:0] a, input logic [15:0] b, input int j);
     logic [43:0] extended;
     extended = 44'($signed(a));
@@ -51,38 +49,6 @@ module iqa_corr (
     end else begin
       square_row = (a[j] ? extended : 44'd0) << j;
     end
-  endfunction
-
-  function automatic row_set compress(input row_set rows, input int count);
-    int groups;
-    groups   = count / 3;
-    compress = '0;
-    for (int g = 0; g < 13; g++) begin
-      if (g < groups) begin
-        compress[2*g]     = rows[3*g] ^ rows[3*g + 1] ^ rows[3*g + 2];
-        compress[2*g + 1] = ((rows[3*g] & rows[3*g + 1])
-                             | (rows[3*g + 2] & (rows[3*g] | rows[3*g + 1]))) << 1;
-      end
-    end
-    for (int r = 0; r < 40; r++) begin
-      if (r >= 3 * groups && r < count) begin
-        compress[r - groups] = rows[r];
-      end
-    end
-  endfunction
-
-  function automatic logic [87:0] reduce(input row_set rows, input int count);
-    row_set work;
-    int     remaining;
-    work      = rows;
-    remaining = count;
-    for (int level = 0; level < 9; level++) begin
-      if (remaining > 2) begin
-        work      = compress(work, remaining);
-        remaining = remaining - remaining / 3;
-      end
-    end
-    reduce = {work[1], work[0]};
   endfunction
 
   // Clamp the window
@@ -236,20 +202,20 @@ module iqa_corr (
   // Reduce the partial products to two rows
   // Each pair of products and its addend is summed in carry-save form and
   // registered, and the carry-propagate add follows in the next cycle.
-  row_set      first_rows;
-  row_set      second_rows;
+  logic [32:0][43:0] first_rows;
+  logic [33:0][43:0] second_rows;
   // verilator lint_off UNUSEDSIGNAL
-  logic [87:0] first_pair;
-  logic [87:0] second_pair;
+  logic [43:0]       first_row_sum;
+  logic [43:0]       first_row_carry;
+  logic [43:0]       second_row_sum;
+  logic [43:0]       second_row_carry;
   // verilator lint_on UNUSEDSIGNAL
-  logic [32:0] first_sum;
-  logic [32:0] first_carry;
-  logic [32:0] second_sum;
-  logic [32:0] second_carry;
+  logic [32:0]       first_sum;
+  logic [32:0]       first_carry;
+  logic [32:0]       second_sum;
+  logic [32:0]       second_carry;
 
   always_comb begin
-    first_rows  = '0;
-    second_rows = '0;
     for (int j = 0; j < 16; j++) begin
       first_rows[j]       = product_row(left[0], right[0], j);
       first_rows[16 + j]  = product_row(left[1], right[1], j);
@@ -259,15 +225,29 @@ module iqa_corr (
     first_rows[32]  = 44'(1) << 16;
     second_rows[32] = 44'(1) << 16;
     second_rows[33] = 44'($signed(addend));
-    first_pair  = reduce(first_rows, 33);
-    second_pair = reduce(second_rows, 34);
   end
 
+  iqa_corr_tree #(
+    .COUNT (33)
+  ) u_first_tree (
+    .rows  (first_rows),
+    .sum   (first_row_sum),
+    .carry (first_row_carry)
+  );
+
+  iqa_corr_tree #(
+    .COUNT (34)
+  ) u_second_tree (
+    .rows  (second_rows),
+    .sum   (second_row_sum),
+    .carry (second_row_carry)
+  );
+
   always_ff @(posedge clk) begin
-    first_sum    <= first_pair[32:0];
-    first_carry  <= first_pair[76:44];
-    second_sum   <= second_pair[32:0];
-    second_carry <= second_pair[76:44];
+    first_sum    <= first_row_sum[32:0];
+    first_carry  <= first_row_carry[32:0];
+    second_sum   <= second_row_sum[32:0];
+    second_carry <= second_row_carry[32:0];
   end
 
   // Add the rows and scale by 2^-14
@@ -368,27 +348,34 @@ module iqa_corr (
   end
 
   // Square and reduce to two rows
-  row_set      square_rows;
-  logic [36:0] square_sum;
-  logic [36:0] square_carry;
+  logic [36:0][43:0] square_rows;
+  logic [36:0]       square_sum;
+  logic [36:0]       square_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [87:0] square_pair;
-  logic [36:0] square_total;
+  logic [43:0]       square_row_sum;
+  logic [43:0]       square_row_carry;
+  logic [36:0]       square_total;
   // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
-    square_rows = '0;
     for (int j = 0; j < 18; j++) begin
       square_rows[j]      = square_row(square_first, j);
       square_rows[18 + j] = square_row(square_second, j);
     end
     square_rows[36] = 44'(1) << 18;
-    square_pair = reduce(square_rows, 37);
   end
 
+  iqa_corr_tree #(
+    .COUNT (37)
+  ) u_square_tree (
+    .rows  (square_rows),
+    .sum   (square_row_sum),
+    .carry (square_row_carry)
+  );
+
   always_ff @(posedge clk) begin
-    square_sum   <= square_pair[36:0];
-    square_carry <= square_pair[80:44];
+    square_sum   <= square_row_sum[36:0];
+    square_carry <= square_row_carry[36:0];
   end
 
   assign square_total = square_sum + square_carry;
@@ -415,25 +402,32 @@ module iqa_corr (
   // Weigh the threshold against the squared power
   // Every row is positive here, so the two rows add up to the product
   // without wrapping.
-  row_set      threshold_rows;
+  logic [7:0][43:0] threshold_rows;
   // verilator lint_off UNUSEDSIGNAL
-  logic [87:0] threshold_pair;
+  logic [43:0]      threshold_row_sum;
+  logic [43:0]      threshold_row_carry;
   // verilator lint_on UNUSEDSIGNAL
-  logic [41:0] threshold_sum;
-  logic [41:0] threshold_carry;
-  logic [41:0] threshold_product;
+  logic [41:0]      threshold_sum;
+  logic [41:0]      threshold_carry;
+  logic [41:0]      threshold_product;
 
   always_comb begin
-    threshold_rows = '0;
     for (int j = 0; j < 8; j++) begin
       threshold_rows[j] = threshold[j] ? (44'(energy_square) << j) : 44'd0;
     end
-    threshold_pair = reduce(threshold_rows, 8);
   end
 
+  iqa_corr_tree #(
+    .COUNT (8)
+  ) u_threshold_tree (
+    .rows  (threshold_rows),
+    .sum   (threshold_row_sum),
+    .carry (threshold_row_carry)
+  );
+
   always_ff @(posedge clk) begin
-    threshold_sum     <= threshold_pair[41:0];
-    threshold_carry   <= threshold_pair[85:44];
+    threshold_sum     <= threshold_row_sum[41:0];
+    threshold_carry   <= threshold_row_carry[41:0];
     threshold_product <= threshold_sum + threshold_carry;
   end
 

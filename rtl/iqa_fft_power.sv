@@ -274,10 +274,8 @@ module iqa_fft_power (
     propagate_bits   = a ^ b;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int span = 1; span < 37; span = span * 2) begin
-      for (int i = 36; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & ~(~propagate_bits << span);
     end
     return {generate_bits[36], a ^ b ^ {generate_bits[35:0], carry_in}};
   endfunction
