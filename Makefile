@@ -118,6 +118,15 @@ $(VIEWS)/iqa.lef: $(VIEWS)/iqa_slow.lib
 	cp $(RESULTS)/iqa.lef $@
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
 
+# Full sign-off: every signoff group in both modes and all corners, then the
+# project's own checks (flow/signoff.sh lists them)
+.PHONY: signoff check-floorplan-final
+signoff: gds views
+	SIGNOFF_CORES=$(SIGNOFF_CORES) BUILD=$(BUILD) bash flow/signoff.sh
+
+check-floorplan-final: $(RESULTS)/6_final.odb
+	$(OPENROAD) -python flow/check_floorplan.py $< $(WORK)/floorplan/floorplan.json flow/config.mk
+
 check-gpl: $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) flow/check_gpl.py --db $< --platform $(PLATFORM_OUT) --log $(LOGS)/check_gpl --threads $(NUM_CORES)
 

@@ -59,30 +59,42 @@ def lef_size(platform, master):
     return float(match.group(1)), float(match.group(2))
 
 
-def synth_areas(report):
-    """Cell area and macro counts from the Yosys statistics."""
-    cells, counts = 0.0, {}
-    in_table = False
+def lib_area(platform, master):
+    path = os.path.join(platform, "lib", "NLDM", master + ".lib")
+    with open(path) as handle:
+        match = re.search(r"^\s*area\s*:\s*([\d.]+)", handle.read(), re.M)
+    if not match:
+        sys.exit(f"floorplan: no area in {path}")
+    return float(match.group(1))
+
+
+def synth_areas(report, areas):
+    """Cell area and macro counts from the Yosys statistics.
+
+    The SRAM wrappers and synchronizers keep their hierarchy, so the report
+    has a table for each module. The macros are counted over every table,
+    and the cell area is the top's total less the macros' Liberty area.
+    """
+    top_area, counts = None, {}
+    summary = False
     with open(report) as handle:
         for line in handle:
-            if re.match(r"\s+\d+\s+\S+\s+cells\s*$", line):
-                in_table = True
+            # A flat netlist has only the module table; a hierarchical one adds a summary
+            match = re.match(r"\s+Chip area for (top )?module '\\?iqa':\s+([\d.]+)", line)
+            if match:
+                top_area = float(match.group(2))
                 continue
-            if not in_table:
-                continue
+            if line.startswith("=== design hierarchy ==="):
+                summary = True
             fields = line.split()
-            if len(fields) != 3 or not fields[0].isdigit():
-                if cells:
-                    break
-                continue
-            count, area, name = int(fields[0]), float(fields[1]), fields[2]
-            if name in MACROS:
-                counts[name] = count
-            else:
-                cells += area
-    if not cells:
-        sys.exit(f"floorplan: no cell table in {report}")
-    return cells, counts
+            if not summary and len(fields) == 3 and fields[0].isdigit() and fields[2] in MACROS:
+                counts[fields[2]] = counts.get(fields[2], 0) + int(fields[0])
+    if top_area is None:
+        sys.exit(f"floorplan: no top module area in {report}")
+    if not counts:
+        sys.exit(f"floorplan: no SRAM macro in {report}")
+    macro_area = sum(count * areas[master] for master, count in counts.items())
+    return top_area - macro_area, counts
 
 
 def l_area(core, notch):
@@ -383,8 +395,8 @@ def main():
     args = parser.parse_args()
 
     # Areas from synthesis and the macros' LEF
-    cell_area, counts = synth_areas(args.report)
     sizes = {master: lef_size(args.platform, master) for master in MACROS}
+    cell_area, counts = synth_areas(args.report, {master: lib_area(args.platform, master) for master in MACROS})
     macro_area = sum(counts.get(master, 0) * w * h for master, (w, h) in sizes.items())
     num_cmul = counts.get("fakeram_256x64", 0) - 3
     print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, NUM_CMUL {num_cmul}")

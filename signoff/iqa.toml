@@ -1,6 +1,9 @@
 include = "signoff/iqa.limits.toml"
 design = "design.json"
 
+# 140,000 placed cells: give every tool four times its usual time
+patience = 4
+
 [files]
 synth = "build/iqa/results/asap7/iqa/base/1_2_yosys.v"
 odb = "build/iqa/results/asap7/iqa/base/6_final.odb"

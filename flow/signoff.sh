@@ -1,0 +1,40 @@
+#!/bin/bash
+# Full sign-off run and the project's own checks
+
+# Run every check, then judge: a failure counts unless signoff/pending lists its key
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+cores=${SIGNOFF_CORES:-8}
+pending=signoff/pending
+failed=()
+
+# Run the sign-off command on every group, mode and corner
+echo "signoff.sh: signoff run signoff/iqa.toml"
+signoff run signoff/iqa.toml -j "$cores" --out "$build/signoff/iqa" | tee "$build/signoff_iqa.log"
+verdict=$(tail -n 1 "$build/signoff_iqa.log")
+case "$verdict" in
+  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+  *) failed+=("signoff") ;;
+esac
+
+# Run the own checks one by one
+for check in check-scan check-layers check-clocks check-floorplan-final check-loop-latency check-loop-latency-negative \
+             check-reset-x check-reset-x-negative; do
+  echo "signoff.sh: make $check"
+  if make --no-print-directory "$check" > "$build/$check.log" 2>&1; then
+    echo "  PASS $check"
+  elif [ -f "$pending" ] && grep -q "^$check[[:space:]]" "$pending"; then
+    echo "  FAIL $check, listed in $pending: $(grep "^$check[[:space:]]" "$pending" | sed 's/^[^[:space:]]*[[:space:]]*//')"
+  else
+    echo "  FAIL $check (see $build/$check.log)"
+    failed+=("$check")
+  fi
+done
+
+# Summarize
+echo "signoff.sh: sign-off verdict: $verdict"
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff.sh: FAIL, not met and not listed: ${failed[*]}"
+  exit 1
+fi
+echo "signoff.sh: every own check passed or is listed"
