@@ -44,8 +44,8 @@ module iqa_cmul (
 
   logic [18:0][35:0]  rows_re;
   logic [18:0][35:0]  rows_im;
-  logic [3:0][35:0]   partial_re;
-  logic [3:0][35:0]   partial_im;
+  logic [1:0][35:0]   partial_re;
+  logic [1:0][35:0]   partial_im;
   logic               partial_butterfly;
 
   logic signed [35:0] sum_re;
@@ -154,7 +154,7 @@ module iqa_cmul (
     rows_im[18] = operand_butterfly ? RoundButterfly : RoundDerotate;
   end
 
-  // Compress the rows to four
+  // Compress the rows to two
   always_ff @(posedge datapath_clk) begin
     partial_re        <= compress(rows_re);
     partial_im        <= compress(rows_im);
@@ -199,11 +199,12 @@ module iqa_cmul (
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  function automatic logic [3:0][35:0] compress(input logic [18:0][35:0] rows);
+  function automatic logic [1:0][35:0] compress(input logic [18:0][35:0] rows);
     logic [12:0][35:0] level_1;
     logic [8:0][35:0]  level_2;
     logic [5:0][35:0]  level_3;
     logic [3:0][35:0]  level_4;
+    logic [2:0][35:0]  level_5;
     for (int k = 0; k < 6; k++) begin
       {level_1[2*k+1], level_1[2*k]} = carry_save(rows[3*k], rows[3*k+1], rows[3*k+2]);
     end
@@ -218,15 +219,13 @@ module iqa_cmul (
     for (int k = 0; k < 2; k++) begin
       {level_4[2*k+1], level_4[2*k]} = carry_save(level_3[3*k], level_3[3*k+1], level_3[3*k+2]);
     end
-    return level_4;
+    {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[2] = level_4[3];
+    return carry_save(level_5[0], level_5[1], level_5[2]);
   endfunction
 
-  function automatic logic [35:0] finish(input logic [3:0][35:0] rows);
-    logic [1:0][35:0] level_1;
-    logic [1:0][35:0] level_2;
-    level_1 = carry_save(rows[0], rows[1], rows[2]);
-    level_2 = carry_save(level_1[0], level_1[1], rows[3]);
-    return 36'(prefix_add(level_2[0], level_2[1], 1'b0));
+  function automatic logic [35:0] finish(input logic [1:0][35:0] rows);
+    return 36'(prefix_add(rows[0], rows[1], 1'b0));
   endfunction
 
   function automatic logic [36:0] prefix_add(input logic [35:0] a, input logic [35:0] b, input logic carry_in);

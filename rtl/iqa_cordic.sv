@@ -130,20 +130,10 @@ module iqa_cordic (
     end
   end
 
-  // Hold stream 1 while stream 0 goes first
-  logic [27:0] held_x;
-  logic [27:0] held_y;
-  logic [4:0]  held_position;
-
-  always_ff @(posedge gated_clk) begin
-    if (req[0] && req[1]) begin
-      held_x        <= x[1];
-      held_y        <= y[1];
-      held_position <= position[1];
-    end
-  end
-
   // Capture the vector
+  // Stream 1 waits a cycle when both streams ask at once and is then read
+  // from the port again. Its correlator holds the sums until its next
+  // sample, at least four cycles on.
   logic [27:0] capture_x;
   logic [27:0] capture_y;
   logic [4:0]  capture_position;
@@ -153,10 +143,6 @@ module iqa_cordic (
       capture_x        <= x[0];
       capture_y        <= y[0];
       capture_position <= position[0];
-    end else if (held) begin
-      capture_x        <= held_x;
-      capture_y        <= held_y;
-      capture_position <= held_position;
     end else begin
       capture_x        <= x[1];
       capture_y        <= y[1];

@@ -133,7 +133,6 @@ module iqa_corr (
   logic        sample_sgl_held;
   logic        sample_dbl_held;
   logic [31:0] sample_index;
-  logic [31:0] sample_r;
   logic [31:0] sample_r_l;
   logic [31:0] sample_r_ln;
 
@@ -147,7 +146,6 @@ module iqa_corr (
       sample_sgl_held      <= sample_sgl;
       sample_dbl_held      <= sample_dbl;
       sample_index         <= smp_index;
-      sample_r             <= smp_r;
       sample_r_l           <= smp_r_l;
       sample_r_ln          <= smp_r_ln;
     end
@@ -157,7 +155,9 @@ module iqa_corr (
   // The sample's cycle loads the entering products from the ports, the next
   // the leaving products and the one after the four squares. The imaginary
   // part takes -x*y as x*~y + x, so the last multiplier sees ~y and x is
-  // added after it.
+  // added after it. The squares read r(n) straight from the port, because
+  // the delay line holds it until its next pop, and pops are at least four
+  // cycles apart.
   logic [15:0] left  [4];
   logic [15:0] right [4];
   logic [15:0] addend;
@@ -187,10 +187,10 @@ module iqa_corr (
       right[3] <= ~sample_r_ln[31:16] & {16{leave_on}};
       addend   <= sample_r_l[15:0] & {16{leave_on}};
     end else begin
-      left[0]  <= sample_r[15:0];
-      right[0] <= sample_r[15:0];
-      left[1]  <= sample_r[31:16];
-      right[1] <= sample_r[31:16];
+      left[0]  <= smp_r[15:0];
+      right[0] <= smp_r[15:0];
+      left[1]  <= smp_r[31:16];
+      right[1] <= smp_r[31:16];
       left[2]  <= sample_r_l[15:0];
       right[2] <= sample_r_l[15:0];
       left[3]  <= sample_r_l[31:16];
@@ -409,7 +409,6 @@ module iqa_corr (
   // verilator lint_on UNUSEDSIGNAL
   logic [41:0]      threshold_sum;
   logic [41:0]      threshold_carry;
-  logic [41:0]      threshold_product;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -426,9 +425,35 @@ module iqa_corr (
   );
 
   always_ff @(posedge clk) begin
-    threshold_sum     <= threshold_row_sum[41:0];
-    threshold_carry   <= threshold_row_carry[41:0];
-    threshold_product <= threshold_sum + threshold_carry;
+    threshold_sum   <= threshold_row_sum[41:0];
+    threshold_carry <= threshold_row_carry[41:0];
+  end
+
+  // Compare the magnitude with the product
+  // The test 256*mag >= sum + carry is taken as the sign of
+  // sum + carry + ~(256*mag), which is negative when it holds, so one 3:2
+  // level and a single carry chain replace the add and the compare.
+  logic [45:0] compare_left;
+  logic [45:0] compare_right;
+  logic [45:0] compare_inverse;
+  logic [45:0] compare_sum;
+  logic [45:0] compare_carry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [45:0] compare_total;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        test_above;
+
+  always_comb begin
+    compare_left    = 46'(threshold_sum);
+    compare_right   = 46'(threshold_carry);
+    compare_inverse = ~46'({test_mag, 8'd0});
+    compare_sum     = compare_left ^ compare_right ^ compare_inverse;
+    compare_carry   = ((compare_left & compare_right) | (compare_inverse & (compare_left | compare_right))) << 1;
+    compare_total   = compare_sum + compare_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    test_above <= compare_total[45];
   end
 
   // Report the errors and the result
@@ -440,7 +465,7 @@ module iqa_corr (
       used_dbl_err <= 1'b0;
     end else begin
       test_valid   <= stage_valid[11];
-      test_pass    <= stage_valid[11] && test_ok && ({test_mag, 8'd0} >= {2'b00, threshold_product});
+      test_pass    <= stage_valid[11] && test_ok && test_above;
       used_sgl_err <= stage_valid[11] && test_sgl;
       used_dbl_err <= stage_valid[11] && test_dbl;
     end

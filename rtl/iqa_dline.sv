@@ -2,7 +2,7 @@
 
 module iqa_dline #(
   parameter int NUM_CMUL     = 3,
-  parameter int BUFFER_DEPTH = 6
+  parameter int BUFFER_DEPTH = (5 * NUM_CMUL + 2) / 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -101,7 +101,6 @@ module iqa_dline #(
   logic [2:0][2:0]        plan_valid;
   logic [2:0][2:0][1:0]   plan_dest;
 
-  logic [3:0][10:0]       fetch_word;
   logic [2:0]             fetch_written;
   logic [2:0][2:0]        fetch_valid;
   logic [2:0][2:0][1:0]   fetch_dest;
@@ -149,7 +148,7 @@ module iqa_dline #(
   logic [2:0]             load_issue;
   logic [CREDIT_WIDTH-1:0]credit          [3];
   logic [CREDIT_WIDTH-1:0]credit_next     [3];
-  logic [2:0]             credit_ok;
+  logic [2:0]             credit_free;
 
   logic [2:0]             buffer_valid;
   logic [31:0]            buffer_head     [3];
@@ -278,13 +277,6 @@ module iqa_dline #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_word[DEST_WRITE] <= write_word;
-    fetch_word[DEST_N]     <= write_word - SYMBOL_WORDS;
-    fetch_word[DEST_L]     <= l_word[10:0];
-    fetch_word[DEST_LN]    <= ln_word[10:0];
-  end
-
   // Start the sequence on a pop and step it
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,9 +303,16 @@ module iqa_dline #(
     end
   end
 
+  // Take the words straight from the plan, a cycle later than the rest of
+  // it. The two can disagree only when the window changes in that cycle, and
+  // a window change restarts the correlator, which then uses none of the far
+  // reads of the sample.
   always_ff @(posedge clk) begin
     if (!slot_busy) begin
-      slot_word <= fetch_word;
+      slot_word[DEST_WRITE] <= write_word;
+      slot_word[DEST_N]     <= write_word - SYMBOL_WORDS;
+      slot_word[DEST_L]     <= l_word[10:0];
+      slot_word[DEST_LN]    <= ln_word[10:0];
     end
   end
 
@@ -348,7 +347,7 @@ module iqa_dline #(
       corr_issue[m] = slot_valid[m][0];
       corr_dest[m]  = slot_dest[m][0];
       corr_read[m]  = corr_issue[m] & (corr_dest[m] != DEST_WRITE);
-      load_issue[m] = (load_state == LOAD_RUN) & (load_left[m] != 11'd0) & credit_ok[m] & ~corr_issue[m];
+      load_issue[m] = (load_state == LOAD_RUN) & (load_left[m] != 11'd0) & credit_free[m] & ~corr_issue[m];
 
       bank_req[m]  = corr_issue[m] | load_issue[m];
       bank_we[m]   = corr_issue[m] & (corr_dest[m] == DEST_WRITE);
@@ -605,8 +604,15 @@ module iqa_dline #(
   end
 
   // Keep room in the buffer for every read in flight
+  // An entry popped in a cycle is issued again in the same cycle. Each macro
+  // gives NUM_CMUL/3 reads a cycle, so the three-cycle read keeps NUM_CMUL
+  // entries in flight, and the entries held must cover the two cycles in
+  // which a sample takes the macro, another 2*NUM_CMUL/3. This needs
+  // ceil(5*NUM_CMUL/3) entries, 4 at NUM_CMUL = 2. One entry fewer makes the
+  // load pass about 340 cycles longer.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
+      credit_free[m] = (credit[m] != CREDIT_WIDTH'(BUFFER_DEPTH)) | buffer_pop[m];
       credit_next[m] = credit[m] + CREDIT_WIDTH'(load_issue[m]) - CREDIT_WIDTH'(buffer_pop[m]);
     end
   end
@@ -614,20 +620,16 @@ module iqa_dline #(
   always_ff @(posedge clk) begin
     if (rst || ld_start) begin
       for (int m = 0; m < 3; m++) begin
-        credit[m]    <= '0;
-        credit_ok[m] <= 1'b1;
+        credit[m] <= '0;
       end
     end else begin
       for (int m = 0; m < 3; m++) begin
-        credit[m]    <= credit_next[m];
-        credit_ok[m] <= (credit_next[m] < CREDIT_WIDTH'(BUFFER_DEPTH));
+        credit[m] <= credit_next[m];
       end
     end
   end
 
   // Reorder buffers
-  // Six entries cover the four-cycle round trip of a credit and the
-  // correlator's slots. Five entries make the load pass about 170 cycles longer.
   for (genvar m = 0; m < 3; m++) begin : g_buffer
     iqa_dline_buffer #(
       .DEPTH (BUFFER_DEPTH)

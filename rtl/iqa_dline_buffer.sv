@@ -1,7 +1,7 @@
 // Load reorder buffer
 
 module iqa_dline_buffer #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -107,7 +107,6 @@ module iqa_fft #(
   logic         word_read;
   logic         word_write;
   logic [9:0]   word_index;
-  logic [127:0] word_data;
   logic         group_read;
   logic [127:0] group_data [4];
   logic [127:0] read_data  [4];
@@ -459,15 +458,17 @@ module iqa_fft #(
     end
   end
 
-  // A group is written 9 + Phases cycles after its read, never a multiple
-  // of Phases, so no bank is read and written in the same cycle.
+  // A group is written 8 + Phases cycles after its read, never a multiple
+  // of Phases, so no bank is read and written in the same cycle. The write
+  // is requested as its last leg enters the collection, which then serves
+  // as the banks' write data register.
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= '0;
       write_now   <= 1'b0;
     end else begin
       issue_valid <= {issue_valid[7:0], issuing};
-      write_now   <= issue_valid[8] && issue_phase[8] == 3'(Phases - 1);
+      write_now   <= issue_valid[7] && issue_phase[7] == 3'(Phases - 1);
     end
   end
 
@@ -547,7 +548,6 @@ module iqa_fft #(
   assign word_write = word_ready;
   assign word_index = (pass == PassLast) ? {position[1:0], position[3:2], position[5:4], position[7:6], position[9:8]}
                                          : load_word;
-  assign word_data  = {merged[3], merged[2], merged[1], merged[0]};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -562,7 +562,6 @@ module iqa_fft #(
     .word_read   (word_read),
     .word_write  (word_write),
     .word_index  (word_index),
-    .word_data   (word_data),
     .group_read  (group_read),
     .read_group  (group),
     .group_write (write_now),
@@ -672,9 +671,17 @@ module iqa_fft #(
     end
   end
 
-  // Put each leg into the word of its bank
+  // Put each leg into the word of its bank, or a loaded word into every
+  // bank. The collection is the banks' write data register, so it loads in
+  // the cycle of the write request.
   always_ff @(posedge datapath_clk) begin
-    if (issue_valid[8]) begin
+    if (word_ready) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          collection[b][lane] <= merged[lane];
+        end
+      end
+    end else if (issue_valid[8]) begin
       for (int b = 0; b < 4; b++) begin
         if (slot_valid[2'(b) - rotation[5]]) begin
           collection[b][slot_lane[2'(b) - rotation[5]]] <= slot_value[2'(b) - rotation[5]];

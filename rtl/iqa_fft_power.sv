@@ -31,7 +31,7 @@ module iqa_fft_power (
   logic datapath_clk;
 
   logic [18:0][31:0]   rows    [4];
-  logic [2:0][31:0]    partial [4];
+  logic [1:0][31:0]    partial [4];
   logic                square_valid;
 
   logic [9:0]  position;
@@ -95,7 +95,7 @@ module iqa_fft_power (
     end
   end
 
-  // Compress the rows to three
+  // Compress the rows to two
   always_ff @(posedge datapath_clk) begin
     for (int q = 0; q < 4; q++) begin
       partial[q] <= compress(rows[q]);
@@ -316,7 +316,7 @@ module iqa_fft_power (
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  function automatic logic [2:0][31:0] compress(input logic [18:0][31:0] rows_in);
+  function automatic logic [1:0][31:0] compress(input logic [18:0][31:0] rows_in);
     logic [12:0][31:0] level_1;
     logic [8:0][31:0]  level_2;
     logic [5:0][31:0]  level_3;
@@ -338,13 +338,11 @@ module iqa_fft_power (
     end
     {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
     level_5[2] = level_4[3];
-    return level_5;
+    return carry_save(level_5[0], level_5[1], level_5[2]);
   endfunction
 
-  function automatic logic [31:0] finish(input logic [2:0][31:0] rows_in);
-    logic [1:0][31:0] level_1;
-    level_1 = carry_save(rows_in[0], rows_in[1], rows_in[2]);
-    return 32'(prefix_add(37'(level_1[0]), 37'(level_1[1]), 1'b0));
+  function automatic logic [31:0] finish(input logic [1:0][31:0] rows_in);
+    return 32'(prefix_add(37'(rows_in[0]), 37'(rows_in[1]), 1'b0));
   endfunction
 
 endmodule

@@ -74,12 +74,10 @@ module iqa_loop #(
   logic [31:0] predicted_end;
   logic [31:0] window_start;
   logic [23:0] window_after;
-  logic [31:0] window_final;
 
   always_ff @(posedge clk) begin
     window_start <= predicted_end - 32'd128;
     window_after <= 24'((predicted_end + 32'd128) >> 8);
-    window_final <= predicted_end + 32'd127;
   end
 
   // Place the sample against the search window
@@ -88,7 +86,9 @@ module iqa_loop #(
   // test_valid. The window is 256 samples from window_start, so the upper
   // index bits match window_start or, after a borrow from the low byte,
   // window_after. The three parts are registered apart and combined in the
-  // test_valid cycle, which keeps the borrow off the wide compares.
+  // test_valid cycle, which keeps the borrow off the wide compares. The last
+  // sample of the window is found the same way from its low byte, one below
+  // that of window_start.
   logic [7:0]  count;
   logic [35:0] peak_mag;
   logic [31:0] peak_index;
@@ -96,6 +96,7 @@ module iqa_loop #(
   logic        start_match;
   logic        after_match;
   logic        in_window;
+  logic        last_low;
   logic        window_last;
   logic        mag_larger;
   logic        better;
@@ -104,12 +105,13 @@ module iqa_loop #(
     low_borrow  <= test_index[7:0] < window_start[7:0];
     start_match <= test_index[31:8] == window_start[31:8];
     after_match <= test_index[31:8] == window_after;
-    window_last <= test_index == window_final;
+    last_low    <= test_index[7:0] == window_start[7:0] - 8'd1;
     mag_larger  <= test_mag > peak_mag;
   end
 
-  assign in_window = low_borrow ? after_match : start_match;
-  assign better    = (count == 8'd0) || mag_larger;
+  assign in_window   = low_borrow ? after_match : start_match;
+  assign window_last = last_low && ((window_start[7:0] == 8'd0) ? start_match : after_match);
+  assign better      = (count == 8'd0) || mag_larger;
 
   // Judge the closed window
   logic               close_pending;

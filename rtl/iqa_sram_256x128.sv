@@ -1,7 +1,9 @@
 // SRAM wrapper, 256x128
 
 (* keep_hierarchy *)
-module iqa_sram_256x128 (
+module iqa_sram_256x128 #(
+  parameter bit REGISTER_WDATA = 1'b1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        req,
@@ -21,10 +23,19 @@ module iqa_sram_256x128 (
 
   // Register every macro input beside the macro
   always_ff @(posedge clk) begin
-    req_q   <= req & ~rst;
-    we_q    <= we;
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    req_q  <= req & ~rst;
+    we_q   <= we;
+    addr_q <= addr;
+  end
+
+  // Without REGISTER_WDATA the driver must be a register of this macro
+  // alone that loads in the same cycle as the request.
+  if (REGISTER_WDATA) begin : g_wdata
+    always_ff @(posedge clk) begin
+      wdata_q <= wdata;
+    end
+  end else begin : g_wdata_direct
+    assign wdata_q = wdata;
   end
 
   fakeram_256x128 u_mem (

@@ -47,10 +47,8 @@ module iqa_twiddle_init (
       tick        <= LastTick;
       pair        <= '1;
       shift       <= '0;
-      table_write <= 1'b0;
       done        <= 1'b0;
     end else begin
-      table_write <= running && tick == 6'd37;
       if (running) begin
         if (tick == LastTick) begin
           tick  <= '0;
@@ -64,7 +62,7 @@ module iqa_twiddle_init (
           running <= 1'b0;
         end
       end
-      if (table_write && !running) begin
+      if (!running) begin
         done <= 1'b1;
       end
     end
@@ -105,11 +103,13 @@ module iqa_twiddle_init (
     if (tick == 6'd36) begin
       even_entry <= {sine, cosine};
     end
-    if (tick == 6'd37) begin
-      table_data    <= {sine, cosine, even_entry};
-      table_address <= pair;
-    end
   end
+
+  // Write the pair in the cycle it completes. The tables' wrappers register
+  // the word, so no copy of it is kept here.
+  assign table_write   = running && tick == 6'd37;
+  assign table_address = pair;
+  assign table_data    = {sine, cosine, even_entry};
 
   function automatic logic [28:0] prefix_add(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
     logic [27:0] generate_bits;

@@ -7,7 +7,6 @@ module iqa_wmem (
   input  logic         word_read,
   input  logic         word_write,
   input  logic [9:0]   word_index,
-  input  logic [127:0] word_data,
   input  logic         group_read,
   input  logic [7:0]   read_group,
   input  logic         group_write,
@@ -69,7 +68,7 @@ module iqa_wmem (
     for (int b = 0; b < 4; b++) begin
       bank_req[b]   = (word_access && word_bank == 2'(b)) || group_read || group_write;
       bank_we[b]    = (word_write && word_bank == 2'(b)) || group_write;
-      bank_wdata[b] = group_write ? group_data[b] : word_data;
+      bank_wdata[b] = group_data[b];
       if (word_access) begin
         bank_addr[b] = word_index[7:0];
       end else if (group_write) begin
@@ -80,7 +79,9 @@ module iqa_wmem (
     end
   end
 
-  iqa_sram_256x128 u_bank_0 (
+  iqa_sram_256x128 #(
+    .REGISTER_WDATA (1'b0)
+  ) u_bank_0 (
     .clk    (clk),
     .rst    (rst),
     .req    (bank_req[0]),
@@ -91,7 +92,9 @@ module iqa_wmem (
     .rdata  (read_data[0])
   );
 
-  iqa_sram_256x128 u_bank_1 (
+  iqa_sram_256x128 #(
+    .REGISTER_WDATA (1'b0)
+  ) u_bank_1 (
     .clk    (clk),
     .rst    (rst),
     .req    (bank_req[1]),
@@ -102,7 +105,9 @@ module iqa_wmem (
     .rdata  (read_data[1])
   );
 
-  iqa_sram_256x128 u_bank_2 (
+  iqa_sram_256x128 #(
+    .REGISTER_WDATA (1'b0)
+  ) u_bank_2 (
     .clk    (clk),
     .rst    (rst),
     .req    (bank_req[2]),
@@ -113,7 +118,9 @@ module iqa_wmem (
     .rdata  (read_data[2])
   );
 
-  iqa_sram_256x128 u_bank_3 (
+  iqa_sram_256x128 #(
+    .REGISTER_WDATA (1'b0)
+  ) u_bank_3 (
     .clk    (clk),
     .rst    (rst),
     .req    (bank_req[3]),
