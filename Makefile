@@ -163,9 +163,14 @@ check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
 	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.75 IQA_SKEW_LIMIT=0.05
 
+# An insertion limit of 10% of the period is below any built tree, so the check must fail
+check-clocks-negative:
+	! $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
+	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.1 IQA_SKEW_LIMIT=0.05
+
 # Timing and cell mix of a stage's database: make timing-report DB=3_5_place_dp.odb
 DB ?= 3_5_place_dp.odb
-.PHONY: timing-report check-clocks
+.PHONY: timing-report check-clocks check-clocks-negative
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_timing.tcl IQA_REPORT_DB=$(DB) IQA_REPORT_SDC=2_floorplan.sdc
 

@@ -232,11 +232,14 @@ are recorded in runs/.
        records, the four oldest kept intact and in order, four dropped and
        counted with ``REC_DROP`` set, and the waiting beat unchanged)
 
-The bench runs named above all pass on the RTL of commit fd501f3 (run 02
-in runs/). Not yet run: the loop-latency measurement as a script of the
-project (the correlator's unit test measured 17 and 18 cycles), the
-four-state reset simulation and gate-level simulation (finding 12), global
-routing of the bank row (finding 15), the CORDIC's placed path (finding 16,
-whose unit sits among the failing endpoints of run 03) and the IR drop at
-the workload's power (finding 17). Findings 18 to 22 come from a second
-reading of the plan against the RTL and have no covering bench run yet.
+The bench runs named above, including the directed tests for findings 18
+to 22, pass on the RTL of commit 5526968 (17 of 17 bench items). The loop
+latency is now measured by ``make check-loop-latency`` (17 cycles for
+stream 0 and 18 for stream 1, both last samples leaving in the same cycle),
+and ``make check-reset-x`` runs the four-state reset simulation of finding
+12 on the RTL; both pass, and each has a negative target that fails as it
+should. Not yet run: gate-level simulation (finding 12), detailed routing
+of the bank row on the current netlist (finding 15; global routing of run
+03's netlist had no overflow, run 04), the CORDIC's path after the clock
+tree (finding 16; before repair it failed by 102 ps in run 04) and the IR
+drop at the workload's power (finding 17).

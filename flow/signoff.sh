@@ -18,7 +18,7 @@ case "$verdict" in
 esac
 
 # Run the own checks one by one
-for check in check-scan check-layers check-clocks check-floorplan-final check-loop-latency check-loop-latency-negative \
+for check in check-scan check-layers check-clocks check-clocks-negative check-floorplan-final check-loop-latency check-loop-latency-negative \
              check-reset-x check-reset-x-negative; do
   echo "signoff.sh: make $check"
   if make --no-print-directory "$check" > "$build/$check.log" 2>&1; then

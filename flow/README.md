@@ -13,6 +13,11 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make floorplan` | outline, macros, pins, scan flops, taps and power grid (`2_floorplan.odb`) | the synthesis report, `flow/floorplan.py` and the floorplan hooks |
 | `make gpl` | global placement with stitched scan chains (`3_3_place_gp.odb`), then `check-gpl` | `flow/scan_stitch.tcl` |
 | `make place` | repair and detailed placement (`3_place.odb`), then `check-floorplan` | `flow/detail_place_post.tcl` |
+| `make cts` | clock trees, the SDC read again, setup and hold repair at both corners (`4_cts.odb`) | `flow/pre_cts.tcl`, `flow/post_cts.tcl`, the SDC files |
+| `make grt`, `make route` | global routing with incremental repair, detailed routing and fill cells (`5_route.odb`) | |
+| `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
+| `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
+| `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
 | `make test-checks` | damaged copies of the results, each of which a check must reject | |
 | `make clean-flow` | removes `$(WORK)` | |
 
@@ -100,3 +105,24 @@ After the floorplan, `scan_swap.tcl` replaces every DFFHQN with the SDFH of the 
 `check_floorplan.py` holds the placed database to `floorplan.json` and `config.mk`: the utilization within one point of 52% and under 70% after placement, the notch, the halos and row widths, every macro's place, orientation and M4 pins on track, the pins' sides and layers, the scan chains, the metal layers in use and an SLVT share under 32%.
 
 `test_checks.sh` shows each of these checks failing on a damaged copy of the results.
+
+## Clock trees and routing
+
+`pre_cts.tcl` sets the clock wires' resistance to M5's before the tree is built, since the platform's estimate (51 ohm/um) is about 2.7 times what the tree's layer has. After the tree, `post_cts.tcl` reads the SDC again, so that the port budgets count from the built tree's mean arrival, and repairs setup and then hold at both corners. Repair works on the worst 30% of the failing endpoints (`TNS_END_PERCENT`), because a full pass over 140,000 cells did not end in 40 minutes.
+
+The reading of the SDC after the tree used to take over 17 minutes, because every scan port searched the whole tree for its clock's mean arrival. `iqa_common.sdc` now finds it once for each clock.
+
+The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M7 with no via into them, and the detailed router stopped with signal 11 in its track assignment (`FlexTAWorker::initFixedObjs`).
+
+## Own sign-off checks
+
+`make signoff` runs these after the `signoff` command. A failure counts unless `signoff/pending` lists its target name.
+
+| Target | What it holds the layout to |
+|---|---|
+| `check-scan` | shift through every chain on the gate netlist (`check_scan.py`, Verilator): each chain's length, polarity, clock and ends as the stitcher reported them |
+| `check-layers` | no shape, via, pin or obstruction above M7 in the GDS, the DEF or the abstract (`check_layers.py`) |
+| `check-clocks` | insertion delay under 75% of the period for each clock, and every port register within 5% of the period of the mean arrival (`report_clocks.tcl`) |
+| `check-floorplan-final` | `check_floorplan.py` on the final database: utilization over the L, pin sides, chains, layers, SLVT share |
+| `check-loop-latency`, `check-reset-x` | the loop latency for both streams and the four-state reset simulation (`tb/checks.mk`), each with a negative run that must fail |
+
