@@ -24,8 +24,10 @@ export ADDER_MAP_FILE      :=
 export SYNTH_ARGS           = -noabc
 export SYNTH_HIERARCHICAL   = 0
 
-# Give ABC a delay target below the clock period: at the period it turned the
-# carry-save multipliers' final adders back into ripple chains near 850 ps
+# The SDC is procedural, so the flow finds no clock period in it and ABC would
+# map with no delay target; give it 700 ps. The flow's area script
+# (ABC_AREA = 1) gave faster adders on one-unit synthesis but 156,629 cells,
+# over the 150,000 that the size check allows.
 export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # Leave timing repair to placement: the floorplan-stage repair spent over ten
@@ -54,6 +56,7 @@ export PDN_TCL            = $(IQA_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(IQA_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(IQA_ROOT)/flow/detail_place_post.tcl
+export IQA_PLACE_REPAIR_MOVES = 1200
 export IQA_SCAN_CHAINS       = 20
 export IQA_SCAN_MAX_LENGTH   = 800
 
