@@ -619,6 +619,12 @@ and hold at most 800 flops. ``NUM_CHAINS`` is 20. Clock gates are ICG cells
 behind ``iqa_clock_gate`` with SE on ``scan_en``. The transform datapath
 and squarers, the twiddle init, the CORDIC and the record FIFO are gated.
 
+The chains bound the number of flops. The sample domain holds the two
+16-entry FIFOs (1,078 flops, two chains) and the fabric domain 433 flops
+(one chain), which leaves 17 chains and at most 13,600 flops for the core
+domain. The netlist of run 05 has 12,798 core flops, so a change that adds
+more than about 800 core flops needs flops taken out elsewhere.
+
 Budgets
 -------
 

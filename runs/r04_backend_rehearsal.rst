@@ -79,18 +79,29 @@ The router listed ``Layer V9 default via: none``. With M8 and M9 gone, V9
 and Pad stood directly above M7 with no via into them. The stack script now
 removes both layers and Pad's tracks (commit d0ea66f). The routed database
 of run 03 was moved onto the new technology by a DEF round trip and routed
-again. Track assignment then passes. The detailed router's first passes
-read::
+again. Track assignment then passes, and the detailed router ends clean
+after nine passes::
 
    [INFO DRT-0199]   Number of violations = 46392.
    [INFO DRT-0199]   Number of violations = 7563.
    [INFO DRT-0199]   Number of violations = 5981.
+   [INFO DRT-0199]   Number of violations = 363.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Took 7703 seconds: detailed_route ...
 
 Most markers in the first pass were M2 and M3 end-of-line keep-outs, corner
-spacing and shorts at the rows' pin access. Each pass took 30 to 40
-minutes on 6 threads. The run was left to continue, and its end is not
-recorded here. Global routing leaves M4 to M7 nearly empty, so the next run
-should raise the M2 and M3 adjustments to push wires up.
+spacing and shorts at the rows' pin access. The routing took 2 hours 8
+minutes on 6 threads, while placement runs shared the machine, with 16 GB
+at its peak. Of 726 mm of wire, 28% lies on M2 and 43% on M3, and M7 is
+almost empty, so the next run should raise the M2 and M3 adjustments of
+global routing to move wires up. This database is run 03's netlist, so it
+serves only to prove the back end; its fill, GDS and sign-off were started
+after this record.
 
 Pipelined netlist placed
 ------------------------
@@ -131,4 +142,4 @@ What followed
 
 * Commit 5526968 cut 1,680 core flops so that the chains fit again.
 * ``ABC_AREA = 1`` in ``flow/config.mk``.
-* Not done here: the end of detailed routing, fill, GDS and sign-off.
+* Not done here: fill, GDS and sign-off of the routed database.

@@ -49,6 +49,26 @@ Area is standard-cell area without the SRAMs.
      - not run
      - 17,938
      - r03_placement.rst
+   * - 04
+     - fd501f3, b5a4222
+     - run 03 routed (0 markers, no fill or GDS); pipelined netlist placed
+     - -201.7
+     - -40.0
+     - -12.3
+     - 0 (run 03's netlist)
+     - 0 after 8 passes
+     - n/a
+     - r04_backend_rehearsal.rst
+   * - 05
+     - 5526968
+     - detailed placement with repair
+     - -1.1
+     - -0.002
+     - -12.2
+     - not run
+     - not run
+     - 16,038 synthesized
+     - r05_placement.rst
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

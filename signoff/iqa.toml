@@ -4,10 +4,14 @@ design = "design.json"
 # 140,000 placed cells: give every tool four times its usual time
 patience = 4
 
+# The flow folder; another run is judged with -D work=build/NAME
+[vars]
+work = "build/iqa"
+
 [files]
-synth = "build/iqa/results/asap7/iqa/base/1_2_yosys.v"
-odb = "build/iqa/results/asap7/iqa/base/6_final.odb"
-gds = "build/iqa/results/asap7/iqa/base/6_final.gds"
+synth = "$work/results/asap7/iqa/base/1_2_yosys.v"
+odb = "$work/results/asap7/iqa/base/6_final.odb"
+gds = "$work/results/asap7/iqa/base/6_final.gds"
 
 # The stack script's copy of ASAP7, cut to M7; technology LEF first
 [platform]
@@ -47,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Sample FIFO overflow, with the core clock stopped while samples arrive
+[[extra_bench]]
+top = "iqa_fifo_tb"
+files = ["tb/fifo/iqa_fifo_tb.sv", "tb/iqa_tb_ahb.sv"]

@@ -11,42 +11,43 @@ AHB-Lite port sets the configuration and reads the accumulators. The block
 is implemented flat on ASAP7 at 1.06 GHz with the metal stack cut to M7,
 with 15 SRAM macros (NUM_CMUL = 2) on an L-shaped outline.
 
-![placed layout, run 03](runs/img/placed.png)
+![placed layout, run 05](runs/img/placed_r05.png)
 
-The picture shows run 03 after detailed placement: SRAMs in purple, the
+The picture shows run 05 after detailed placement: SRAMs in purple, the
 notch in grey, scan flops by clock (core blue, sample green, fabric orange),
 other cells grey, pins red.
 
 ## Status
 
 The design is **not signed off**, and the RTL is **not frozen**. At commit
-fd501f3 the full RTL passes `signoff` on lock, design, bench, coverage and
-mutants (run 02), and the flow reaches detailed placement on the designed L
-floorplan (run 03). Placed timing at the slow corner misses by far more
-than 5% of the core period (WNS -213 ps before repair), because the
-multiplier stages need another pipeline split; routing, GDS, the hand-off
-views and the full sign-off run are not done. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+5526968 the full RTL passes `signoff` on lock, design and bench, the
+project's loop-latency and four-state reset checks pass, and the placed
+database holds every macro on the designed L floorplan with setup timing at
+the slow corner within 1.1 ps of the period before the clock tree (run 05).
+The clock tree, routing, GDS, hand-off views and the full sign-off run of
+this netlist are not done. Run 03's older netlist was taken through the
+clock tree and detailed routing to prove the back end (run 04). Figures that
+rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS -213.4 ps, TNS -72.6 ns, before timing repair (the repair did not finish) | 03 |
-| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | constrained with bounded crossings; `signoff --early` PASS | 03 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes | 03 |
-| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; `signoff --early` PASS | 03 |
-| Modes | func and 100 MHz shift | both SDC files; `signoff --early` PASS | 03 |
-| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 752, none unchained | 03 |
-| Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate` | 03 |
-| SLVT share | at most 32% of cells | 8.7% of 140,095 placed cells | 03 |
-| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.82% over the L | 03 |
-| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check) | 03 |
-| Geometry | nothing above M7 | stack script keeps no M8, M9, V7, V8; no GDS yet | 03 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS -1.1 ps, TNS -1.7 ps, 3 failing endpoints, before the clock tree | 05 |
+| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | constrained with bounded crossings; met at placement | 05 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; placed hold -12.2 ps before hold repair | 05 |
+| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival | 05 |
+| Modes | func and 100 MHz shift | both SDC files | 05 |
+| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained | 05 |
+| Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate` | 05 |
+| SLVT share | at most 32% of cells | 9.9% of 123,641 placed cells | 05 |
+| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 52.00% over the L | 05 |
+| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check) | 05 |
+| Geometry | nothing above M7 | stack script keeps no M8, M9, V7, V8, V9 or Pad; no GDS of this netlist yet | 04 |
 | Static IR drop | within 3% per rail | not measured | |
-| Transform time | both streams' symbols in 37,800 cycles | 21,703 cycles (`FIGURE transform_cycles`) | 02 |
-| Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,544 at NUM_CMUL = 2 | 02 |
-| Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles in the correlator's unit test | 02 |
-| SRAM area | at least 29,450 um2 | 29,451 um2 | 03 |
-| Size | about 50,000 cells | 128,318 cells synthesized | 03 |
+| Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, 5526968 |
+| Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, 5526968 |
+| Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles, both last samples popped in the same cycle (`make check-loop-latency`) | 5526968 |
+| SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 127,841 cells synthesized | 05 |
 
 ## Using the repository
 
@@ -54,14 +55,18 @@ typical-only timing views are estimates.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make stack` | derives the M7 platform from the installed ASAP7 into `build/platform/asap7_m7` |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make place-repair` | the flow, stage by stage, into `build/iqa` |
-| `make timing-report DB=3_6_place_repair_timing.odb` | setup and hold summary, failing endpoints by unit, SLVT share |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, stage by stage, into `build/iqa` |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | clock trees, routing, fill, GDS and the hand-off views |
+| `make signoff` | every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`) |
+| `make checks` | loop latency and four-state reset simulation, each with a negative run that must fail |
+| `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion and port-register spread |
+| `make timing-report DB=3_5_place_dp.odb` | setup and hold summary, failing endpoints by unit, SLVT share |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator,
-and Python 3 with NumPy. `build/` is where every result goes; `make`
+Icarus Verilog, KLayout's Python module, and Python 3 with NumPy. `build/` is where every result goes; `make`
 rebuilds it from the committed files.
 
 ## Documents
@@ -79,25 +84,28 @@ rebuilds it from the committed files.
 
 ## Known weaknesses
 
-- Placed timing misses by far more than 5%; the multiplier stages
-  (correlator byte products, complex multipliers, stage-5 squarers) need a
-  split between partial products and the carry-propagate addition.
-- Flat synthesis merges the equal input registers of several SRAMs into one
-  register; a keep_hierarchy attribute on the wrappers would stop it.
-- `iqa_reset_sync` takes the look-ahead reset for `s_smp_tready` and
-  `ahb_hreadyout` from the synchronizer's first stage, which the crossings
-  check will reject; it needs a third stage.
+- The clock tree, routing, GDS, views and the full sign-off run of the
+  current netlist are still to do; run 04 routed only run 03's netlist,
+  without fill, GDS or sign-off, and its detailed routing took two hours.
+- Global routing crowds M2 and M3 (28% and 43% of the wire in run 04) and
+  leaves M7 nearly empty.
+- The core domain has 12,798 flops for 17 chains of 800 (13,600), so about
+  800 more core flops would need a twenty-first chain, and NUM_CHAINS is
+  fixed.
+- The bench's twelve runs take 37 to 53 s depending on the machine's load,
+  against the 40 s aimed at.
 - The static IR drop is not measured: the flow's own estimate and hand
   figures disagree by an order of magnitude.
-- The stack script leaves V9 and the pad layer in the technology LEF (they
-  do not name M8 or M9), and the KLayout DRC deck still names the removed
-  layers.
+- The KLayout DRC deck still names the removed layers.
 - Long-prefix detection by run length is fragile at 30 dB SNR; the test
   symbols were drawn so that the correlation peak falls on the symbol's end.
 - On a single-slave bus, where `ahb_hready` is `ahb_hreadyout`, every fabric
   reset ends with one ERROR response; event toggles that a reset returns to
   0 can set a false IRQ_STATUS bit.
-- Eight mutants survive (run 02); the bench's twelve runs take about 35 s of
-  the 40 s aimed at.
-- The loop latency (17 and 18 cycles) was measured by a unit test that is
-  not committed; the project's own script for it is still to come.
+- The correlator, CORDIC and delay line rely on samples arriving at least
+  four cycles apart and on producers holding their values until the next
+  sample; no assertion checks this.
+- The scan shift check simulates only the cells on the chains (about a
+  tenth of the netlist), with cell models generated from Liberty.
+- The placement repair uses only threshold-voltage swaps and upsizing; the
+  stock repair with every move type does not finish a pass at this size.
