@@ -69,6 +69,16 @@ Area is standard-cell area without the SRAMs.
      - not run
      - 16,038 synthesized
      - r05_placement.rst
+   * - 06
+     - 5526968
+     - clock tree with repair, global routing
+     - -123.4
+     - -22.0
+     - -178.8
+     - see record
+     - not run
+     - 138,934 cells
+     - r06_clock_tree.rst
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

@@ -24,16 +24,18 @@ The design is **not signed off**, and the RTL is **not frozen**. At commit
 project's loop-latency and four-state reset checks pass, and the placed
 database holds every macro on the designed L floorplan with setup timing at
 the slow corner within 1.1 ps of the period before the clock tree (run 05).
-The clock tree, routing, GDS, hand-off views and the full sign-off run of
-this netlist are not done. Run 03's older netlist was taken through the
+Its clock tree is built (run 06), but the tree leaves 284 ps of skew
+between the gated and the free branches, so after the tree setup misses by
+123 ps and hold by 179 ps. Routing, GDS, hand-off views and the full
+sign-off run of this netlist are not done. Run 03's older netlist was taken through the
 clock tree and detailed routing to prove the back end (run 04). Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS -1.1 ps, TNS -1.7 ps, 3 failing endpoints, before the clock tree | 05 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS -1.1 ps, TNS -1.7 ps, 3 failing endpoints, before the clock tree; WNS -123.4 ps after the tree and repair | 05, 06 |
 | Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | constrained with bounded crossings; met at placement | 05 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; placed hold -12.2 ps before hold repair | 05 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold -178.8 ps after the tree and 13,431 hold buffers | 06 |
 | Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival | 05 |
 | Modes | func and 100 MHz shift | both SDC files | 05 |
 | Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained | 05 |
@@ -84,9 +86,14 @@ rebuilds it from the committed files.
 
 ## Known weaknesses
 
-- The clock tree, routing, GDS, views and the full sign-off run of the
-  current netlist are still to do; run 04 routed only run 03's netlist,
-  without fill, GDS or sign-off, and its detailed routing took two hours.
+- The stock clock tree clocks the working-memory wrappers' registers up to
+  291 ps after the gated datapath registers they feed (run 06), so timing
+  after the tree misses; routing, GDS, views and the full sign-off run of
+  the current netlist are still to do. Run 04 routed only run 03's
+  netlist, and its detailed routing took two hours.
+- Extra benches do not count at a release, and the main bench alone
+  catches 25 of the 30 drawn mutants (the bar is 26); the sample-FIFO
+  overflow bench brings it to 26.
 - Global routing crowds M2 and M3 (28% and 43% of the wire in run 04) and
   leaves M7 nearly empty.
 - The core domain has 12,798 flops for 17 chains of 800 (13,600), so about
