@@ -71,6 +71,24 @@ free branches of the tree.
      - -178.8
      - 138,934
 
+Global routing
+--------------
+
+Global routing of ``4_cts.odb`` has no overflow, with the wires again on M2
+and M3::
+
+   M2             1599156        402524           25.17%             0 /  0 /  0
+   M3             2081655        518048           24.89%             0 /  0 /  0
+   M4             1601789        142235            8.88%             0 /  0 /  0
+   M5             1775252         66113            3.72%             0 /  0 /  0
+   M6             1477477        138530            9.38%             0 /  0 /  0
+   M7             1474426           766            0.05%             0 /  0 /  0
+   Total         10009755       1268216           12.67%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 950411 um
+
+Detailed routing was not started, because timing after the tree is far
+from met.
+
 Next
 ----
 

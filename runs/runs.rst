@@ -75,7 +75,7 @@ Area is standard-cell area without the SRAMs.
      - -123.4
      - -22.0
      - -178.8
-     - see record
+     - 0
      - not run
      - 138,934 cells
      - r06_clock_tree.rst
