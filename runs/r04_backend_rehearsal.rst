@@ -100,8 +100,7 @@ minutes on 6 threads, while placement runs shared the machine, with 16 GB
 at its peak. Of 726 mm of wire, 28% lies on M2 and 43% on M3, and M7 is
 almost empty, so the next run should raise the M2 and M3 adjustments of
 global routing to move wires up. This database is run 03's netlist, so it
-serves only to prove the back end; its fill, GDS and sign-off were started
-after this record.
+serves only to prove the back end.
 
 Pipelined netlist placed
 ------------------------
@@ -137,9 +136,42 @@ worst slack from -201.7 to -64.3 ps in 900 moves (about 25 minutes). The
 stock repair with every move type had not finished its first pass after
 16 minutes.
 
+Fill, GDS and sign-off of the routed run 03
+-------------------------------------------
+
+The routed database went through ``do-5_3_fillcell`` to ``do-gds``. The
+flow's own drop analysis in its final report, at its default activity, read::
+
+   Net              : VDD
+   Worstcase IR drop: 3.72e-02 V
+   Percentage drop  : 5.91 %
+   Net              : VSS
+   Percentage drop  : 6.09 %
+
+against the 3% of the specification, with an average drop of 0.6%.
+``signoff run signoff/iqa.toml -D work=build/iqa_reh2 --only
+layout,timing,decks`` then judged it. The RTL is the current one and the
+netlist is run 03's, so the function-based items are not meaningful here::
+
+   PASS  placement    4 of 4 items passed, 123 s
+   FAIL  grid         6 of 7 items passed, 166 s
+   PASS  lvs          7 of 7 items passed, 770 s
+   ERROR power        0 of 1 items passed, 1084 s
+   PASS  electrical   13 of 13 items passed, 1417 s
+   FAIL  slack        29 of 36 items passed, 1430 s
+   PASS  macros       15 of 15 items passed, 1595 s
+
+The grid failure (468,054 supply pins on no net) comes from the DEF round
+trip, which dropped the global connections; the flow itself runs
+``global_connect``. Power and drop need the workload on the final netlist,
+and the current bench's reset checks fail on run 03's netlist. The slack
+failures are the unrepaired -247 ps setup and, at every corner and in
+both modes, hold misses on scan inputs of the working-memory wrappers'
+registers (-103 ps), which sign-off times in the mission mode too. The
+other groups had not finished when this was written.
+
 What followed
 -------------
 
 * Commit 5526968 cut 1,680 core flops so that the chains fit again.
 * ``ABC_AREA = 1`` in ``flow/config.mk``.
-* Not done here: fill, GDS and sign-off of the routed database.
