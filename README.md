@@ -20,7 +20,8 @@ other cells grey, pins red.
 ## Status
 
 The design is **not signed off**, and the RTL is **not frozen**. At commit
-5526968 the full RTL passes `signoff` on lock, design and bench, the
+98b0326 the full RTL passes `signoff` on lock, design, bench, coverage and
+mutants (26 of 30 and 15 of 20, with the sample-FIFO overflow bench), the
 project's loop-latency and four-state reset checks pass, and the placed
 database holds every macro on the designed L floorplan with setup timing at
 the slow corner within 1.1 ps of the period before the clock tree (run 05).
@@ -116,3 +117,6 @@ rebuilds it from the committed files.
   tenth of the netlist), with cell models generated from Liberty.
 - The placement repair uses only threshold-voltage swaps and upsizing; the
   stock repair with every move type does not finish a pass at this size.
+- The carry-save rows and prefix adders are written out again in the
+  multipliers, the squarers, the accumulators and the twiddle init; only the
+  correlator's trees are a shared module (`iqa_corr_tree`).
