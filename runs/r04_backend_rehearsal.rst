@@ -160,15 +160,21 @@ netlist is run 03's, so the function-based items are not meaningful here::
    PASS  electrical   13 of 13 items passed, 1417 s
    FAIL  slack        29 of 36 items passed, 1430 s
    PASS  macros       15 of 15 items passed, 1595 s
+   PASS  constrained  19 of 19 items passed, 2386 s
+   PASS  exceptions   3 of 3 items passed, 2386 s
+   PASS  clocks       22 of 22 items passed, 2386 s
+   PASS  sdc          22 of 22 items passed, 2387 s
+   PASS  routing      7 of 7 items passed, 2957 s
 
-The grid failure (468,054 supply pins on no net) comes from the DEF round
+The routing check (router's checker run afresh, opens, shorts) passes on
+the routed layout. The grid failure (468,054 supply pins on no net) comes from the DEF round
 trip, which dropped the global connections; the flow itself runs
 ``global_connect``. Power and drop need the workload on the final netlist,
 and the current bench's reset checks fail on run 03's netlist. The slack
 failures are the unrepaired -247 ps setup and, at every corner and in
 both modes, hold misses on scan inputs of the working-memory wrappers'
 registers (-103 ps), which sign-off times in the mission mode too. The
-other groups had not finished when this was written.
+DRC deck had not finished when this was written.
 
 What followed
 -------------
