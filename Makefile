@@ -155,7 +155,8 @@ ci-function:
 
 ci-flow: gpl
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci-early
-	$(OPENROAD) -python flow/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(WORK)/floorplan/floorplan.json flow/config.mk
+	IQA_GP_DB=$(RESULTS)/3_3_place_gp.odb IQA_LEGAL_DB=$(WORK)/ci/3_3_place_gp_legal.odb $(OPENROAD) flow/legalize_gp.tcl
+	$(OPENROAD) -python flow/check_floorplan.py $(WORK)/ci/3_3_place_gp_legal.odb $(WORK)/floorplan/floorplan.json flow/config.mk
 
 # Clock insertion delay and skew at the port registers of a stage's database
 CLOCKS_DB ?= 6_final
@@ -167,6 +168,14 @@ check-clocks:
 check-clocks-negative:
 	! $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
 	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.1 IQA_SKEW_LIMIT=0.05
+
+# Clock tree probe on the placed database: make cts-probe CTS_PROBE_ARGS='-balance_levels'
+CTS_PROBE_ARGS ?=
+CTS_PROBE_DETACH ?= 0
+CTS_PROBE_OUT  ?= $(abspath $(WORK))/cts_probe.odb
+.PHONY: cts-probe
+cts-probe:
+	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/cts_probe.tcl IQA_CTS_ARGS='$(CTS_PROBE_ARGS)' IQA_SRAM_DETACH=$(CTS_PROBE_DETACH) IQA_PROBE_OUT=$(CTS_PROBE_OUT)
 
 # Timing and cell mix of a stage's database: make timing-report DB=3_5_place_dp.odb
 DB ?= 3_5_place_dp.odb
