@@ -69,7 +69,9 @@ export SETUP_SLACK_MARGIN     = 0
 # Work on the worst 30% of the failing endpoints: a full pass over 140,000
 # cells did not end in 40 minutes
 export TNS_END_PERCENT        = 30
-export HOLD_SLACK_MARGIN      = 20
+# Before repair, 7,500 scan hops met hold by less than 20 ps, and a 20 ps
+# margin buried them in 11,000 hold buffers
+export HOLD_SLACK_MARGIN      = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(IQA_ROOT)/flow/post_cts.tcl
 export IQA_SDC                = $(IQA_ROOT)/constraints/iqa_flow.sdc
@@ -77,3 +79,4 @@ export IQA_SDC                = $(IQA_ROOT)/constraints/iqa_flow.sdc
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
