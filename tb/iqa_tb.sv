@@ -68,14 +68,19 @@ module iqa_tb;
 
   // Clocks
   real core_period = 0.9434;
+  bit  core_running = 1;
   logic clk_core = 0;
   logic clk_sample = 0;
   logic clk_fabric = 0;
 
+  // Hold clk_core low while it is stopped, so that it never gives a short pulse
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #0.21;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = core_running ? ~clk_core : 1'b0;
+    end
   end
 
   initial begin
@@ -1138,7 +1143,7 @@ module iqa_tb;
 
     // BUSY stays low until a transform starts, and stream 1's falls due T_slot after stream 0's
     start = last_due_time();
-    while ($realtime < start) #(500.0);
+    if ($realtime < start) #(start - $realtime);
     while (idle < 2) begin
       reg_read(REG_STATUS, status);
       idle = status[5] ? 0 : idle + 1;
@@ -1146,7 +1151,7 @@ module iqa_tb;
         fail("STATUS.BUSY still set long after the last transform was due");
         break;
       end
-      #(500.0);
+      if (idle < 2) #(500.0);
     end
   endtask
 
@@ -1849,6 +1854,77 @@ module iqa_tb;
     end
   endtask
 
+  // Sample FIFO overflow
+  localparam int FIFO_DEPTH   = 16;
+  localparam int STALL_BEATS  = 20;
+  localparam int DRAIN_CYCLES = 24;
+  localparam int MIN_RUN      = 4;
+
+  // Read pointer at the start of each stall, chosen so that Gray bit 1 is set in most of them
+  localparam int STALL_POINTS [8] = '{2, 3, 4, 5, 10, 19, 28, 0};
+
+  int lost [2] = '{0, 0};
+
+  // Offer the next stimulus beats, the same number on each stream, and wait until all are taken
+  task automatic drive_each(input int per_stream);
+    stim_stop = stim_pos + 2 * per_stream;
+    while (!drive_done()) @(negedge clk_sample);
+    @(negedge clk_sample);
+  endtask
+
+  task automatic check_written(input string when);
+    for (int s = 0; s < 2; s++)
+      expect_reg(stream_reg(s, SAMPLES), 32'(accepted[s] - lost[s]), $sformatf("SAMPLES of stream %0d %s", s, when));
+  endtask
+
+  task automatic expect_overflow(input logic [1:0] want, input string when);
+    logic [31:0] pending;
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending[3:2] !== want)
+      fail($sformatf("IRQ_STATUS.OVERFLOW1/0 is %b %s, expected %b (0x%08h)", pending[3:2], when, want, pending));
+  endtask
+
+  // Stop the core clock at each read pointer and offer more beats than a FIFO holds
+  task automatic overflow_test();
+    foreach (STALL_POINTS[k]) begin
+      int run;
+      int taken_before [2];
+
+      // Run both streams up to the chosen read pointer and let the core empty both FIFOs
+      run = (STALL_POINTS[k] - (accepted[0] - lost[0])) & 31;
+      if (run < MIN_RUN) run += 32;
+      drive_each(run);
+      repeat (DRAIN_CYCLES) @(negedge clk_sample);
+      check_written($sformatf("before stall %0d", k));
+      expect_overflow(2'b00, $sformatf("before stall %0d", k));
+
+      // Stop the core, then fill both FIFOs and overflow them
+      core_running = 0;
+      repeat (4) @(negedge clk_sample);
+      taken_before = accepted;
+      drive_each(STALL_BEATS);
+      for (int s = 0; s < 2; s++) begin
+        int taken = accepted[s] - taken_before[s];
+        if (taken != STALL_BEATS)
+          fail($sformatf("stall %0d: stream %0d took %0d of %0d beats at the port", k, s, taken, STALL_BEATS));
+        if (taken > FIFO_DEPTH) lost[s] += taken - FIFO_DEPTH;
+      end
+
+      // Restart the core with the port idle, so that no beat meets a stale full flag
+      repeat (4) @(negedge clk_sample);
+      core_running = 1;
+      repeat (DRAIN_CYCLES) @(negedge clk_sample);
+      check_written($sformatf("after stall %0d", k));
+
+      // Clear both overflow bits by writing 1
+      expect_overflow(2'b11, $sformatf("after stall %0d", k));
+      reg_write(REG_IRQ_STATUS, 32'h0000_000C);
+      expect_overflow(2'b00, $sformatf("after clearing stall %0d", k));
+    end
+    note($sformatf("sample FIFOs overflowed in %0d core stalls: %0d and %0d samples dropped, OVERFLOW set and cleared",
+                   $size(STALL_POINTS), lost[0], lost[1]));
+  endtask
+
   // Thresholds too high for the signal keep both streams in acquisition, and the
   // correct ones must be taken there, with no symbol boundary to wait for.
   // PLATEAU_THR alone cannot do it: at 30 dB SNR the peak still passes at 255,
@@ -1865,6 +1941,11 @@ module iqa_tb;
     expect_reg(REG_POWER_MIN, 32'h1_FFFF, "POWER_MIN after the change");
     note("PLATEAU_THR set to 255 and POWER_MIN to 0x1FFFF");
 
+    // Overflow the sample FIFOs while no record can come. Both correlators
+    // restart when the good thresholds are applied, and no record or transform
+    // uses a sample from before that.
+    overflow_test();
+
     // Drive two symbols past the first valid output, then pause where a restart is clean
     pause = 4096 + cfg["window"] + 2 * LONG_SYMBOL;
     while (!restart_clear(pause, cfg["window"])) pause += 50;
@@ -1876,14 +1957,16 @@ module iqa_tb;
     if (status[4:1] != 0) fail($sformatf("STATUS is 0x%08h with the thresholds too high, expected no lock or tracking", status));
     for (int s = 0; s < 2; s++)
       expect_reg(stream_reg(s, RECORDS), 32'h0, $sformatf("RECORDS of stream %0d with the thresholds too high", s));
-    note($sformatf("no plateau in %0d samples", accepted[0]));
+    note($sformatf("no plateau in %0d samples", accepted[0] - lost[0]));
 
     // Apply the case's thresholds in acquisition and expect the loops to lock
     reg_write(REG_PLATEAU_THR, cfg["thr"]);
     reg_write(REG_POWER_MIN, cfg["power_min"]);
+
+    // Match the records with the dropped samples added to their indices
     for (int s = 0; s < 2; s++) begin
       epoch[s] = 1;
-      offset[s] = 0;
+      offset[s] = lost[s];
     end
     apply_config(0);
     note($sformatf("PLATEAU_THR %0d and POWER_MIN %0d applied in acquisition at sample %0d", cfg["thr"],
