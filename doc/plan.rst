@@ -651,3 +651,49 @@ list. Static IR drop stays within 3% per rail at the workload's power,
 counting 4 mW per 2048x39, 5 mW per 256x128 and 2 mW per 256x64 (56 mW for
 the sixteen SRAMs). The grid is sized for about 120 mW until the workload
 run gives the figure.
+
+Floorplan
+---------
+
+The block is an L: a 1.4:1 box with a notch cut from its north-east corner,
+40% of the box's width and 45% of its height. The sample pins sit on the
+notch's edges, the record pins on the south edge and AHB-Lite on the west
+edge. The two delay lines stand as three pairs of 2048x39 macros each along
+the north-west, the working memory's four 256x128 banks sit south of the
+notch with their pins facing the butterfly between them, and the
+accumulator banks and one twiddle table line the south edge, with the other
+twiddle table between the working-memory banks. Every macro
+has a 2 um halo, and the notch is a hard placement blockage and a routing
+obstruction on M1 to M7.
+
+The RTL is frozen at commit 5526968. Later RTL changes need a reason from a
+report, a review or a failing test. The outline follows from 52% starting
+utilization on the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard-cell area
+     - 16,038.1 um2
+   * - SRAM area (6 x 2048x39, 4 x 256x128, 5 x 256x64)
+     - 29,451.0 um2
+   * - Core area of the L at 52%
+     - (16,038.1 + 29,451.0) / 0.52 = 87,479 um2
+   * - Box width and height (die)
+     - 391.608 x 279.72 um
+   * - Notch (die)
+     - 156.654 x 126.36 um, from (234.954, 153.36)
+   * - Die area of the L
+     - 109,540.6 - 19,794.8 = 89,745.8 um2
+   * - Core area of the L (2.16 um inset)
+     - 106,659.1 - 19,188.2 = 87,471.0 um2, 52.00% utilized
+
+The box side follows from the core area, the 1.4 ratio and the notch
+fractions: the L keeps 1 - 0.40 x 0.45 = 82% of the box, so the core box is
+about 87,479 / 0.82 = 106,680 um2, or 386.5 x 276.0 um, which the floorplan
+script rounds to the placement grid and widens by the 2.16 um core inset on
+each side. ``flow/floorplan.py`` writes these figures to
+``build/iqa/floorplan/floorplan.json``, and the floorplan check holds the
+placed design to them.

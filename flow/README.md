@@ -13,8 +13,9 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make floorplan` | outline, macros, pins, scan flops, taps and power grid (`2_floorplan.odb`) | the synthesis report, `flow/floorplan.py` and the floorplan hooks |
 | `make gpl` | global placement with stitched scan chains (`3_3_place_gp.odb`), then `check-gpl` | `flow/scan_stitch.tcl` |
 | `make place` | repair and detailed placement (`3_place.odb`), then `check-floorplan` | `flow/detail_place_post.tcl` |
-| `make cts` | clock trees, the SDC read again, setup and hold repair at both corners (`4_cts.odb`) | `flow/pre_cts.tcl`, `flow/post_cts.tcl`, the SDC files |
-| `make grt`, `make route` | global routing with incremental repair, detailed routing and fill cells (`5_route.odb`) | |
+| `make cts` | clock trees with the SRAMs on the register tree, the SDC read again, setup and hold repair at both corners (`4_cts.odb`) | `flow/pre_cts.tcl`, `flow/post_cts.tcl`, `flow/sram_clock.tcl`, the SDC files |
+| `make cts-probe` | the trees alone on `3_place.odb`, insertion by branch and slack before repair (`CTS_PROBE_ARGS`, `CTS_PROBE_DETACH`) | |
+| `make grt`, `make route` | global routing with incremental repair (`flow/global_route_pre.tcl` sets the layer adjustments), detailed routing and fill cells (`5_route.odb`) | |
 | `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
 | `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
 | `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
@@ -35,7 +36,7 @@ Results are in `$(WORK)/results/asap7/iqa/base`, logs and reports beside them.
 
 ## Metal stack
 
-`stack.py` copies `$FLOW_HOME/platforms/asap7` and removes M8, M9, V7 and V8 with everything that names them: their LEF layers, vias and via rules, track definitions, RC settings and the KLayout layer map and connectivity. It prints each removal and then lists the files that still mention those layers, which are the KLayout DRC deck and the layer display colours. V9 and the Pad layer stay in the technology LEF, so V9 now lies directly above M7. Nothing is drawn on either.
+`stack.py` copies `$FLOW_HOME/platforms/asap7` and removes M8, M9, V7 and V8 with everything that names them: their LEF layers, vias and via rules, track definitions, RC settings and the KLayout layer map and connectivity. It also removes V9, the Pad layer and Pad's tracks, which would otherwise stand directly above M7 with no via into them. It prints each removal and then lists the files that still mention those layers, which are the KLayout DRC deck and the layer display colours.
 
 ## Floorplan
 
@@ -80,7 +81,7 @@ M6 connects to M7 with a cut pitch of 0.34 by 0.08 um. The grid of each working-
 
 The sizes follow a hand estimate at 120 mW and 0.7 V (171 mA), with the layer resistances of the platform's `setRC.tcl`. A bank draws 5 mW (7 mA), which its 14 dense straps carry over 84 um from both ends, for about 9 mV. For the standard cells (about 13 uA/um2 where they are packed), the rails, the M5 and M6 straps and the via stacks add about 1 mV each. That leaves the grid inside 3% (21 mV).
 
-`ir_estimate.tcl` checks this with OpenROAD's solver, feeding the grid along all of its M7 straps. On a placed test design with 7,000 um2 of cells it reported far more: 22 mV on average and 136 mV at worst, at row ends beside macros, with the same result whatever the macros draw. Halving the M5 pitch brought this to 13 and 94 mV, and halving the M6 pitch as well to 7 and 60 mV. The two estimates disagree by an order of magnitude, so the drop is open until the sign-off `ir` check has run on the routed block. If it fails, you halve the M5 and M6 pitches first.
+`ir_estimate.tcl` checks this with OpenROAD's solver, feeding the grid along all of its M7 straps. On a placed test design with 7,000 um2 of cells it reported far more: 22 mV on average and 136 mV at worst, at row ends beside macros, with the same result whatever the macros draw. Halving the M5 pitch brought this to 13 and 94 mV, and halving the M6 pitch as well to 7 and 60 mV. On run 07's placed database at 120 mW it read 31 mV on average (4.4%) and 248 mV at worst, at the working-memory banks. The two estimates disagree by an order of magnitude, so the drop is open until the sign-off `ir` check has run on the routed block. If it fails, you halve the M5 and M6 pitches first.
 
 ## Constraints
 
@@ -102,13 +103,15 @@ After the floorplan, `scan_swap.tcl` replaces every DFFHQN with the SDFH of the 
 
 `check_gpl.py` reads the global-placement database with each sign-off SDC and fails on a constraint that matches nothing, an unconstrained endpoint, a crossing without a bound or with a hold check, an illegal macro, or a supply pin off its net or grid. In shift mode OpenSTA stops the clock at a clock gate whose scan enable is held at 1, so it excuses endpoints behind such gates and says how many.
 
-`check_floorplan.py` holds the placed database to `floorplan.json` and `config.mk`: the utilization within one point of 52% and under 70% after placement, the notch, the halos and row widths, every macro's place, orientation and M4 pins on track, the pins' sides and layers, the scan chains, the metal layers in use and an SLVT share under 32%.
+In CI, `legalize_gp.tcl` first legalizes a copy of the global-placement database, because global placement may leave a cell across the notch's edge. `check_floorplan.py` holds the placed database to `floorplan.json` and `config.mk`: the utilization within one point of 52% and under 70% after placement, the notch, the halos and row widths, every macro's place, orientation and M4 pins on track, the pins' sides and layers, the scan chains, the metal layers in use and an SLVT share under 32%.
 
 `test_checks.sh` shows each of these checks failing on a damaged copy of the results.
 
 ## Clock trees and routing
 
-`pre_cts.tcl` sets the clock wires' resistance to M5's before the tree is built, since the platform's estimate (51 ohm/um) is about 2.7 times what the tree's layer has. After the tree, `post_cts.tcl` reads the SDC again, so that the port budgets count from the built tree's mean arrival, and repairs setup and then hold at both corners. Repair works on the worst 30% of the failing endpoints (`TNS_END_PERCENT`), because a full pass over 140,000 cells did not end in 40 minutes.
+`pre_cts.tcl` sets the clock wires' resistance to M5's before the tree is built, since the platform's estimate (51 ohm/um) is about 2.7 times what the tree's layer has. It also takes the SRAMs' clock pins off the clock, because the tree builder would put them on a macro tree of their own, 40 to 80 ps ahead of the flops around them. After the tree, `post_cts.tcl` joins each SRAM's clock pin to the leaf net of the nearest ungated flop (`sram_clock.tcl`), reads the SDC again, so that the port budgets count from the built tree's mean arrival, and repairs setup and then hold at both corners. Repair works on the worst 30% of the failing endpoints (`TNS_END_PERCENT`), because a full pass over 140,000 cells did not end in 40 minutes. The hold margin is 5 ps: at 20 ps, 7,500 scan hops that already met hold took most of 11,000 hold buffers.
+
+Global routing takes more capacity off M2 (0.55) and M3 (0.45) than the platform's flat 0.25, and less off M5 to M7 (0.1), so that more wiring climbs above the rows' pin layers. `wire_density.py` draws the routed wire per 5 um tile from the final DEF.
 
 The reading of the SDC after the tree used to take over 17 minutes, because every scan port searched the whole tree for its clock's mean arrival. `iqa_common.sdc` now finds it once for each clock.
 
