@@ -155,6 +155,7 @@ ci-function:
 
 ci-flow: gpl
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci-early
+	mkdir -p $(WORK)/ci
 	IQA_GP_DB=$(RESULTS)/3_3_place_gp.odb IQA_LEGAL_DB=$(WORK)/ci/3_3_place_gp_legal.odb $(OPENROAD) flow/legalize_gp.tcl
 	$(OPENROAD) -python flow/check_floorplan.py $(WORK)/ci/3_3_place_gp_legal.odb $(WORK)/floorplan/floorplan.json flow/config.mk
 
