@@ -56,3 +56,60 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [[extra_bench]]
 top = "iqa_fifo_tb"
 files = ["tb/fifo/iqa_fifo_tb.sv", "tb/iqa_tb_ahb.sv"]
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["s_smp_tuser[1]"]
+reason = "the frame-start flag is carried through the sample FIFO and not used further, so synthesis drops it"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike, so only ahb_htrans[1] decides whether a transfer starts"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates take their test enable from scan_en, and no other logic changes in test mode"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sample_n", "rst_fabric_n"]
+reason = "reset ports, synchronized by three flops in their own domain and by two in the domains that check for power-up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_0.wr_gray", "u_fifo_0.rd_gray", "u_fifo_1.wr_gray", "u_fifo_1.rd_gray"]
+reason = "sample FIFO pointers in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_0.wr_request", "u_fifo_0.rd_request", "u_fifo_0.wr_acknowledge", "u_fifo_1.wr_request", "u_fifo_1.rd_request", "u_fifo_1.wr_acknowledge"]
+reason = "levels of the four-phase FIFO flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_bridge.request", "u_host.u_bridge.acknowledge", "u_host.u_bridge.load_wanted", "u_host.u_bridge.ready_level", "u_host.u_bridge.request_stale"]
+reason = "levels of the bridge handshake between the register file and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loop_0.lock", "u_loop_0.track", "u_loop_1.lock", "u_loop_1.track", "u_fft.busy"]
+reason = "status levels read over AHB-Lite"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loop_0.ecc_toggle", "u_loop_0.lock_toggle", "u_loop_0.skip_toggle", "u_loop_1.ecc_toggle", "u_loop_1.lock_toggle", "u_loop_1.skip_toggle", "u_rec.drop_toggle", "u_smp_rx.ovf_toggle", "u_acc.clear_toggle"]
+reason = "event toggles, turned into interrupt status bits in the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_0.memory", "u_fifo_1.memory"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_bridge.request_command", "u_host.u_bridge.request_configuration", "u_host.u_bridge.request_offset", "u_host.u_bridge.request_stream", "u_host.u_bridge.request_rb", "u_host.u_bridge.request_accumulator", "u_host.u_bridge.held_data"]
+reason = "bridge words, held while their request or acknowledge level is up and taken only once that level has been synchronized"
