@@ -127,8 +127,9 @@ def is_first_stage(inst, domains):
 
 def follow(net):
     """Next scan flop on a chain net, through buffers, or the scan_out port it reaches."""
+    # Hold repair puts up to about ten buffers on a scan hop
     frontier = [net]
-    for _ in range(8):
+    for _ in range(32):
         scan, ports, after = [], [], []
         for current in frontier:
             if current is None:
@@ -177,10 +178,14 @@ def main():
     check("utilization_start", abs(start - plan["utilization_target"]) <= UTILIZATION_TOLERANCE,
           f"{100 * start:.2f}% (synthesized cells plus macros), target {100 * plan['utilization_target']:.0f}% "
           f"+/- {100 * UTILIZATION_TOLERANCE:.0f}")
-    cell_area = sum(area(box(inst.getBBox())) for inst in insts if not inst.getMaster().isBlock())
+    fill = [inst for inst in insts if inst.getMaster().getType() in ("CORE_SPACER", "CORE_ANTENNACELL")
+            or inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+    cell_area = sum(area(box(inst.getBBox())) for inst in insts if not inst.getMaster().isBlock()) \
+        - sum(area(box(inst.getBBox())) for inst in fill)
     placed = (cell_area + macro_area) / l_area
     check("utilization_placed", placed <= PLACED_UTILIZATION_MAX,
-          f"{100 * placed:.2f}% with taps, scan and repair, limit {100 * PLACED_UTILIZATION_MAX:.0f}%")
+          f"{100 * placed:.2f}% with taps, scan and repair, without {len(fill)} fill cells, "
+          f"limit {100 * PLACED_UTILIZATION_MAX:.0f}%")
 
     # Notch: blockage, obstructions, nothing placed or drawn inside
     blocked = any(box(b.getBBox()) == notch and not b.isSoft() for b in block.getBlockages())
