@@ -101,6 +101,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# Hold and slew ECO on the routed database, with the parasitics that the
+# final report extracted; it rewrites 6_1_fill.odb and reports again
+.PHONY: eco
+eco: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_routed.odb
+	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 

@@ -80,3 +80,7 @@ export IQA_SDC                = $(IQA_ROOT)/constraints/iqa_flow.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
+
+# ECO on the routed database: hold margin (ps) and delay buffers on each scan input
+export IQA_ECO_HOLD_MARGIN  = 10
+export IQA_ECO_SCAN_BUFFERS = 4

@@ -79,6 +79,26 @@ Area is standard-cell area without the SRAMs.
      - not run
      - 138,934 cells
      - r06_clock_tree.rst
+   * - 07
+     - 92eae2e
+     - clock tree probes; tree with SRAMs on the register tree and repair
+     - +9.0
+     - 0.0
+     - -3.2
+     - not run
+     - not run
+     - 136,671 cells
+     - r07_clock_tree_probes.rst
+   * - 08
+     - 92eae2e
+     - global and detailed routing, GDS, sign-off; hold and slew ECO
+     - +2.3 (sign-off, SS)
+     - 0.0
+     - -27.1 (sign-off, shift)
+     - 0
+     - 0 router markers; deck not finished
+     - 18,289 (137,437 cells)
+     - r08_full_pass.rst
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

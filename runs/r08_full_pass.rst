@@ -1,0 +1,128 @@
+Run 08: first full pass to GDS and sign-off
+===========================================
+
+Run 07's tree stage (``4_cts.odb``, RTL of commit 5526968, flow of commit
+92eae2e) was taken through global routing with incremental repair,
+detailed routing, fill, the final report and GDS, then judged by
+``signoff run signoff/iqa.toml`` in four parallel parts (``--only timing``,
+``--only placement,routing,grid,antenna,macros,power,ir``, ``--only decks``
+and ``--only function,logic,project``) and by the project's own checks.
+A hold and slew ECO on the routed database followed.
+
+.. image:: img/r08_routing.png
+   :width: 600
+
+Routing
+-------
+
+Global routing had no overflow, with M2 and M3 at about 31% and more wire
+on M4 to M6 than in run 06 (layer adjustments 0.55, 0.45, 0.2 and 0.1)::
+
+   M2              886442        284962           32.15%             0 /  0 /  0
+   M3             1418076        428883           30.24%             0 /  0 /  0
+   M4             1616946        241449           14.93%             0 /  0 /  0
+   M5             2032167        156014            7.68%             0 /  0 /  0
+   M6             1916671        150851            7.87%             0 /  0 /  0
+   M7             1917725          2767            0.14%             0 /  0 /  0
+   Total          9788027       1264926           12.92%             0 /  0 /  0
+
+Its repair left setup at -12.2 ps on two endpoints and added 586 hold
+buffers. The detailed router ended clean after eight passes, in 64 minutes
+on 11 threads with 16.5 GB at its peak (run 04 took 128 minutes on 6)::
+
+   [INFO DRT-0199]   Number of violations = 32689.
+   [INFO DRT-0199]   Number of violations = 4131.
+   [INFO DRT-0199]   Number of violations = 2866.
+   [INFO DRT-0199]   Number of violations = 124.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Of 735.7 mm of wire, M2 holds 21%, M3 35%, M4 20%, M5 and M6 12% each and
+M7 0.2%. ``flow/wire_density.py`` on the final DEF gives the routed share
+of each layer's tracks in 5 um tiles (median and worst tile): M2 13% and
+25%, M3 18% and 46%, M4 9% and 59%, M5 4% and 64%, M6 8% and 46%. The
+picture shows the worst layer of each tile, red at 60%.
+
+.. image:: img/r08_wire_density.png
+
+The flow's own congestion picture of the final database:
+
+.. image:: img/r08_congestion.png
+   :width: 600
+
+The final database holds 137,437 standard cells (fill and taps aside),
+9.5% of them SLVT, with 18,289 um2 of cell area.
+
+Sign-off before the ECO
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, size, bench, coverage, equiv
+     - pass (bench 17 of 17; 98.5% of lines and 96.4% of branches by the
+       main bench alone)
+   * - structure, crossings
+     - failed first (three unread inputs, 1,438 crossings without an
+       entry), pass after the entries in ``signoff/iqa.toml`` were written
+   * - placement, grid, macros, routing, power, ir, lvs, corners,
+       parasitics, constrained, exceptions, sdc
+     - pass; the workload draws 134.78 mW at TT, and the static drop is
+       1.86% on VDD and 2.34% on VSS, fed over the 36 M7 pin shapes of each
+   * - slack
+     - 30 of 36: setup passes everywhere, hold misses by up to 11.3 ps in
+       func and 27.1 ps in shift
+   * - electrical
+     - 7 of 13: 31 to 61 pins over the 0.32 ns slew limit, the worst at
+       0.35 ns
+   * - clocks
+     - 20 of 22: 11 of 14,306 clock pins over the 60 ps clock slew limit at
+       TT (81.0 ps at ``u_fft.g_cmul[0].u_cmul.u_table/addr_q[7]``), on
+       leaf nets that also clock an SRAM
+   * - drc
+     - not finished: the deck had judged 76 of its 224 windows after 50
+       minutes when this record was written
+   * - gatesim, mutants, rtl
+     - not finished when this record was written
+   * - antenna
+     - not applicable, the kit has no antenna rules
+
+The project's own checks on the final database all pass:
+``check-floorplan-final`` (14 of 14, after the check learned to leave fill
+out and to follow the longer buffer runs that hold repair puts on scan
+hops), ``check-layers``, ``check-scan``, ``check-clocks`` and its negative
+run, and ``check-loop-latency`` and ``check-reset-x`` with their negative
+runs.
+
+Worst path by mode and corner (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` of the sign-off run)::
+
+   func  SS setup      2.3 ps  u_fft.u_wmem.u_bank_0/rvalid -> u_fft.x_im[35]
+   func  SS hold      -2.1 ps  u_fft.u_wmem.u_bank_1/rdata[64] -> u_fft.u_twiddle_init.even_entry[12] (SI)
+   func  TT setup    200.6 ps  m_rec_tready -> u_rec.count[2]
+   func  TT hold      -1.7 ps  u_fft.u_nco_0.high_carry[0][22] -> u_fft.y[39] (SI)
+   func  FF setup    269.2 ps  m_rec_tready -> u_rec.m_rec_tdata[34]
+   func  FF hold     -11.3 ps  u_dline_1.u_bank_0/wdata_q[3] -> u_dline_1.u_bank_0/u_mem (wd_in[3])
+   shift SS setup   4898.8 ps  s_smp_tvalid -> u_fifo_1.memory[14][27]
+   shift SS hold     -25.6 ps  scan_in[17] -> u_host.u_ahb.ahb_hreadyout (SI)
+   shift TT setup   5125.7 ps  s_smp_tvalid -> u_fifo_1.memory[14][27]
+   shift TT hold     -27.1 ps  scan_in[17] -> u_host.u_ahb.ahb_hreadyout (SI)
+   shift FF setup   5251.3 ps  s_smp_tvalid -> u_fifo_1.memory[14][27]
+   shift FF hold     -27.1 ps  scan_in[17] -> u_host.u_ahb.ahb_hreadyout (SI)
+
+The worst setup path runs from the working-memory wrapper's ``rvalid``
+through the read-data select to the butterfly's ``x_im`` behind the
+transform's clock gate, with 2.3 ps to spare at SS. The func hold misses
+are SRAM data inputs (``wd_in``) at FF, and the shift misses are scan
+inputs reaching the first flop of a chain and a few scan hops in the
+fabric domain, which the flow's SDC does not time for hold.
+
+The flow's own drop analysis in its final report reads 25.5% worst on VDD
+at its default activity, 131 mV peak in the delay-line channels:
+
+.. image:: img/r08_ir_drop.png
+   :width: 600

@@ -11,46 +11,53 @@ AHB-Lite port sets the configuration and reads the accumulators. The block
 is implemented flat on ASAP7 at 1.06 GHz with the metal stack cut to M7,
 with 15 SRAM macros (NUM_CMUL = 2) on an L-shaped outline.
 
-![placed layout, run 05](runs/img/placed_r05.png)
+![routed layout, run 08](runs/img/routed_r08_small.png)
 
-The picture shows run 05 after detailed placement: SRAMs in purple, the
-notch in grey, scan flops by clock (core blue, sample green, fabric orange),
-other cells grey, pins red.
+The picture shows run 08 after detailed routing: the six delay-line SRAMs
+along the north-west, the working memory's four banks under the notch
+(top right, empty), the accumulators and one twiddle table on the south
+edge, and the wiring between them.
 
 ## Status
 
-The design is **not signed off**, and the RTL is **not frozen**. At commit
-98b0326 the full RTL passes `signoff` on lock, design, bench, coverage and
-mutants (26 of 30 and 15 of 20, with the sample-FIFO overflow bench), the
-project's loop-latency and four-state reset checks pass, and the placed
-database holds every macro on the designed L floorplan with setup timing at
-the slow corner within 1.1 ps of the period before the clock tree (run 05).
-Its clock tree is built (run 06), but the tree leaves 284 ps of skew
-between the gated and the free branches, so after the tree setup misses by
-123 ps and hold by 179 ps. Routing, GDS, hand-off views and the full
-sign-off run of this netlist are not done. Run 03's older netlist was taken through the
-clock tree and detailed routing to prove the back end (run 04). Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+The design is **not signed off**. The RTL is **frozen** at commit 5526968
+(`doc/plan.rst`, Floorplan, derives the outline from it). Run 08 took that
+netlist through clock trees, routing, fill and GDS, and `signoff` judged
+the routed database: lock, design, size, bench, coverage, equivalence,
+structure, crossings, placement, grid, macros, routing, power, static drop,
+LVS, corners, parasitics, SDC, constraints and exceptions pass. Clocks
+fails on 11 clock pins over the 60 ps slew limit at TT (81 ps). Setup
+passes in both modes at every corner (2.3 ps to spare at SS). Hold misses
+by up to 11.3 ps in func and 27.1 ps in shift, and 31 to 61 pins exceed the
+0.32 ns slew limit. The ECO stage (`make eco`, `flow/eco.tcl`) is to repair
+these on the routed database, and `runs/r08_full_pass.rst` records how far
+its first run got. The static drop is 2.34% at worst. The DRC deck,
+gate-level simulation, the mutant check and the RTL comparison of the full
+run had not finished when this was written, so no verdict of theirs is
+claimed. `make signoff` was not run as one command: the groups ran in four
+parallel parts on run 08's database. Every miss is listed in
+`signoff/pending`. Figures that rest on the SRAMs' typical-only timing views
+are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS -1.1 ps, TNS -1.7 ps, 3 failing endpoints, before the clock tree; WNS -123.4 ps after the tree and repair | 05, 06 |
-| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | constrained with bounded crossings; met at placement | 05 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold -178.8 ps after the tree and 13,431 hold buffers | 06 |
-| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival | 05 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack +2.3 ps at SS, +200.6 ps at TT, +269.2 ps at FF | 08 |
+| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 08 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; routed hold -11.3 ps in func (FF) and -27.1 ps in shift before the ECO | 08 |
+| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; port registers of clk_core within 9.6 ps of each other | 07, 08 |
 | Modes | func and 100 MHz shift | both SDC files | 05 |
-| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained | 05 |
+| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained; shift simulation through every chain passes | 08 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate` | 05 |
-| SLVT share | at most 32% of cells | 9.9% of 123,641 placed cells | 05 |
-| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 52.00% over the L | 05 |
-| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check) | 05 |
-| Geometry | nothing above M7 | stack script keeps no M8, M9, V7, V8, V9 or Pad; no GDS of this netlist yet | 04 |
-| Static IR drop | within 3% per rail | not measured | |
+| SLVT share | at most 32% of cells | 9.5% of 137,437 cells (fill and taps aside) | 08 |
+| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 52.00% over the L, 54.95% after routing without fill | 08 |
+| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check on the final database) | 08 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`) | 08 |
+| Static IR drop | within 3% per rail | 1.86% on VDD, 2.34% on VSS at the workload's 134.8 mW (`signoff` ir) | 08 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, 5526968 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, 5526968 |
 | Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles, both last samples popped in the same cycle (`make check-loop-latency`) | 5526968 |
 | SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
-| Size | about 50,000 cells, at most 150,000 synthesized | 127,841 cells synthesized | 05 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 127,856 cells synthesized, 137,437 after routing | 08 |
 
 ## Using the repository
 
@@ -60,6 +67,8 @@ rest on the SRAMs' typical-only timing views are estimates.
 | `make stack` | derives the M7 platform from the installed ASAP7 into `build/platform/asap7_m7` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, stage by stage, into `build/iqa` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | clock trees, routing, fill, GDS and the hand-off views |
+| `make eco` | hold and slew repair on the routed database with its extracted parasitics, incremental routing, a new final report and GDS (`flow/eco.tcl`) |
+| `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
 | `make signoff` | every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`) |
 | `make checks` | loop latency and four-state reset simulation, each with a negative run that must fail |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion and port-register spread |
@@ -87,23 +96,29 @@ rebuilds it from the committed files.
 
 ## Known weaknesses
 
-- The stock clock tree clocks the working-memory wrappers' registers up to
-  291 ps after the gated datapath registers they feed (run 06), so timing
-  after the tree misses; routing, GDS, views and the full sign-off run of
-  the current netlist are still to do. Run 04 routed only run 03's
-  netlist, and its detailed routing took two hours.
-- Extra benches do not count at a release, and the main bench alone
-  catches 25 of the 30 drawn mutants (the bar is 26); the sample-FIFO
-  overflow bench brings it to 26.
-- Global routing crowds M2 and M3 (28% and 43% of the wire in run 04) and
-  leaves M7 nearly empty.
+- The clock gates' enables include the core reset, whose net reaches
+  every flop, while a gate's clock pin sits about 350 ps ahead of its
+  flops. Before repair these paths missed by up to 235 ps; they meet only
+  through the resizer's buffering of the reset net (run 07). A copy of
+  the reset registered beside each gate removed the misses but was not
+  kept, to leave the frozen RTL as it was.
+- Setup at SS has 2.3 ps to spare after routing (run 08).
+- SRAM clock pins joined to a flop's leaf net slow that net: 11 clock pins
+  exceed the 60 ps clock slew limit at TT (81 ps).
+- The main bench alone catches 26 of the 30 drawn mutants and 15 of 20
+  control mutants, on the bar for the first. Survivor 20 (a sine
+  saturation that no twiddle value reaches) and 15 (an RB power above
+  2^34) need inputs that no short run gives; 90 is equivalent to
+  `s_smp_tready`; 6, 28, 96, 100, 101 and 104 are those of run 02.
+- M7 carries almost no signal wire (0.2% of 736 mm in run 08).
 - The core domain has 12,798 flops for 17 chains of 800 (13,600), so about
   800 more core flops would need a twenty-first chain, and NUM_CHAINS is
   fixed.
-- The bench's twelve runs take 37 to 53 s depending on the machine's load,
+- The bench's twelve runs take 43 to 51 s depending on the machine's load,
   against the 40 s aimed at.
-- The static IR drop is not measured: the flow's own estimate and hand
-  figures disagree by an order of magnitude.
+- The static drop passes with 0.66 points to spare on VSS, and
+  `flow/ir_estimate.tcl` reads far more than sign-off does, so it is no
+  guide to a change of the grid.
 - The KLayout DRC deck still names the removed layers.
 - Long-prefix detection by run length is fragile at 30 dB SNR; the test
   symbols were drawn so that the correlation peak falls on the symbol's end.

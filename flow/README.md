@@ -81,7 +81,7 @@ M6 connects to M7 with a cut pitch of 0.34 by 0.08 um. The grid of each working-
 
 The sizes follow a hand estimate at 120 mW and 0.7 V (171 mA), with the layer resistances of the platform's `setRC.tcl`. A bank draws 5 mW (7 mA), which its 14 dense straps carry over 84 um from both ends, for about 9 mV. For the standard cells (about 13 uA/um2 where they are packed), the rails, the M5 and M6 straps and the via stacks add about 1 mV each. That leaves the grid inside 3% (21 mV).
 
-`ir_estimate.tcl` checks this with OpenROAD's solver, feeding the grid along all of its M7 straps. On a placed test design with 7,000 um2 of cells it reported far more: 22 mV on average and 136 mV at worst, at row ends beside macros, with the same result whatever the macros draw. Halving the M5 pitch brought this to 13 and 94 mV, and halving the M6 pitch as well to 7 and 60 mV. On run 07's placed database at 120 mW it read 31 mV on average (4.4%) and 248 mV at worst, at the working-memory banks. The two estimates disagree by an order of magnitude, so the drop is open until the sign-off `ir` check has run on the routed block. If it fails, you halve the M5 and M6 pitches first.
+`ir_estimate.tcl` checks this with OpenROAD's solver, feeding the grid along all of its M7 straps. On a placed test design with 7,000 um2 of cells it reported far more: 22 mV on average and 136 mV at worst, at row ends beside macros, with the same result whatever the macros draw. Halving the M5 pitch brought this to 13 and 94 mV, and halving the M6 pitch as well to 7 and 60 mV. On run 07's placed database at 120 mW it read 31 mV on average (4.4%) and 248 mV at worst, at the working-memory banks. The sign-off `ir` check on the routed block of run 08, at the workload's 134.8 mW, read 1.86% on VDD and 2.34% on VSS, inside the 3%, so the grid stands as it is and `ir_estimate.tcl` overstates the drop. If a later netlist fails, you halve the M5 and M6 pitches first.
 
 ## Constraints
 
