@@ -147,8 +147,9 @@ are recorded in runs/.
      - serious
      - The datapath sits in the middle of the bank row, the west banks are
        mirrored to face it, and M6 carries no grid straps over the banks.
-     - the floorplan and global-route run, with zero overflow and the
-       congestion picture of the bank row in its record
+     - run 08: global routing with no overflow, detailed routing with no
+       marker, and the congestion and wire-density pictures of the bank
+       row in its record
    * - 16
      - Two dependent CORDIC micro-rotations take about 795 ps against a
        760 ps budget.
@@ -162,7 +163,8 @@ are recorded in runs/.
      - minor
      - The grid is sized for about 120 mW until the workload gives the
        figure.
-     - the static IR drop check at the workload's power
+     - the static IR drop check at the workload's power: 1.86% on VDD and
+       2.34% on VSS at 134.8 mW in run 08
 
    * - 18
      - Mixed prefixes in one stream. A 0.5 ms slot at 122.88 Msps is one

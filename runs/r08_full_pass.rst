@@ -126,3 +126,30 @@ at its default activity, 131 mV peak in the delay-line channels:
 
 .. image:: img/r08_ir_drop.png
    :width: 600
+
+The ECO
+-------
+
+``flow/eco.tcl`` reads the filled database with the final report's
+extracted parasitics, removes the fill, repairs slew and then hold with a
+10 ps margin, puts four buffers on each scan input (the flow's SDC gives
+those ports no hold check), legalizes, takes the wires off every net of a
+new, moved or resized cell, and routes incrementally. Its first run
+crashed in ``insert_buffer`` (segmentation fault in
+``dbBlock::makeNewInstName``), so the scan-input buffers are now made with
+odb. The second run found 2,051 hold endpoints within the margin::
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+   [INFO RSZ-0046] Found 2051 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2163 hold buffers.
+   eco: 80 buffers on the scan inputs
+   eco: 8998 nets to route again
+
+The slew repair estimates wires without parasitics (EST-0027) and saw only
+2 of the 31 to 61 pins that sign-off reports. The detailed router then
+reported pins of the scan enable net without an access point on cells that
+the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_host.u_ahb.event_last\[9\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_fft.u_power.rb_carry\[102\]$_DFFE_PP_/SE does not have access point
