@@ -156,7 +156,8 @@ are recorded in runs/.
      - minor
      - The second rotation is computed for both signs and selected by the
        first.
-     - placed timing at SS with the CORDIC's worst path in the run record
+     - routed timing at SS: the CORDIC's worst endpoint has 30.5 ps of
+       slack in run 08, whose record shows the path
    * - 17
      - A grid sized for the SRAMs' 56 mW alone reaches about 3.8% of drop
        once the logic is counted.

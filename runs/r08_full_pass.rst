@@ -153,3 +153,33 @@ the ECO had not touched::
 
    [ERROR DRT-1231] Pin u_host.u_ahb.event_last\[9\]$_DFF_P_/SE does not have access point
    [ERROR DRT-1231] Pin u_fft.u_power.rb_carry\[102\]$_DFFE_PP_/SE does not have access point
+
+The router went on through its first pass and then stopped on them::
+
+   Error: eco.tcl, 93 DRT-1231
+
+so the ECO wrote nothing, and the figures above stand for the routed
+database. The pins belong to the scan enable net, whose wires the ECO left
+in place because none of its cells moved; legalization put new buffers
+beside those flops and covered their pins' access. The next run has to
+take the wires off the nets of every cell next to a moved or new one, or
+off every signal net while keeping the guides, before the router starts.
+
+The CORDIC path
+---------------
+
+``report_checks`` on the final database with the final report's
+parasitics (flow SDC, slow corner) gives the CORDIC's worst endpoint
+30.5 ps of slack, from one dual-outcome stage to the next::
+
+   Startpoint: u_cordic.rotate_y[3][17]$_DFF_P_
+   Endpoint: u_cordic.rotate_x[4][17]$_DFF_P_
+   u_cordic.rotate_x[4][17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1250.0 1219.5   30.5 (MET)
+
+Not done
+--------
+
+* ``make signoff`` as one command, and a rebuild from a clean checkout.
+* The DRC deck, gate-level simulation, the full run's mutant check and
+  the RTL comparison, which had not finished when this record was written.
+* A working ECO, so hold, slew and clock slew misses remain.

@@ -103,6 +103,9 @@ rebuilds it from the committed files.
   the reset registered beside each gate removed the misses but was not
   kept, to leave the frozen RTL as it was.
 - Setup at SS has 2.3 ps to spare after routing (run 08).
+- The ECO stage (`make eco`) has not yet run through: the detailed router
+  stopped on scan-enable pins whose access the new buffers covered
+  (DRT-1231), so the hold and slew misses of run 08 stand.
 - SRAM clock pins joined to a flop's leaf net slow that net: 11 clock pins
   exceed the 60 ps clock slew limit at TT (81 ps).
 - The main bench alone catches 26 of the 30 drawn mutants and 15 of 20
