@@ -86,8 +86,22 @@ Sign-off before the ECO
    * - drc
      - not finished: the deck had judged 76 of its 224 windows after 50
        minutes when this record was written
-   * - gatesim, mutants, rtl
-     - not finished when this record was written
+   * - gatesim
+     - pass: all 12 runs from three random starts and from all ones, on
+       the synthesized and on the final netlist (96 runs)
+   * - mutants
+     - pass: 26 of 30 and 15 of 20 by the main bench alone (86.7% and 75%)
+   * - rtl
+     - 5 of 6: 2,346 of 14,233 registers' next states differ or stay
+       undecided against the RTL. 647 RTL registers and 288 netlist
+       registers found no partner (``u_cordic.out_freq`` among them), which
+       leaves the cones they feed free. Equivalence with the synthesized
+       netlist passes and so does gate-level simulation, so the cause is
+       taken to be the register names that synthesis loses; it is not
+       proved
+   * - goals, record
+     - goals could not measure ``macro_area_um2`` in a run without the
+       layout group; record wants a full run with ``--record``
    * - antenna
      - not applicable, the kit has no antenna rules
 
@@ -180,6 +194,7 @@ Not done
 --------
 
 * ``make signoff`` as one command, and a rebuild from a clean checkout.
-* The DRC deck, gate-level simulation, the full run's mutant check and
-  the RTL comparison, which had not finished when this record was written.
+* The DRC deck's verdict (see above).
+* Register names kept through synthesis, so that the RTL comparison can
+  match them.
 * A working ECO, so hold, slew and clock slew misses remain.

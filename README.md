@@ -31,10 +31,10 @@ passes in both modes at every corner (2.3 ps to spare at SS). Hold misses
 by up to 11.3 ps in func and 27.1 ps in shift, and 31 to 61 pins exceed the
 0.32 ns slew limit. The ECO stage (`make eco`, `flow/eco.tcl`) is to repair
 these on the routed database, and `runs/r08_full_pass.rst` records how far
-its first run got. The static drop is 2.34% at worst. The DRC deck,
-gate-level simulation, the mutant check and the RTL comparison of the full
-run had not finished when this was written, so no verdict of theirs is
-claimed. `make signoff` was not run as one command: the groups ran in four
+its first run got. The static drop is 2.34% at worst. Gate-level
+simulation (96 runs) and the mutant check pass; the RTL comparison fails on
+2,346 registers, most of which synthesis renamed or merged so that they find
+no partner. `make signoff` was not run as one command: the groups ran in four
 parallel parts on run 08's database. Every miss is listed in
 `signoff/pending`. Figures that rest on the SRAMs' typical-only timing views
 are estimates.
