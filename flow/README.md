@@ -17,6 +17,7 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make cts-probe` | the trees alone on `3_place.odb`, insertion by branch and slack before repair (`CTS_PROBE_ARGS`, `CTS_PROBE_DETACH`) | |
 | `make grt`, `make route` | global routing with incremental repair (`flow/global_route_pre.tcl` sets the layer adjustments), detailed routing and fill cells (`5_route.odb`) | |
 | `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
+| `make eco` | hold and slew repair on the routed database with the final report's parasitics, four delay buffers on each scan input, incremental routing, then the final report and GDS again | `flow/eco.tcl` |
 | `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
 | `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
 | `make test-checks` | damaged copies of the results, each of which a check must reject | |
@@ -129,3 +130,7 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 | `check-floorplan-final` | `check_floorplan.py` on the final database: utilization over the L, pin sides, chains, layers, SLVT share |
 | `check-loop-latency`, `check-reset-x` | the loop latency for both streams and the four-state reset simulation (`tb/checks.mk`), each with a negative run that must fail |
 
+
+## ECO on the routed database
+
+`eco.tcl` reads `6_1_fill.odb` with the parasitics that the first final report extracted, removes the fill, repairs slew and then hold (`IQA_ECO_HOLD_MARGIN`, 10 ps), and puts `IQA_ECO_SCAN_BUFFERS` delay buffers on each scan input, because the flow's SDC gives those ports no hold check while sign-off's shift mode does. It then legalizes, takes the wires off every net of a new, moved or resized cell and routes incrementally. The buffers on the scan inputs are made with odb, since `insert_buffer` crashed in `dbBlock::makeNewInstName` here. In run 08 the router stopped with DRT-1231 on scan-enable pins of cells next to the new buffers, whose nets still had their wires, so the stage does not yet run through.
