@@ -25,7 +25,8 @@ The design is **not signed off**. The RTL is **frozen** at commit 5526968
 netlist through clock trees, routing, fill and GDS, and `signoff` judged
 the routed database: lock, design, size, bench, coverage, equivalence,
 structure, crossings, placement, grid, macros, routing, power, static drop,
-LVS, corners, parasitics, SDC, constraints and exceptions pass. Clocks
+LVS, DRC (224 of 1,120 windows, as sign-off draws them), corners,
+parasitics, SDC, constraints and exceptions pass. Clocks
 fails on 11 clock pins over the 60 ps slew limit at TT (81 ps). Setup
 passes in both modes at every corner (2.3 ps to spare at SS). Hold misses
 by up to 11.3 ps in func and 27.1 ps in shift, and 31 to 61 pins exceed the
