@@ -96,7 +96,7 @@ Area is standard-cell area without the SRAMs.
      - 0.0
      - -27.1 (sign-off, shift)
      - 0
-     - 0 router markers; deck not finished
+     - 0 router markers; deck passes on 224 of 1,120 windows
      - 18,289 (137,437 cells)
      - r08_full_pass.rst
 

@@ -34,8 +34,9 @@ by up to 11.3 ps in func and 27.1 ps in shift, and 31 to 61 pins exceed the
 these on the routed database, and `runs/r08_full_pass.rst` records how far
 its first run got. The static drop is 2.34% at worst. Gate-level
 simulation (96 runs) and the mutant check pass; the RTL comparison fails on
-2,346 registers, most of which synthesis renamed or merged so that they find
-no partner. `make signoff` was not run as one command: the groups ran in four
+2,346 registers, with 647 RTL and 288 netlist registers left without a
+partner by synthesis's renaming; that this is the whole cause is not
+proved. `make signoff` was not run as one command: the groups ran in four
 parallel parts on run 08's database. Every miss is listed in
 `signoff/pending`. Figures that rest on the SRAMs' typical-only timing views
 are estimates.
