@@ -101,13 +101,36 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# Hold and slew ECO on the routed database, with the parasitics that the
-# final report extracted; it rewrites 6_1_fill.odb and reports again
-.PHONY: eco
-eco: $(RESULTS)/6_final.odb
-	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_routed.odb
-	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+# ECO on the routed database (flow/eco.tcl): a clock buffer for each SRAM,
+# slew and hold repair with the parasitics that the final report extracted,
+# and routing of what changed. It writes the flow variant "eco", whose final
+# database and GDS are what sign-off reads.
+ECO_RESULTS = $(WORK)/results/asap7/iqa/eco
+FINAL       = $(ECO_RESULTS)
+ECO_ENV     = IQA_ECO_OUT=$(abspath $(ECO_RESULTS))
+.PHONY: eco eco-final
+eco: $(ECO_RESULTS)/6_final.gds
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_2_eco_unrouted.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	rm -f $(ECO_RESULTS)/6_2_eco_stuck.txt
+
+# Routing stops on each pin that has lost its access point; flow/eco_route.tcl
+# lists the cell and the route runs again from the unrouted database
+ECO_ROUTE_TRIES ?= 6
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
+	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	  if $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQA_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route_$$try; then exit 0; fi; \
+	  test -f $(ECO_RESULTS)/6_2_eco_retry || exit 1; \
+	done; \
+	echo "eco: routing stopped $(ECO_ROUTE_TRIES) times"; exit 1
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -117,22 +140,22 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 VIEWS = $(WORK)/views
 views: $(VIEWS)/iqa.lef $(VIEWS)/iqa_slow.lib $(VIEWS)/iqa_fast.lib
 
-$(VIEWS)/iqa_%.lib: $(RESULTS)/6_final.gds
+$(VIEWS)/iqa_%.lib: $(FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=$*
-	cp $(RESULTS)/iqa_$*.lib $@
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$*
+	cp $(FINAL)/iqa_$*.lib $@
 
 $(VIEWS)/iqa.lef: $(VIEWS)/iqa_slow.lib
-	cp $(RESULTS)/iqa.lef $@
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(FINAL)/iqa.lef $@
+	cp $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.sdc $(VIEWS)/
 
 # Full sign-off: every signoff group in both modes and all corners, then the
 # project's own checks (flow/signoff.sh lists them)
 .PHONY: signoff check-floorplan-final
-signoff: gds views
-	SIGNOFF_CORES=$(SIGNOFF_CORES) BUILD=$(BUILD) bash flow/signoff.sh
+signoff: eco views
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' BUILD=$(BUILD) bash flow/signoff.sh
 
-check-floorplan-final: $(RESULTS)/6_final.odb
+check-floorplan-final: $(FINAL)/6_final.odb
 	$(OPENROAD) -python flow/check_floorplan.py $< $(WORK)/floorplan/floorplan.json flow/config.mk
 
 check-gpl: $(RESULTS)/3_3_place_gp.odb
@@ -169,13 +192,14 @@ ci-flow: gpl
 
 # Clock insertion delay and skew at the port registers of a stage's database
 CLOCKS_DB ?= 6_final
+CLOCKS_VARIANT ?= eco
 check-clocks:
-	$(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
+	$(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
 	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.75 IQA_SKEW_LIMIT=0.05
 
 # An insertion limit of 10% of the period is below any built tree, so the check must fail
 check-clocks-negative:
-	! $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
+	! $(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
 	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.1 IQA_SKEW_LIMIT=0.05
 
 # Clock tree probe on the placed database: make cts-probe CTS_PROBE_ARGS='-balance_levels'

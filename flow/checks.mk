@@ -3,7 +3,7 @@
 .PHONY: check-scan check-layers
 
 # Scan shift simulation
-SCAN_DB     ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
+SCAN_DB     ?= $(if $(wildcard $(FINAL)/6_final.odb),$(FINAL)/6_final.odb,$(RESULTS)/3_place.odb)
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 
 check-scan: $(SCAN_DB)
@@ -13,6 +13,6 @@ check-scan: $(SCAN_DB)
 # Metal stack, read with the Python that has the klayout module
 LAYERS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-check-layers: $(RESULTS)/6_final.gds $(WORK)/views/iqa.lef
-	$(LAYERS_PYTHON) flow/check_layers.py --gds $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def \
+check-layers: $(FINAL)/6_final.gds $(WORK)/views/iqa.lef
+	$(LAYERS_PYTHON) flow/check_layers.py --gds $(FINAL)/6_final.gds --def $(FINAL)/6_final.def \
 	  --lef $(WORK)/views/iqa.lef

@@ -81,6 +81,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
 
-# ECO on the routed database: hold margin (ps) and delay buffers on each scan input
-export IQA_ECO_HOLD_MARGIN  = 10
-export IQA_ECO_SCAN_BUFFERS = 4
+# ECO on the routed database (flow/eco.tcl)
+# Hold margin in ps over the extracted timing at the slow and fast corners
+export IQA_ECO_HOLD_MARGIN         = 4
+# The clock buffer that each SRAM's clock pin gets of its own
+export IQA_ECO_SRAM_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
+# A buffer whose net breaks the slew limit is cloned so that each copy drives at most this many loads
+export IQA_ECO_LOADS_PER_DRIVER    = 40
+# Nets of cells this close to a new or resized cell are routed again (um)
+export IQA_ECO_NEIGHBOUR_UM        = 1.0
+# After a pin without access point, the nets of cells this close to it lose
+# their wires (um) and detailed routing runs again (ECO_ROUTE_TRIES in the Makefile)
+export IQA_ECO_STUCK_UM            = 2.0

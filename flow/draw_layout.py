@@ -1,6 +1,11 @@
 # Layout picture of a placed database
 #
-# openroad -python flow/draw_layout.py DB OUT.png
+# openroad -python flow/draw_layout.py DB OUT.png [WIDTH]
+#
+# With IQA_DRAW_SINCE=OLD.odb in the environment, cells that OLD.odb does not
+# hold, or holds with another master, are drawn in red over the rest, at
+# least three pixels wide (an ECO's new and resized cells).
+import os
 import struct
 import sys
 import zlib
@@ -61,12 +66,28 @@ for inst in block.getInsts():
         px = b.xMax() - 0.8 / scale if east else b.xMin()
         rect(px, b.yMin(), px + 0.8 / scale * 1000 / 1000, b.yMax(), (255, 210, 0))
         continue
-    if name.startswith("TAPCELL"):
+    if name.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     colour = (160, 160, 160)
     if name.startswith("SDF"):
         colour = colours.get(clock_of(inst), (0, 0, 0))
     rect(b.xMin(), b.yMin(), b.xMax(), b.yMax(), colour)
+since = os.environ.get("IQA_DRAW_SINCE")
+if since:
+    old_db = odb.dbDatabase.create()
+    odb.read_db(old_db, since)
+    old = {i.getName(): i.getMaster().getName() for i in old_db.getChip().getBlock().getInsts()}
+    marked = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        if old.get(inst.getName()) == inst.getMaster().getName():
+            continue
+        b = inst.getBBox()
+        cx, cy = (b.xMin() + b.xMax()) / 2, (b.yMin() + b.yMax()) / 2
+        rect(cx - 1.5 / scale, cy - 1.5 / scale, cx + 1.5 / scale, cy + 1.5 / scale, (230, 0, 0))
+        marked += 1
+    print(f"draw_layout: {marked} cells new or resized since {since}")
 for bterm in [b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]:
     for pin in bterm.getBPins():
         for shape in pin.getBoxes():

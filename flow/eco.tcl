@@ -1,19 +1,42 @@
-# Hold and slew ECO on the routed database
+# ECO on the routed database: a clock buffer for each SRAM, slew, and hold in
+# mission and shift timing, then routing of what changed.
+#
+# Reads base/6_1_fill.odb with the parasitics that the final report extracted
+# (the same extraction that sign-off reads for every corner) and writes
+# $IQA_ECO_OUT/6_2_eco_unrouted.odb, with the changed nets' wires taken off
+# and their new guides; flow/eco_route.tcl routes it. Every cell that was
+# placed before stays where it is: only new and resized cells are legalized.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Time with the extracted parasitics of the first final report
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
 
-# Remember every cell's place and master, to find what the repair touches
-set block [ord::get_db_block]
+set ::eco_block [ord::get_db_block]
+set ::eco_db [ord::get_db]
+set block $::eco_block
+
+# The flow's SDC holds no hold relation from the scan inputs, since nothing
+# drives them in mission mode. Shift mode has one (min input delay 0), so take
+# the exception off here and let the hold repair see those paths.
+foreach port [get_ports {scan_in[*]}] {
+  unset_path_exceptions -hold -from $port
+}
+
+proc eco_report {when} {
+  puts "eco: $when"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_report "before the ECO"
+
+# Remember every cell's place, master and status, to find what the ECO touches
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -22,58 +45,263 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and capacitance, then hold with a margin that also covers the
-# scan hops, which sign-off times in shift mode only
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
-
-# Delay each scan input, which the flow's SDC leaves without a hold check.
-# The buffers are made with odb, since insert_buffer crashed here.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set scan_delays 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^scan_in\[(\d+)\]$} $name -> index]} {
+# ---------------------------------------------------------------------------
+# SRAM clock pins. The tree left each SRAM's clock pin on the leaf net of its
+# nearest ungated flop, and the pin's load slows that net's edges past the
+# clock slew limit. Give each SRAM a clock buffer of its own, driven from the
+# net that feeds the leaf buffer and placed beside it, so that the SRAM's
+# clock arrives about when the leaf's flops' does.
+# ---------------------------------------------------------------------------
+set clock_master [$::eco_db findMaster $::env(IQA_ECO_SRAM_CLOCK_BUFFER)]
+if {$clock_master eq "NULL"} {
+  error "eco: no master $::env(IQA_ECO_SRAM_CLOCK_BUFFER)"
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set net [$bterm getNet]
+  set clk [$inst findITerm clk]
+  if {$clk eq "NULL"} {
+    error "eco: macro [$inst getName] has no clk pin"
+  }
+  set leaf [$clk getNet]
+  set driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: the clock net [$leaf getName] of [$inst getName] has no driving cell"
+  }
+  set feed [[$driver findITerm A] getNet]
+  if {$feed eq "NULL"} {
+    error "eco: the leaf buffer [$driver getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block $clock_master "eco_sram_clkbuf_$sram_buffers"]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block "eco_sram_clk_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clk disconnect
+  $clk connect $net
+  puts "eco: [$inst getName] clocked from [$feed getName] through [$buffer getName] (was [$leaf getName])"
+  incr sram_buffers
+}
+global_connect
+puts "eco: $sram_buffers SRAM clock buffers"
+
+eco_report "after the SRAM clock buffers"
+
+# ---------------------------------------------------------------------------
+# Slew. repair_design estimates wires from placement here, which misses the
+# routed nets' slews, so each net that drives a pin over the limit in the
+# extracted timing is mended directly. A buffer that drives it is cloned:
+# the loads are split by position among the buffer and its copies, all fed
+# from the buffer's input, so no stage is added to the paths. Any other
+# driver is upsized.
+# ---------------------------------------------------------------------------
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set slew_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: slew report names $pin_name, which is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set slew_nets [get_full_name $net] 1
+    }
+  }
+}
+puts "eco: [dict size $slew_nets] nets drive pins over the slew limit"
+
+proc eco_larger {master} {
+  if {![regexp {^(.*)x(\d+)(f?)(_ASAP7_75t_[LRS]+)$} $master -> stem drive f flavor]} {
+    return NULL
+  }
+  foreach step {2 3 4 5 6 8 10 12 16} {
+    if {$step <= $drive} {
+      continue
+    }
+    foreach suffix [list "" f] {
+      set candidate [$::eco_db findMaster "${stem}x${step}${suffix}${flavor}"]
+      if {$candidate ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+
+set clones 0
+set upsized 0
+foreach net_name [dict keys $slew_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: slew net $net_name not in the database"
+  }
+  set driver NULL
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  set anchor [[lindex $loads 0] getInst]
-  lassign [$anchor getLocation] x y
-  set driver_net $net
-  for {set stage 0} {$stage < $::env(IQA_ECO_SCAN_BUFFERS)} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master "eco_scan_in_${index}_$stage"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block "eco_scan_in_${index}_net_$stage"]
-    [$buffer findITerm Y] connect $driver_net
-    incr scan_delays
+  if {$driver eq "NULL"} {
+    puts "eco: slew net $net_name has no driving cell, left to repair_design"
+    continue
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $driver_net
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set per_driver $::env(IQA_ECO_LOADS_PER_DRIVER)
+  if {[string match BUF* [$master getName]] && [llength $loads] > $per_driver} {
+    set feed [[$inst findITerm A] getNet]
+    set groups [expr {([llength $loads] + $per_driver - 1) / $per_driver}]
+    # Sort the loads by x, then split them into groups of nearly equal size
+    set keyed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list $x $y $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set g 1} {$g < $groups} {incr g} {
+      set members [lrange $keyed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {![llength $members]} {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach member $members {
+        incr sx [lindex $member 0]
+        incr sy [lindex $member 1]
+      }
+      set clone [odb::dbInst_create $block $master "eco_slew_clone_$clones"]
+      $clone setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $clone setPlacementStatus PLACED
+      [$clone findITerm A] connect $feed
+      set clone_net [odb::dbNet_create $block "eco_slew_net_$clones"]
+      [$clone findITerm Y] connect $clone_net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clones
+    }
+    puts "eco: $net_name: [llength $loads] loads of [$inst getName] ([$master getName]) split over $groups drivers"
+    continue
   }
+  set bigger [eco_larger [$master getName]]
+  if {$bigger ne "NULL"} {
+    puts "eco: $net_name: [$inst getName] [$master getName] -> [$bigger getName]"
+    replace_cell [get_cells [$inst getName]] [$bigger getName]
+    incr upsized
+    continue
+  }
+  puts "eco: $net_name: driver [$inst getName] ([$master getName]) has no larger size, left to repair_design"
 }
 global_connect
-puts "eco: $scan_delays buffers on the scan inputs"
+puts "eco: $clones buffer copies, $upsized drivers upsized"
 
+eco_report "after the slew changes (new nets unextracted)"
+
+# Whatever the upsizing left is buffered by the resizer
+repair_design -verbose
+
+# ---------------------------------------------------------------------------
+# Hold, in mission timing (scan enable free, so scan hops are in) and from the
+# scan inputs. Setup keeps its margin.
+# ---------------------------------------------------------------------------
+repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
+
+eco_report "after repair"
+
+# ---------------------------------------------------------------------------
+# Legalize the new and resized cells only
+# ---------------------------------------------------------------------------
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  dict set changed $name $inst
+}
+puts "eco: [dict size $changed] new or resized cells, [llength $locked] cells held in place"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Take the wires off every net of a new, moved or resized cell
-set touched [dict create]
+# ---------------------------------------------------------------------------
+# Take the wires off every net of a new, resized or moved cell, and off the
+# nets of every cell that stands within IQA_ECO_NEIGHBOUR_UM of one: the
+# router recomputes pin access beside a new cell, and a routed net on a pin
+# that has lost its access point stops it (DRT-1231).
+# ---------------------------------------------------------------------------
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {int($::env(IQA_ECO_NEIGHBOUR_UM) * $dbu)}]
+set bin [expr {10 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+  dict lappend bins $key $inst
+}
+set touched_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  dict set touched_cells $name $inst
+}
+set neighbours [dict create]
+foreach inst [dict values $touched_cells] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [concat [dict values $touched_cells] [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -81,19 +309,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc eco_unroute {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
-puts "eco: [dict size $touched] nets to route again"
+set cleared [eco_unroute [dict values $touched]]
+puts "eco: [dict size $touched_cells] changed cells, [dict size $neighbours] cells beside them,\
+      [dict size $touched] nets to route again ($cleared had wires)"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file mkdir $::env(IQA_ECO_OUT)
+orfs_write_db $::env(IQA_ECO_OUT)/6_2_eco_unrouted.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(IQA_ECO_OUT)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(IQA_ECO_OUT)/6_final.sdc

@@ -10,7 +10,9 @@ failed=()
 
 # Run the sign-off command on every group, mode and corner
 echo "signoff.sh: signoff run signoff/iqa.toml"
-signoff run signoff/iqa.toml -j "$cores" --out "$build/signoff/iqa" | tee "$build/signoff_iqa.log"
+# SIGNOFF_ARGS adds options, such as --record to renew runs/signoff.csv
+# shellcheck disable=SC2086
+signoff run signoff/iqa.toml -j "$cores" ${SIGNOFF_ARGS:-} --out "$build/signoff/iqa" | tee "$build/signoff_iqa.log"
 verdict=$(tail -n 1 "$build/signoff_iqa.log")
 case "$verdict" in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;

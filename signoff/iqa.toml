@@ -7,11 +7,15 @@ patience = 4
 # The flow folder; another run is judged with -D work=build/NAME
 [vars]
 work = "build/iqa"
+# The flow variant whose final database is judged: "eco" after make eco,
+# "base" for the routed database before it
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/iqa/base/1_2_yosys.v"
-odb = "$work/results/asap7/iqa/base/6_final.odb"
-gds = "$work/results/asap7/iqa/base/6_final.gds"
+# The routed database after its ECO stage (make eco)
+odb = "$work/results/asap7/iqa/$variant/6_final.odb"
+gds = "$work/results/asap7/iqa/$variant/6_final.gds"
 
 # The stack script's copy of ASAP7, cut to M7; technology LEF first
 [platform]

@@ -17,7 +17,7 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make cts-probe` | the trees alone on `3_place.odb`, insertion by branch and slack before repair (`CTS_PROBE_ARGS`, `CTS_PROBE_DETACH`) | |
 | `make grt`, `make route` | global routing with incremental repair (`flow/global_route_pre.tcl` sets the layer adjustments), detailed routing and fill cells (`5_route.odb`) | |
 | `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
-| `make eco` | hold and slew repair on the routed database with the final report's parasitics, four delay buffers on each scan input, incremental routing, then the final report and GDS again | `flow/eco.tcl` |
+| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew and hold repair with the final report's parasitics, incremental routing, then the final report and GDS of the flow variant `eco`, which sign-off reads | `flow/eco.tcl` |
 | `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
 | `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
 | `make test-checks` | damaged copies of the results, each of which a check must reject | |
@@ -133,4 +133,13 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 
 ## ECO on the routed database
 
-`eco.tcl` reads `6_1_fill.odb` with the parasitics that the first final report extracted, removes the fill, repairs slew and then hold (`IQA_ECO_HOLD_MARGIN`, 10 ps), and puts `IQA_ECO_SCAN_BUFFERS` delay buffers on each scan input, because the flow's SDC gives those ports no hold check while sign-off's shift mode does. It then legalizes, takes the wires off every net of a new, moved or resized cell and routes incrementally. The buffers on the scan inputs are made with odb, since `insert_buffer` crashed in `dbBlock::makeNewInstName` here. In run 08 the router stopped with DRT-1231 on scan-enable pins of cells next to the new buffers, whose nets still had their wires, so the stage does not yet run through.
+`eco.tcl` reads `base/6_1_fill.odb` with the parasitics that the first final report extracted (the same extraction that sign-off reads at every corner) and writes `eco/6_1_fill.odb`; `make eco` then runs the final report and the GDS merge as the flow variant `eco`, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. In order, the stage:
+
+1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
+2. gives each SRAM a clock buffer of its own (`IQA_ECO_SRAM_CLOCK_BUFFER`), fed from the net ahead of the leaf buffer that clocked it and placed beside that buffer, so the SRAM's clock pin no longer loads a leaf net of flops;
+3. mends each net that drives a pin over the slew limit in the extracted timing: a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
+4. repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners;
+5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
+6. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
+
+The database before detailed routing is kept as `eco/6_2_eco_unrouted.odb`.
