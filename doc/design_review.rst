@@ -236,13 +236,14 @@ are recorded in runs/.
        counted with ``REC_DROP`` set, and the waiting beat unchanged)
 
 The bench runs named above, including the directed tests for findings 18
-to 22, pass on the RTL of commit 5526968 (17 of 17 bench items). The loop
-latency is now measured by ``make check-loop-latency`` (17 cycles for
+to 22, pass on the RTL of commit 5526968 (17 of 17 bench items, run 08).
+The loop latency is measured by ``make check-loop-latency`` (17 cycles for
 stream 0 and 18 for stream 1, both last samples leaving in the same cycle),
 and ``make check-reset-x`` runs the four-state reset simulation of finding
 12 on the RTL; both pass, and each has a negative target that fails as it
-should. Not yet run: gate-level simulation (finding 12), detailed routing
-of the bank row on the current netlist (finding 15; global routing of run
-03's netlist had no overflow, run 04), the CORDIC's path after the clock
-tree (finding 16; before repair it failed by 102 ps in run 04) and the IR
-drop at the workload's power (finding 17).
+should. Gate-level simulation (finding 12) passed in run 08: all 12 bench
+runs from three random starts and from all ones, on the synthesized and on
+the final netlist. Findings 15, 16 and 17 point to run 08's records. Run 09, the ECO stage on
+run 08's database, routed again with no router marker and gave the same
+static drop (1.86% on VDD, 2.34% on VSS, at 134.9 mW); the gate-level
+simulation passed there too.

@@ -99,6 +99,20 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers; deck passes on 224 of 1,120 windows
      - 18,289 (137,437 cells)
      - r08_full_pass.rst
+   * - 09
+     - 92eae2e, b347e76
+     - ECO stage on run 08's database (SRAM clock buffers, slew clones, hold), routing, GDS, one full sign-off run
+     - +8.6 (sign-off, SS)
+     - 0.0
+     - -12.9 (sign-off, FF, SRAM inputs)
+     - 0 (incremental)
+     - 0 router markers; deck passes on 224 of 1,120 windows
+     - 18,317 (137,781 cells)
+     - r09_eco.rst
+
+``runs/signoff.csv`` holds the main figures of run 09's sign-off run, as
+``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
+check holds later runs to them.
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced
