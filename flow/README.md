@@ -133,7 +133,7 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 
 ## ECO on the routed database
 
-`eco.tcl` reads `base/6_1_fill.odb` with the parasitics that the first final report extracted (the same extraction that sign-off reads at every corner) and writes `eco/6_1_fill.odb`; `make eco` then runs the final report and the GDS merge as the flow variant `eco`, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. In order, the stage:
+`eco.tcl` reads `base/6_1_fill.odb` with the parasitics that the first final report extracted (the same extraction that sign-off reads at every corner) and writes `eco/6_2_eco_unrouted.odb`; `eco_route.tcl` routes it into `eco/6_1_fill.odb`, and `make eco` then runs the final report and the GDS merge as the flow variant `eco`, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. In order, the stage:
 
 1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
 2. gives each SRAM a clock buffer of its own (`IQA_ECO_SRAM_CLOCK_BUFFER`), fed from the net ahead of the leaf buffer that clocked it and placed beside that buffer, so the SRAM's clock pin no longer loads a leaf net of flops;
@@ -142,4 +142,4 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
 6. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
-The database before detailed routing is kept as `eco/6_2_eco_unrouted.odb`.
+Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics (run 09 missed hold by 12.9 ps at FF on SRAM inputs because of it).
