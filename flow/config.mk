@@ -86,6 +86,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
 export IQA_ECO_HOLD_MARGIN         = 4
 # The clock buffer that each SRAM's clock pin gets of its own
 export IQA_ECO_SRAM_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
+# Extra hold margin in ps at the SRAMs' clock pins while hold is repaired: the
+# new SRAM clock wires have no parasitics until the next extraction. In run 09
+# (margin 4, no extra) the extracted result missed hold by 12.9 ps at FF on 48
+# SRAM inputs, so their clocks came at least 17 ps later than the repair saw.
+export IQA_ECO_SRAM_HOLD_MARGIN    = 25
+# A clock pin slower than this at the slow corner (ps) has its leaf split in
+# two. Sign-off's clock slew limit of 60 ps holds at TT, where run 09 read
+# 60.7 ps on a pin that run 08's database put at 52.3 ps at the slow corner.
+export IQA_ECO_CLOCK_SLEW          = 45
 # A buffer whose net breaks the slew limit is cloned so that each copy drives at most this many loads
 export IQA_ECO_LOADS_PER_DRIVER    = 40
 # Nets of cells this close to a new or resized cell are routed again (um)

@@ -94,8 +94,127 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "eco: $sram_buffers SRAM clock buffers"
+# The same pins in the timer (odb names carry escapes that patterns don't)
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name=~fakeram*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+if {[llength $sram_clock_pins] != $sram_buffers} {
+  error "eco: [llength $sram_clock_pins] SRAM clock pins in the timer, $sram_buffers buffered"
+}
 
 eco_report "after the SRAM clock buffers"
+
+# ---------------------------------------------------------------------------
+# Clock slew. A leaf net whose sinks lie far apart can reach its farthest
+# flops with slow edges. Where a clock pin's slew at the slow corner passes
+# IQA_ECO_CLOCK_SLEW, the leaf's loads are split in two by position
+# (two-means, started from the driver and the slowest pin), and the far group
+# gets a copy of the leaf buffer, fed from the same net and placed at the
+# group's centre, so that no stage is added.
+# ---------------------------------------------------------------------------
+set clock_slew_nets [dict create]
+foreach pin [get_pins */CLK] {
+  # Register pins only: a clock gate's pin sits on the tree's upper levels
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $::env(IQA_ECO_CLOCK_SLEW)} {
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $clock_slew_nets $net_name] || [lindex [dict get $clock_slew_nets $net_name] 0] < $slew} {
+      dict set clock_slew_nets $net_name [list $slew [get_full_name $pin]]
+    }
+  }
+}
+puts "eco: [dict size $clock_slew_nets] clock nets with a pin over $::env(IQA_ECO_CLOCK_SLEW) ps at the slow corner"
+set clock_clones 0
+dict for {net_name worst} $clock_slew_nets {
+  lassign $worst slew pin_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: clock net $net_name not in the database"
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: clock net $net_name has no driving cell"
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    puts "eco: clock net $net_name is driven by [[$inst getMaster] getName], not split"
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] ax ay
+  set worst_inst NULL
+  foreach iterm $loads {
+    if {[string map {\\ ""} [[$iterm getInst] getName]] eq [file dirname $pin_name]} {
+      set worst_inst [$iterm getInst]
+    }
+  }
+  if {$worst_inst eq "NULL"} {
+    error "eco: no load of $net_name is the cell of $pin_name"
+  }
+  lassign [$worst_inst getLocation] bx by
+  set far {}
+  for {set round 0} {$round < 10} {incr round} {
+    set near {}
+    set far {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set da [expr {abs($x - $ax) + abs($y - $ay)}]
+      set db [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$db < $da} {
+        lappend far [list $x $y $iterm]
+      } else {
+        lappend near [list $x $y $iterm]
+      }
+    }
+    if {![llength $far] || ![llength $near]} {
+      break
+    }
+    set sx 0
+    set sy 0
+    foreach member $far {
+      incr sx [lindex $member 0]
+      incr sy [lindex $member 1]
+    }
+    set bx [expr {$sx / [llength $far]}]
+    set by [expr {$sy / [llength $far]}]
+  }
+  if {![llength $far] || ![llength $near]} {
+    puts "eco: clock net $net_name ($slew ps at $pin_name) has no far group, not split"
+    continue
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] "eco_clock_clone_$clock_clones"]
+  $clone setLocation $bx $by
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect $feed
+  set clone_net [odb::dbNet_create $block "eco_clock_net_$clock_clones"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm Y] connect $clone_net
+  foreach member $far {
+    set iterm [lindex $member 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  puts "eco: $net_name ($slew ps at $pin_name): [llength $far] of [llength $loads] loads to [$clone getName]"
+  incr clock_clones
+}
+global_connect
+puts "eco: $clock_clones clock buffer copies"
 
 # ---------------------------------------------------------------------------
 # Slew. repair_design estimates wires from placement here, which misses the
@@ -223,7 +342,14 @@ repair_design -verbose
 # Hold, in mission timing (scan enable free, so scan hops are in) and from the
 # scan inputs. Setup keeps its margin.
 # ---------------------------------------------------------------------------
+# The SRAMs' new clock wires carry no parasitics yet, so their clocks would be
+# timed early and hold at the SRAM inputs read too well: an uncertainty on
+# their clock pins stands for the wires' delay during this repair only (the
+# written SDC does not carry it).
+set_clock_uncertainty -hold $::env(IQA_ECO_SRAM_HOLD_MARGIN) $sram_clock_pins
+eco_report "with $::env(IQA_ECO_SRAM_HOLD_MARGIN) ps of hold uncertainty at the SRAM clock pins"
 repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 eco_report "after repair"
 
