@@ -57,7 +57,7 @@ $(STACK_STAMP): flow/stack.py
 	$(PYTHON) flow/stack.py --out $(PLATFORM_OUT)
 	touch $@
 
-$(RESULTS)/1_2_yosys.v: $(STACK_STAMP) $(RTL) constraints/iqa_flow.sdc flow/config.mk
+$(RESULTS)/1_2_yosys.v: $(STACK_STAMP) $(RTL) constraints/iqa_flow.sdc flow/config.mk flow/synth_canonicalize.tcl
 	@test -n "$(strip $(RTL))" || { echo "synth: no RTL (set RTL=...)"; exit 1; }
 	$(ORFS) do-yosys-canonicalize do-yosys
 

@@ -21,8 +21,12 @@ export SDC_FILE             = $(IQA_ROOT)/constraints/iqa_flow.sdc
 export CORNER               = WC
 export ASAP7_USE_VT         = LVT RVT SLVT
 export ADDER_MAP_FILE      :=
-export SYNTH_ARGS           = -noabc
+# Keep the RTL's state encodings. Recoded, the state registers of the bridge
+# and the FFT scheduler have no partner in the RTL comparison, which failed
+# 881 registers that way and none with the encodings kept.
+export SYNTH_ARGS           = -noabc -nofsm
 export SYNTH_HIERARCHICAL   = 0
+export SYNTH_CANONICALIZE_TCL = $(IQA_ROOT)/flow/synth_canonicalize.tcl
 
 # The SDC is procedural, so the flow finds no clock period in it and ABC would
 # map with no delay target; give it 700 ps. The flow's area script

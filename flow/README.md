@@ -9,7 +9,7 @@ You run every step from the project root. Each target rebuilds only what is olde
 | Target | Builds | Restarts when these change |
 |---|---|---|
 | `make stack` | the M7 platform in `build/platform/asap7_m7` | `flow/stack.py` |
-| `make synth` | `1_2_yosys.v`, then `1_synth.odb` | RTL, `flow/config.mk`, `constraints/iqa_flow.sdc`; the other SDC files redo only `1_synth` |
+| `make synth` | `1_2_yosys.v`, then `1_synth.odb` | RTL, `flow/config.mk`, `flow/synth_canonicalize.tcl`, `constraints/iqa_flow.sdc`; the other SDC files redo only `1_synth` |
 | `make floorplan` | outline, macros, pins, scan flops, taps and power grid (`2_floorplan.odb`) | the synthesis report, `flow/floorplan.py` and the floorplan hooks |
 | `make gpl` | global placement with stitched scan chains (`3_3_place_gp.odb`), then `check-gpl` | `flow/scan_stitch.tcl` |
 | `make place` | repair and detailed placement (`3_place.odb`), then `check-floorplan` | `flow/detail_place_post.tcl` |
