@@ -95,6 +95,11 @@ export IQA_ECO_SRAM_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
 # (margin 4, no extra) the extracted result missed hold by 12.9 ps at FF on 48
 # SRAM inputs, so their clocks came at least 17 ps later than the repair saw.
 export IQA_ECO_SRAM_HOLD_MARGIN    = 25
+# The same for the registers on a copy of a leaf buffer (run 10 missed hold by
+# 24.4 ps at FF on them after a 4 ps margin) and for every register below a
+# net that feeds a new buffer (run 10: 3.8 ps)
+export IQA_ECO_CLONE_HOLD_MARGIN   = 35
+export IQA_ECO_TAP_HOLD_MARGIN     = 10
 # A clock pin slower than this at the slow corner (ps) has its leaf split in
 # two. Sign-off's clock slew limit of 60 ps holds at TT, where run 09 read
 # 60.7 ps on a pin that run 08's database put at 52.3 ps at the slow corner.

@@ -57,6 +57,7 @@ if {$clock_master eq "NULL"} {
   error "eco: no master $::env(IQA_ECO_SRAM_CLOCK_BUFFER)"
 }
 set sram_buffers 0
+set tapped_nets [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -79,6 +80,7 @@ foreach inst [$block getInsts] {
   if {$feed eq "NULL"} {
     error "eco: the leaf buffer [$driver getName] has no input net"
   }
+  dict set tapped_nets [$feed getName] 1
   set buffer [odb::dbInst_create $block $clock_master "eco_sram_clkbuf_$sram_buffers"]
   lassign [$driver getLocation] x y
   $buffer setLocation $x $y
@@ -133,6 +135,7 @@ foreach pin [get_pins */CLK] {
 }
 puts "eco: [dict size $clock_slew_nets] clock nets with a pin over $::env(IQA_ECO_CLOCK_SLEW) ps at the slow corner"
 set clock_clones 0
+set clone_sink_pins {}
 dict for {net_name worst} $clock_slew_nets {
   lassign $worst slew pin_name
   set net [$block findNet $net_name]
@@ -157,6 +160,7 @@ dict for {net_name worst} $clock_slew_nets {
     continue
   }
   set feed [[$inst findITerm A] getNet]
+  dict set tapped_nets [$feed getName] 1
   lassign [$inst getLocation] ax ay
   set worst_inst NULL
   foreach iterm $loads {
@@ -211,6 +215,11 @@ dict for {net_name worst} $clock_slew_nets {
     $iterm connect $clone_net
   }
   puts "eco: $net_name ($slew ps at $pin_name): [llength $far] of [llength $loads] loads to [$clone getName]"
+  foreach pin [get_pins -of_objects [get_nets [$clone_net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend clone_sink_pins $pin
+    }
+  }
   incr clock_clones
 }
 global_connect
@@ -346,10 +355,44 @@ repair_design -verbose
 # timed early and hold at the SRAM inputs read too well: an uncertainty on
 # their clock pins stands for the wires' delay during this repair only (the
 # written SDC does not carry it).
+# The same holds for the registers that moved to a copy of their leaf
+# buffer, and, by less, for every register below a net that feeds a new
+# buffer, whose leaf buffer now sees an extra load and wire.
+set tapped_sink_pins {}
+foreach net_name [dict keys $tapped_nets] {
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      set tapped([get_full_name $load]) $load
+      continue
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set leaf [get_nets -quiet -of_objects $output]
+      if {$leaf eq ""} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
+        set tapped([get_full_name $pin]) $pin
+      }
+    }
+  }
+}
+foreach pin [concat $sram_clock_pins $clone_sink_pins] {
+  unset -nocomplain tapped([get_full_name $pin])
+}
+foreach name [array names tapped] {
+  lappend tapped_sink_pins $tapped($name)
+}
+set_clock_uncertainty -hold $::env(IQA_ECO_TAP_HOLD_MARGIN) $tapped_sink_pins
 set_clock_uncertainty -hold $::env(IQA_ECO_SRAM_HOLD_MARGIN) $sram_clock_pins
-eco_report "with $::env(IQA_ECO_SRAM_HOLD_MARGIN) ps of hold uncertainty at the SRAM clock pins"
+if {[llength $clone_sink_pins]} {
+  set_clock_uncertainty -hold $::env(IQA_ECO_CLONE_HOLD_MARGIN) $clone_sink_pins
+}
+puts "eco: hold uncertainty on [llength $sram_clock_pins] SRAM clock pins, [llength $clone_sink_pins] pins on leaf copies\
+      and [llength $tapped_sink_pins] pins below tapped nets"
+eco_report "with hold uncertainty at the changed clock pins"
 repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
-unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -hold [concat $sram_clock_pins $clone_sink_pins $tapped_sink_pins]
 
 eco_report "after repair"
 
