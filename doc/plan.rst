@@ -697,3 +697,7 @@ script rounds to the placement grid and widens by the 2.16 um core inset on
 each side. ``flow/floorplan.py`` writes these figures to
 ``build/iqa/floorplan/floorplan.json``, and the floorplan check holds the
 placed design to them.
+
+Since commit 6c78e26 synthesis maps small arrays to flops word by word and
+keeps the RTL's state encodings (run 11). Its standard-cell area of
+15,946.9 um2 gives the same die and notch, at 51.90% starting utilization.

@@ -109,8 +109,28 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers; deck passes on 224 of 1,120 windows
      - 18,317 (137,781 cells)
      - r09_eco.rst
+   * - 10
+     - 92eae2e, 5bc7cf2
+     - ECO stage again on run 08's database (hold margin at the SRAMs, one clock leaf split), routing, GDS, one full sign-off run
+     - +9.5 (sign-off, SS)
+     - 0.0
+     - -24.4 (sign-off, shift, FF)
+     - 0 (incremental)
+     - 0 router markers; deck passes on 224 of 1,120 windows
+     - 18,344 (138,142 cells)
+     - r10_eco.rst
+   * - 11
+     - 6c78e26
+     - synthesis trials for the RTL comparison; a clean-checkout build started
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,946.9 synthesized (126,970 cells)
+     - r11_synthesis_names.rst
 
-``runs/signoff.csv`` holds the main figures of run 09's sign-off run, as
+``runs/signoff.csv`` holds the main figures of run 10's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
 check holds later runs to them.
 

@@ -22,61 +22,66 @@ edge, and the wiring between them.
 
 The design is **not signed off**. The RTL is **frozen** at commit 5526968
 (`doc/plan.rst`, Floorplan, derives the outline from it). Run 08 took that
-netlist through clock trees, routing, fill and GDS; run 09 put run 08's
-routed database through the ECO stage (`make eco`: a clock buffer of its
-own for each SRAM, slew mended by cloning two buffers, hold repair, and
-routing with no marker) and judged it with one full
-`signoff run signoff/iqa.toml --record` (flow of commit b347e76). Its
-verdict was SIGNOFF FAIL, with 24 checks passing: lock, design, size,
-structure, crossings, equivalence, bench, coverage, mutants, gate-level
-simulation, placement, macros, grid, routing, power, static drop, DRC (224
-of 1,120 windows, as sign-off draws them), LVS, corners, parasitics, SDC,
-constraints, exceptions and goals. Electrical and record failed only on
-their own pending rows, which nothing failed under any more; the rows are
-removed, and `--only electrical` then passed. Open, and listed in
+netlist through clock trees, routing, fill and GDS. Run 10 put run 08's
+routed database through the ECO stage of commit 5bc7cf2 (`make eco`: a
+clock buffer for each SRAM with extra hold margin at its pin, one clock
+leaf split for slew, buffers cloned for slew, hold repair, and routing with
+no marker) and judged it with one full
+`signoff run signoff/iqa.toml --record`. Its verdict was SIGNOFF FAIL,
+with 25 checks passing (every group but the three below). Clocks failed only on its own pending row, which nothing
+failed under any more: splitting the one slow leaf took run 09's two clock
+pins under the slew limit, and the row is removed. Open, and listed in
 `signoff/pending`:
 
-- slack: setup passes in both modes at every corner (+8.6 ps at SS), and
-  hold passes at SS and TT but misses by up to 12.9 ps at FF on 48 SRAM
-  inputs. The ECO's new SRAM clock wires were timed without parasitics;
-  a second hold round on the extracted ECO database is the fix, not yet run.
-- clocks: 2 of 14,306 clock pins at 60.7 ps against the 60 ps clock slew
-  limit at TT (11 pins at 81 ps before the ECO).
-- rtl: 2,346 registers differ or stay undecided against the RTL, most on
-  small arrays that synthesis maps to flops under their first word's name;
-  a trial synthesis that maps them word by word cut this to 844 on the
-  synthesized netlist (run 09's record). Gate-level simulation and
-  equivalence with the synthesized netlist pass.
+- slack: setup passes in both modes at every corner (+9.5 ps at SS). Hold
+  passes at SS and TT in func mode and at the SRAM inputs that missed in
+  run 09, but misses at FF by 3.8 ps on 4 scan hops in func mode, and in
+  shift mode by up to 24.4 ps from `scan_in[17]` to one of the three
+  registers that the ECO moved to a copy of their leaf clock buffer. Both
+  most likely come from clock changes that the ECO timed without wire
+  parasitics.
+- rtl: 2,346 registers differ from the RTL on this netlist, whose
+  synthesis predates the fix below.
 
-`runs/signoff.csv` holds run 09's figures. `make signoff` has not been run
-from a clean checkout: run 09's sign-off run, the hand-off views and the
-own checks (all passing) ran side by side on the built database. Figures
-that rest on the SRAMs' typical-only timing views are estimates.
+Synthesis changed after run 10 (commit 6c78e26, run 11): small arrays are
+mapped to flops word by word and state encodings are kept, so every
+register keeps its RTL name. Sign-off's RTL comparison then passes on the
+synthesized netlist, where it failed 2,346 registers. No routed database of
+that netlist has been judged yet. The ECO stage of commit cd08567 also adds
+hold margin at the registers whose clocks run 10's ECO moved or loaded,
+which caused its hold misses; it has been run through its repair step only.
 
-![ECO cells, run 09](runs/img/r09_eco_cells.png)
+`runs/signoff.csv` holds run 10's figures. `make signoff` has not yet run to
+the end from a clean checkout: run 10's sign-off run, views and own checks
+(all passing) ran on the built database, and a clean build of commit
+6c78e26 had passed clock-tree synthesis (setup repaired to +0.03 ps with
+placement parasitics) when this record was written. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
 
-The second picture marks in red the 344 cells that the ECO added or
-resized, many of them beside the SRAMs.
+![ECO cells, run 10](runs/img/r10_eco_cells.png)
+
+The second picture marks in red the 705 cells that run 10's ECO added or
+resized, most of them hold buffers at the SRAMs' inputs and at the ports.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack +8.6 ps at SS, +200.9 ps at TT, +271.1 ps at FF | 09 |
-| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 09 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +5.7 ps at SS, +4.9 ps at TT, -12.9 ps at FF on 48 SRAM inputs (-11.3 and -27.1 ps before the ECO, run 08) | 09 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack +9.5 ps at SS, +201.3 ps at TT, +268.7 ps at FF | 10 |
+| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 10 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +6.0 ps at SS and +4.8 ps at TT in func mode, -3.8 ps at FF on 4 scan hops, -24.4 ps in shift mode from `scan_in[17]` (-12.9 ps on 48 SRAM inputs in run 09) | 10 |
 | Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; port registers of clk_core within 9.6 ps of each other | 07, 08 |
 | Modes | func and 100 MHz shift | both SDC files | 05 |
-| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained; shift simulation through every chain passes | 09 |
+| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained; shift simulation through every chain passes | 10 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate` | 05 |
-| SLVT share | at most 32% of cells | 9.5% of 137,781 cells (fill and taps aside) | 09 |
+| SLVT share | at most 32% of cells | 9.4% of 138,142 cells (fill and taps aside) | 10 |
 | Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 52.00% over the L, 54.95% after routing without fill | 08 |
-| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check on the final database) | 09 |
-| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`) | 09 |
-| Static IR drop | within 3% per rail | 1.86% on VDD, 2.34% on VSS at the workload's 134.9 mW (`signoff` ir) | 09 |
+| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check on the final database) | 10 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`) | 10 |
+| Static IR drop | within 3% per rail | 1.86% on VDD, 2.34% on VSS at the workload's 134.9 mW (`signoff` ir) | 10 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, 5526968 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, 5526968 |
 | Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles, both last samples popped in the same cycle (`make check-loop-latency`) | 5526968 |
 | SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
-| Size | about 50,000 cells, at most 150,000 synthesized | 127,841 cells synthesized, 137,781 after the ECO | 09 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 127,841 cells synthesized, 138,142 after the ECO (126,970 synthesized since commit 6c78e26, run 11) | 10 |
 
 ## Using the repository
 
@@ -121,14 +126,20 @@ rebuilds it from the committed files.
   through the resizer's buffering of the reset net (run 07). A copy of
   the reset registered beside each gate removed the misses but was not
   kept, to leave the frozen RTL as it was.
-- Setup at SS has 8.6 ps to spare after the ECO (run 09).
-- The ECO stage times the clock wires it adds without parasitics, which
-  left 48 SRAM inputs 12.9 ps short of hold at FF (run 09).
+- Setup at SS has 9.5 ps to spare after the ECO (run 10).
+- The ECO stage times the clock wires it adds without parasitics and
+  stands in for them with hold uncertainty at the registers concerned. The
+  margins come from runs 09 and 10; how well the ones of commit cd08567
+  serve after routing was not seen.
 - The ECO's router can stop on a pin that has lost its access point
   (DRT-1231); `make eco` then lists the cell and routes again from the
-  unrouted database, a routing run each time. In run 09 the list of two
-  cells was written from the stage's earlier runs, so how many runs a clean
-  build takes was not seen.
+  unrouted database, a routing run each time. From an empty list, run 10
+  met two such cells and routed three times (19, 56 and 72 minutes on 8
+  threads beside another flow).
+- The synthesis of commit 6c78e26 keeps the RTL's state encodings, where
+  Yosys had recoded them. After clock-tree synthesis its setup was repaired
+  as before (+0.03 ps with placement parasitics), but no routed database of
+  it has been judged.
 - The main bench alone catches 26 of the 30 drawn mutants and 15 of 20
   control mutants, on the bar for the first. Survivor 20 (a sine
   saturation that no twiddle value reaches) and 15 (an RB power above

@@ -137,9 +137,10 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 
 1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
 2. gives each SRAM a clock buffer of its own (`IQA_ECO_SRAM_CLOCK_BUFFER`), fed from the net ahead of the leaf buffer that clocked it and placed beside that buffer, so the SRAM's clock pin no longer loads a leaf net of flops;
-3. mends each net that drives a pin over the slew limit in the extracted timing: a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
-4. repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners;
-5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
-6. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
+3. splits the leaf net of any register whose clock pin is slower than `IQA_ECO_CLOCK_SLEW` at the slow corner: the loads far from the leaf buffer move to a copy of it, fed from the same net and placed at their centre (clock gates are left out);
+4. mends each net that drives a pin over the slew limit in the extracted timing: a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
+5. repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners, with hold uncertainty on the clock pins whose new wires have no parasitics yet: `IQA_ECO_SRAM_HOLD_MARGIN` at the SRAMs, `IQA_ECO_CLONE_HOLD_MARGIN` at the registers on a leaf copy and `IQA_ECO_TAP_HOLD_MARGIN` at every register below a net that feeds a new buffer;
+6. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
+7. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
-Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics (run 09 missed hold by 12.9 ps at FF on SRAM inputs because of it).
+Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics, which the hold uncertainty stands for: run 09 missed hold by 12.9 ps at FF on SRAM inputs without it, and run 10, with it at the SRAMs alone, by 24.4 ps on a register of the leaf copy and 3.8 ps below a tapped net.
