@@ -125,6 +125,12 @@ parasitics (run 08: +0.05 ps), from 273 failing endpoints before repair
        final |       7 |     493 |      119 |      0 |     5 |    +0.0% |    0.029 |    -4035.2 |        0.0 |      0 | u_corr_1.first_sum\[26\]$_DFF_P_/D
    [INFO RSZ-0032] Inserted 10948 hold buffers.
 
+The CI's flow checks ran on that build's placed database and passed:
+``check-gpl`` (18 of 18), ``signoff run --early`` (lock, placement,
+exceptions, constrained and SDC in both modes) and the floorplan check of
+the legalized placement (14 of 14, 51.90% starting utilization, 20 chains
+of at most 750 flops, 9.6% SLVT of 123,121 cells).
+
 Not yet known
 -------------
 
