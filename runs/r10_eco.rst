@@ -178,5 +178,5 @@ reset, each with its negative run.
 Not run
 -------
 
-``make signoff`` from a clean checkout: this run judged a database built
-over several sessions, and its stage before the ECO is run 08's.
+``make signoff`` from a clean checkout: this run judged a database that
+was built stage by stage, and everything before the ECO is run 08's.
