@@ -116,9 +116,15 @@ Gate-level simulation (``--only gatesim,size``) on the same synthesized
 netlist passed 24 of 24 items, and size 2 of 2.
 
 A clean checkout of commit 6c78e26 was built with ``make signoff`` and had
-reached global routing when this record was written. After clock-tree
-synthesis the flow's repair left setup at +0.03 ps with placement
-parasitics (run 08: +0.05 ps), from 273 failing endpoints before repair
+reached detailed routing when this record was written. Global routing had
+no overflow (13.17% of the resources used), and its repair left setup at
+-0.14 ps on one endpoint with global-route parasitics, where run 08's
+database read -12.2 ps on two::
+
+       final |       1 |     456 |      119 |      0 |     8 |    +0.0% |   -0.144 |    -4029.1 |       -0.1 |      1 | u_corr_0.second_sum\[17\]$_DFF_P_/D
+
+Earlier in that build, after clock-tree synthesis, the flow's repair left
+setup at +0.03 ps with placement parasitics (run 08: +0.05 ps), from 273 failing endpoints before repair
 (329), with 10,948 hold buffers (11,208)::
 
    [INFO RSZ-0094] Found 273 endpoints with setup violations.

@@ -54,8 +54,8 @@ which caused its hold misses; it has been run through its repair step only.
 `runs/signoff.csv` holds run 10's figures. `make signoff` has not yet run to
 the end from a clean checkout: run 10's sign-off run, views and own checks
 (all passing) ran on the built database, and a clean build of commit
-6c78e26 had passed clock-tree synthesis (setup repaired to +0.03 ps with
-placement parasitics) when this record was written. Figures that rest on
+6c78e26 had reached detailed routing (global routing without overflow,
+setup -0.14 ps with its parasitics) when this record was written. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
 ![ECO cells, run 10](runs/img/r10_eco_cells.png)
@@ -137,9 +137,9 @@ rebuilds it from the committed files.
   met two such cells and routed three times (19, 56 and 72 minutes on 8
   threads beside another flow).
 - The synthesis of commit 6c78e26 keeps the RTL's state encodings, where
-  Yosys had recoded them. After clock-tree synthesis its setup was repaired
-  as before (+0.03 ps with placement parasitics), but no routed database of
-  it has been judged.
+  Yosys had recoded them. At global routing its setup read -0.14 ps
+  (-12.2 ps for run 08's netlist), but no routed database of it has been
+  judged.
 - The main bench alone catches 26 of the 30 drawn mutants and 15 of 20
   control mutants, on the bar for the first. Survivor 20 (a sine
   saturation that no twiddle value reaches) and 15 (an RB power above
