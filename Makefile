@@ -178,7 +178,15 @@ SIGNOFF_CORES ?= 8
 SIGNOFF = signoff run signoff/iqa.toml -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow
+CI_CORES ?= 6
+
+# Run the function checks beside the flow, which waits mostly on single-threaded synthesis
+ci:
+	$(MAKE) --no-print-directory ci-function SIGNOFF_CORES=$(CI_CORES) & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; function=$$?; \
+	echo "ci: function checks exit $$function, flow checks exit $$flow"; \
+	test $$function -eq 0 -a $$flow -eq 0
 
 ci-function:
 	$(PYTHON) model/test_model.py
