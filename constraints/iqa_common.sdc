@@ -235,12 +235,14 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
   set clocks [iqa_scan_clocks [get_full_name $port] $direction $iqa_clocks]
   set budget [expr {$iqa_mode eq "shift" ? 4000.0 : 0.0}]
+  # The flow picks each clock's reference register at one corner, about 10 ps off at the other, so it asks for more hold.
+  set hold_budget [expr {$iqa_mode eq "flow" ? -15.0 : 0.0}]
   set add {}
   foreach clock $clocks {
     set outside [iqa_outside $clock]
     if {$direction eq "in"} {
       set_input_delay {*}$outside -max $budget {*}$add $port
-      set_input_delay {*}$outside -min 0.0 -add_delay $port
+      set_input_delay {*}$outside -min $hold_budget -add_delay $port
     } else {
       set_output_delay {*}$outside -max $budget {*}$add $port
       set_output_delay {*}$outside -min 0.0 -add_delay $port
@@ -254,11 +256,19 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   if {$direction eq "in"} {
     # Mission mode: the tester leaves scan_in static, so it is bounded like an asynchronous input.
     set_max_delay -ignore_clock_latency $bound -from $port
-    # Mission mode: scan_in does not change, so there is no hold relation.
-    set_false_path -hold -from $port
   } else {
     # Mission mode: nothing samples scan_out, so it is bounded like an asynchronous output.
     set_max_delay -ignore_clock_latency $bound -to $port
+  }
+
+  # Keep the hold relation in the flow, whose repair must also serve shift mode.
+  if {$iqa_mode ne "func"} {
+    continue
+  }
+  if {$direction eq "in"} {
+    # Mission mode: scan_in does not change, so there is no hold relation.
+    set_false_path -hold -from $port
+  } else {
     # Mission mode: nothing samples scan_out, so there is no hold relation.
     set_false_path -hold -to $port
   }
