@@ -53,8 +53,10 @@ gpl: $(RESULTS)/3_3_place_gp.odb check-gpl
 place: $(RESULTS)/3_place.odb check-floorplan
 place-repair: $(RESULTS)/3_6_place_repair_timing.odb
 
+# Record the sources of a new build, which flow/resume.sh compares with a later checkout
 $(STACK_STAMP): flow/stack.py
 	$(PYTHON) flow/stack.py --out $(PLATFORM_OUT)
+	git ls-files -s > $(BUILD)/source.manifest
 	touch $@
 
 $(RESULTS)/1_2_yosys.v: $(STACK_STAMP) $(RTL) constraints/iqa_flow.sdc flow/config.mk flow/synth_canonicalize.tcl

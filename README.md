@@ -94,6 +94,7 @@ resized, most of them hold buffers at the SRAMs' inputs and at the ports.
 | `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew and hold repair with its extracted parasitics, routing of what changed, a new final report and GDS in the flow variant `eco`, which sign-off reads (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
 | `make signoff` | every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks` | loop latency and four-state reset simulation, each with a negative run that must fail |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion and port-register spread |
 | `make timing-report DB=3_5_place_dp.odb` | setup and hold summary, failing endpoints by unit, SLVT share |
