@@ -56,7 +56,7 @@ place-repair: $(RESULTS)/3_6_place_repair_timing.odb
 # Record the sources of a new build, which flow/resume.sh compares with a later checkout
 $(STACK_STAMP): flow/stack.py
 	$(PYTHON) flow/stack.py --out $(PLATFORM_OUT)
-	git ls-files -s > $(BUILD)/source.manifest
+	git ls-files -s > $(BUILD)/source.manifest || rm -f $(BUILD)/source.manifest
 	touch $@
 
 $(RESULTS)/1_2_yosys.v: $(STACK_STAMP) $(RTL) constraints/iqa_flow.sdc flow/config.mk flow/synth_canonicalize.tcl
