@@ -136,7 +136,10 @@ rebuilds it from the committed files.
   (DRT-1231); `make eco` then lists the cell and routes again from the
   unrouted database, a routing run each time. From an empty list, run 10
   met two such cells and routed three times (19, 56 and 72 minutes on 8
-  threads beside another flow).
+  threads beside another flow). The router's pin access step alone
+  (`pin_access`, 48 minutes on 2 threads) on run 10's unrouted ECO
+  database left no pin without an access point, those two cells' included,
+  so it cannot name such cells ahead of routing.
 - The synthesis of commit 6c78e26 keeps the RTL's state encodings, where
   Yosys had recoded them. At global routing its setup read -0.14 ps
   (-12.2 ps for run 08's netlist), but no routed database of it has been
