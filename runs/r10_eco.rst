@@ -168,13 +168,12 @@ below a net that feeds a new buffer (10 ps, 1,500 pins here). Run through
 its repair step on run 08's database, it inserted 694 hold buffers (685
 here); it has not been routed or signed off.
 
-The explanation of the shift-mode miss above is wrong in its main part.
-The flow's SDC had no hold check at the scan ports, so neither the flow
-nor the ECO ever timed ``scan_in[17]`` against its first flop, and run 08
-missed there by 27.1 ps before any ECO. Read with the flow's SDC of commit
-7b87bde on this database, the path misses by 14.2 ps in the flow's view
-(its reference register was picked at the slow corner) and by 29.2 ps with
-the 15 ps that the flow now asks for at ``scan_in``.
+Before any ECO, nothing timed this path: the flow's SDC had no hold check
+at the scan ports, and run 08 missed there by 27.1 ps. The ECO stage lifts
+that exception (``unset_path_exceptions -hold``) and repaired the path in
+its own view, where the leaf copy's wire was not yet extracted. Commit
+7b87bde keeps the check in the flow's SDC, so that the flow repairs these
+paths before the ECO.
 
 Setup at SS is +9.5 ps (+8.6 in run 09). The hand-off views were rebuilt
 from this database, and every own check passed: scan through 20 of 20

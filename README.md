@@ -37,9 +37,10 @@ pins under the slew limit, and the row is removed. Open, and listed in
   passes at SS and TT in func mode and at the SRAM inputs that missed in
   run 09, but misses at FF by 3.8 ps on 4 scan hops in func mode, and in
   shift mode by up to 24.4 ps from `scan_in[17]` to its chain's first
-  flop. The first most likely comes from a clock change that the ECO timed
-  without wire parasitics. The second was never timed by the flow, whose
-  SDC had no hold check at the scan ports until commit 7b87bde.
+  flop, a register that the ECO moved to a copy of its leaf clock buffer.
+  Both most likely come from clock changes that the ECO timed without wire
+  parasitics. Until commit 7b87bde only the ECO timed hold at the scan
+  ports.
 - rtl: 2,346 registers differ from the RTL on this netlist, whose
   synthesis predates the fix below.
 

@@ -92,7 +92,7 @@ The sizes follow a hand estimate at 120 mW and 0.7 V (171 mA), with the layer re
 | `constraints/iqa_shift.sdc` | sign-off | scan shift: every clock at 10 ns, `scan_en` and `test_mode` held at 1 |
 | `constraints/iqa_flow.sdc` | the flow | mission, with `scan_en` free so that shift paths get hold repair |
 
-All three source `constraints/iqa_common.sdc`. Port budgets count from the mean clock arrival (`at_mean_arrival`). The reset ports and, in mission mode, the scan ports are bounded with `set_max_delay -ignore_clock_latency` to one period and have no hold check, because nothing times them against a clock there. The flow's file keeps the scan ports' hold check, so that repair also serves shift mode, and asks 15 ps more hold at `scan_in`. The flow loads both corners and so picks each clock's reference register at one of them; at the other it was about 10 ps off the register that sign-off picks (run 10's database, `scan_in[17]`: -14.2 ps in the flow's view, -24.4 ps in sign-off's). Before run 12 the flow's file also dropped the scan ports' hold check, which left run 08's and run 10's shift-mode hold misses at `scan_in[17]` unrepaired. In shift mode the scan ports take the clock of the chain that they feed or end, found through the netlist.
+All three source `constraints/iqa_common.sdc`. Port budgets count from the mean clock arrival (`at_mean_arrival`). The reset ports and, in mission mode, the scan ports are bounded with `set_max_delay -ignore_clock_latency` to one period and have no hold check, because nothing times them against a clock there. The flow's file keeps the scan ports' hold check, so that repair also serves shift mode, and asks 15 ps more hold at `scan_in`. The flow loads both corners and so picks each clock's reference register at one of them; at the other it was about 10 ps off the register that sign-off picks (run 10's database, `scan_in[17]`: -14.2 ps in the flow's view, -24.4 ps in sign-off's). Before run 12 the flow's file also dropped the scan ports' hold check, so that only the ECO stage, which lifts that exception, repaired those paths (run 08 missed at `scan_in[17]` by 27.1 ps before its ECO). In shift mode the scan ports take the clock of the chain that they feed or end, found through the netlist.
 
 The shared file finds crossings by instance name in the flat netlist, as its header lists: registers inside `u_fifo_*` and `u_bridge` at any depth, and the first stage (`sync_reg[0]`) of every synchronizer. Each crossing is bounded by the shorter of its two periods and has no hold check. An exception is only written where the netlist has such a path, and `check-gpl` fails on any path between two clocks that none of them covers. When the RTL names its registers differently, you change the patterns in the header.
 
