@@ -88,6 +88,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
 # ECO on the routed database (flow/eco.tcl)
 # Hold margin in ps over the extracted timing at the slow and fast corners
 export IQA_ECO_HOLD_MARGIN         = 4
+# Setup margin in ps for the ECO's sizing repair
+export IQA_ECO_SETUP_MARGIN        = 5
 # The clock buffer that each SRAM's clock pin gets of its own
 export IQA_ECO_SRAM_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
 # Extra hold margin in ps at the SRAMs' clock pins while hold is repaired: the

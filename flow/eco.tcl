@@ -348,6 +348,16 @@ eco_report "after the slew changes (new nets unextracted)"
 repair_design -verbose
 
 # ---------------------------------------------------------------------------
+# Setup. Routed wires can cost a path more than global routing's estimate
+# (run 12: -0.1 ps at global route, -17.1 ps extracted, on a select signal buffered to 174
+# loads). Only threshold-voltage swaps and upsizing are used, because a new
+# buffer's wires would stay unextracted until the next report.
+# ---------------------------------------------------------------------------
+eco_report "before setup repair"
+repair_timing -setup -sequence "vt_swap,sizeup" -setup_margin $::env(IQA_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+eco_report "after setup repair"
+
+# ---------------------------------------------------------------------------
 # Hold, in mission timing (scan enable free, so scan hops are in) and from the
 # scan inputs. Setup keeps its margin.
 # ---------------------------------------------------------------------------
