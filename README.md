@@ -140,7 +140,12 @@ rebuilds it from the committed files.
   threads beside another flow). The router's pin access step alone
   (`pin_access`, 48 minutes on 2 threads) on run 10's unrouted ECO
   database left no pin without an access point, those two cells' included,
-  so it cannot name such cells ahead of routing.
+  so it cannot name such cells ahead of routing. In run 12 the stopping
+  pin (`u_rec.g_entry[2].entry_data[34]` D) kept its wire, while the
+  flop's clock and scan-enable nets had lost theirs because one of their
+  many cells stood beside a changed cell. A rerouted net thus reaches cells
+  far from any change, and a kept net on such a cell can lose its access
+  point.
 - The synthesis of commit 6c78e26 keeps the RTL's state encodings, where
   Yosys had recoded them. At global routing its setup read -0.14 ps
   (-12.2 ps for run 08's netlist), but no routed database of it has been
