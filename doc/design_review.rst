@@ -246,4 +246,7 @@ runs from three random starts and from all ones, on the synthesized and on
 the final netlist. Findings 15, 16 and 17 point to run 08's records. Run 09, the ECO stage on
 run 08's database, routed again with no router marker and gave the same
 static drop (1.86% on VDD, 2.34% on VSS, at 134.9 mW); the gate-level
-simulation passed there too.
+simulation passed there too. In run 12, a clean build of commit 7b87bde
+with the synthesis of commit 6c78e26, gate-level simulation passed 24 of
+24 items and the four-state reset simulation passed again. Its static drop read 1.86% on VDD and 2.34% on
+VSS, as in run 09.

@@ -129,8 +129,18 @@ Area is standard-cell area without the SRAMs.
      - n/a
      - 15,946.9 synthesized (126,970 cells)
      - r11_synthesis_names.rst
+   * - 12
+     - 7b87bde
+     - clean checkout through one ``make signoff``: every stage, ECO, GDS, views, sign-off run and own checks
+     - -9.4 (sign-off, SS)
+     - -0.016
+     - -9.9 (sign-off, FF, SRAM inputs)
+     - 0
+     - 0 router markers; deck passes on 224 of 1,120 windows
+     - 18,246 (137,260 cells)
+     - r12_clean_build.rst
 
-``runs/signoff.csv`` holds the main figures of run 10's sign-off run, as
+``runs/signoff.csv`` holds the main figures of run 12's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
 check holds later runs to them.
 

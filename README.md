@@ -21,68 +21,63 @@ edge, and the wiring between them.
 ## Status
 
 The design is **not signed off**. The RTL is **frozen** at commit 5526968
-(`doc/plan.rst`, Floorplan, derives the outline from it). Run 08 took that
-netlist through clock trees, routing, fill and GDS. Run 10 put run 08's
-routed database through the ECO stage of commit 5bc7cf2 (`make eco`: a
-clock buffer for each SRAM with extra hold margin at its pin, one clock
-leaf split for slew, buffers cloned for slew, hold repair, and routing with
-no marker) and judged it with one full
-`signoff run signoff/iqa.toml --record`. Its verdict was SIGNOFF FAIL,
-with 25 checks passing (every group but the three below). Clocks failed only on its own pending row, which nothing
-failed under any more: splitting the one slow leaf took run 09's two clock
-pins under the slew limit, and the row is removed. Open, and listed in
-`signoff/pending`:
+(`doc/plan.rst`, Floorplan, derives the outline from it); commit 6c78e26
+changed only how it is synthesized. Run 12 built a clean checkout of commit
+7b87bde with one `make signoff` into an empty `build/`: synthesis,
+floorplan, placement, clock trees, routing, the ECO stage (`make eco`: a
+clock buffer for each SRAM with extra hold margin at its pin, slew and hold
+repair, and routing of what changed), GDS, the hand-off views, then
+`signoff run signoff/iqa.toml --record` and the project's own checks.
+The run reached its verdict about 5 hours 36 minutes after it started:
 
-- slack: setup passes in both modes at every corner (+9.5 ps at SS). Hold
-  passes at SS and TT in func mode and at the SRAM inputs that missed in
-  run 09, but misses at FF by 3.8 ps on 4 scan hops in func mode, and in
-  shift mode by up to 24.4 ps from `scan_in[17]` to its chain's first
-  flop, a register that the ECO moved to a copy of its leaf clock buffer.
-  Both most likely come from clock changes that the ECO timed without wire
-  parasitics. Until commit 7b87bde only the ECO timed hold at the scan
-  ports.
-- rtl: 2,346 registers differ from the RTL on this netlist, whose
-  synthesis predates the fix below.
+    SIGNOFF OPEN iqa (not signed off): 26 passed; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Synthesis changed after run 10 (commit 6c78e26, run 11): small arrays are
-mapped to flops word by word and state encodings are kept, so every
-register keeps its RTL name. Sign-off's RTL comparison then passes on the
-synthesized netlist, where it failed 2,346 registers. No routed database of
-that netlist has been judged yet. The ECO stage of commit cd08567 also adds
-hold margin at the registers whose clocks run 10's ECO moved or loaded,
-which caused its hold misses; it has been run through its repair step only.
+Open, and listed in `signoff/pending`:
 
-`runs/signoff.csv` holds run 10's figures. `make signoff` has not yet run to
-the end from a clean checkout: run 10's sign-off run, views and own checks
-(all passing) ran on the built database, and a clean build of commit
-6c78e26 had reached detailed routing (global routing without overflow,
-setup -0.14 ps with its parasitics) when this record was written. Figures that rest on
-the SRAMs' typical-only timing views are estimates.
+- slack: setup misses at SS by 9.4 ps on four endpoints behind a select
+  signal that placement buffered to 174 loads, and by 1 to 4 ps in the
+  correlator's second adder row; it passes at TT and FF. Hold misses at FF
+  by up to 9.9 ps on six SRAM inputs, in both modes. Everything else
+  passes, the scan inputs' shift-mode hold of runs 08 to 10 included.
+  Commit 88bda3b adds setup repair by sizing to the ECO stage (setup +5.1 ps
+  in the flow's extracted view on a copy of run 12's routed database); it
+  has not been routed or signed off.
+- rtl: 629 of 14,562 registers' next states differ from the RTL on run
+  12's final netlist (`u_fft.u_sched.waiting`, `u_cordic.rotate_z` and
+  more), and 343 RTL registers (`u_rec.entries`) find no partner, although
+  the synthesized netlist of the same synthesis passed in run 11. What the
+  flow changes after synthesis has not been found yet.
 
-![ECO cells, run 10](runs/img/r10_eco_cells.png)
+The project's own checks all passed on run 12's database: scan shift
+through every chain, nothing above M7, clock insertion and port-register
+spread, the floorplan, loop latency and four-state reset.
+`runs/signoff.csv` holds run 12's figures. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
-The second picture marks in red the 705 cells that run 10's ECO added or
+![ECO cells, run 12](runs/img/r12_eco_cells.png)
+
+The second picture marks in red the 536 cells that run 12's ECO added or
 resized, most of them hold buffers at the SRAMs' inputs and at the ports.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack +9.5 ps at SS, +201.3 ps at TT, +268.7 ps at FF | 10 |
-| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 10 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +6.0 ps at SS and +4.8 ps at TT in func mode, -3.8 ps at FF on 4 scan hops, -24.4 ps in shift mode from `scan_in[17]` (-12.9 ps on 48 SRAM inputs in run 09) | 10 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack -9.4 ps at SS (4 endpoints), +178.0 ps at TT, +247.3 ps at FF | 12 |
+| Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 12 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +7.5 ps at SS and +5.6 ps at TT in both modes, -9.9 ps at FF on 5 SRAM inputs (run 10: -24.4 ps in shift mode from `scan_in[17]`) | 12 |
 | Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; port registers of clk_core within 9.6 ps of each other | 07, 08 |
 | Modes | func and 100 MHz shift | both SDC files | 05 |
-| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 753, none unchained; shift simulation through every chain passes | 10 |
+| Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 750, none unchained; shift simulation through every chain passes | 12 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate` | 05 |
-| SLVT share | at most 32% of cells | 9.4% of 138,142 cells (fill and taps aside) | 10 |
-| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 52.00% over the L, 54.95% after routing without fill | 08 |
-| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check on the final database) | 10 |
-| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`) | 10 |
-| Static IR drop | within 3% per rail | 1.86% on VDD, 2.34% on VSS at the workload's 134.9 mW (`signoff` ir) | 10 |
+| SLVT share | at most 32% of cells | 9.4% of 137,260 cells (fill and taps aside) | 12 |
+| Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.90% over the L, 54.90% after routing without fill | 12 |
+| Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check on the final database) | 12 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`) | 12 |
+| Static IR drop | within 3% per rail | 1.86% on VDD, 2.34% on VSS at the workload's 134.5 mW (`signoff` ir) | 12 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, 5526968 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, 5526968 |
 | Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles, both last samples popped in the same cycle (`make check-loop-latency`) | 5526968 |
 | SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
-| Size | about 50,000 cells, at most 150,000 synthesized | 127,841 cells synthesized, 138,142 after the ECO (126,970 synthesized since commit 6c78e26, run 11) | 10 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 126,955 cells synthesized, 137,260 after the ECO (run 10's netlist: 127,841 and 138,142) | 12 |
 
 ## Using the repository
 
@@ -92,7 +87,7 @@ resized, most of them hold buffers at the SRAMs' inputs and at the ports.
 | `make stack` | derives the M7 platform from the installed ASAP7 into `build/platform/asap7_m7` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, stage by stage, into `build/iqa` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | clock trees, routing, fill, GDS and the hand-off views |
-| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew and hold repair with its extracted parasitics, routing of what changed, a new final report and GDS in the flow variant `eco`, which sign-off reads (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew, setup and hold repair with its extracted parasitics, routing of what changed, a new final report and GDS in the flow variant `eco`, which sign-off reads (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
 | `make signoff` | every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |

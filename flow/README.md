@@ -17,7 +17,7 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make cts-probe` | the trees alone on `3_place.odb`, insertion by branch and slack before repair (`CTS_PROBE_ARGS`, `CTS_PROBE_DETACH`) | |
 | `make grt`, `make route` | global routing with incremental repair (`flow/global_route_pre.tcl` sets the layer adjustments), detailed routing and fill cells (`5_route.odb`) | |
 | `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
-| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew and hold repair with the final report's parasitics, incremental routing, then the final report and GDS of the flow variant `eco`, which sign-off reads | `flow/eco.tcl` |
+| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew, setup and hold repair with the final report's parasitics, incremental routing, then the final report and GDS of the flow variant `eco`, which sign-off reads | `flow/eco.tcl` |
 | `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
 | `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
 | `make test-checks` | damaged copies of the results, each of which a check must reject | |
@@ -139,8 +139,8 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 2. gives each SRAM a clock buffer of its own (`IQA_ECO_SRAM_CLOCK_BUFFER`), fed from the net ahead of the leaf buffer that clocked it and placed beside that buffer, so the SRAM's clock pin no longer loads a leaf net of flops;
 3. splits the leaf net of any register whose clock pin is slower than `IQA_ECO_CLOCK_SLEW` at the slow corner: the loads far from the leaf buffer move to a copy of it, fed from the same net and placed at their centre (clock gates are left out);
 4. mends each net that drives a pin over the slew limit in the extracted timing: a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
-5. repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners, with hold uncertainty on the clock pins whose new wires have no parasitics yet: `IQA_ECO_SRAM_HOLD_MARGIN` at the SRAMs, `IQA_ECO_CLONE_HOLD_MARGIN` at the registers on a leaf copy and `IQA_ECO_TAP_HOLD_MARGIN` at every register below a net that feeds a new buffer;
+5. repairs setup by threshold-voltage swaps and upsizing only, with `IQA_ECO_SETUP_MARGIN`, since a new buffer's wires would stay unextracted (added after run 12, whose routed database read -17.1 ps extracted where global routing had read -0.1 ps); then repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners, with hold uncertainty on the clock pins whose new wires have no parasitics yet: `IQA_ECO_SRAM_HOLD_MARGIN` at the SRAMs, `IQA_ECO_CLONE_HOLD_MARGIN` at the registers on a leaf copy and `IQA_ECO_TAP_HOLD_MARGIN` at every register below a net that feeds a new buffer;
 6. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
 7. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
-Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics, which the hold uncertainty stands for: run 09 missed hold by 12.9 ps at FF on SRAM inputs without it, and run 10, with it at the SRAMs alone, by 24.4 ps on a register of the leaf copy and 3.8 ps below a tapped net.
+Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics, which the hold uncertainty stands for: run 09 missed hold by 12.9 ps at FF on SRAM inputs without it, and run 10, with it at the SRAMs alone, by 24.4 ps on a register of the leaf copy and 3.8 ps below a tapped net. Run 12, with every margin in place, still missed by 9.9 ps at FF on six SRAM inputs that the stage saw at +4 ps with 25 ps of uncertainty; that gap is not explained.
