@@ -180,7 +180,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF = signoff run signoff/iqa.toml -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-function ci-flow
-CI_CORES ?= 6
+CI_CORES ?= 4
 
 # Run the function checks beside the flow, which waits mostly on single-threaded synthesis
 ci:
