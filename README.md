@@ -123,11 +123,13 @@ rebuilds it from the committed files.
   through the resizer's buffering of the reset net (run 07). A copy of
   the reset registered beside each gate removed the misses but was not
   kept, to leave the frozen RTL as it was.
-- Setup at SS has 9.5 ps to spare after the ECO (run 10).
+- Setup at SS misses by 9.4 ps after run 12's ECO, which repaired only
+  hold; the setup repair of commit 88bda3b has not been routed.
 - The ECO stage times the clock wires it adds without parasitics and
   stands in for them with hold uncertainty at the registers concerned. The
-  margins come from runs 09 and 10; how well the ones of commit cd08567
-  serve after routing was not seen.
+  margins come from runs 09 and 10. With those of commit cd08567, run 12
+  still missed hold by 9.9 ps at FF on six SRAM inputs that the stage had
+  seen at +4 ps.
 - The ECO's router can stop on a pin that has lost its access point
   (DRT-1231); `make eco` then lists the cell and routes again from the
   unrouted database, a routing run each time. From an empty list, run 10
