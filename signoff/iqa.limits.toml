@@ -85,3 +85,10 @@ min = 29450
 [[goal]]
 figure = "bench_transform_cycles"
 max = 37800
+
+# Outline at RTL freeze: the 1.4:1 box of the L that 52% starting
+# utilization gives on the frozen netlist (109,540.6 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 108450
+max = 110640
