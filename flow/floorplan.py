@@ -10,6 +10,10 @@ import sys
 
 UTILIZATION = 0.52
 ASPECT = 1.4
+
+# The outline is sized on the cell area of the netlist frozen in run 12's
+# synthesis, so that later RTL changes move neither the die nor the macros
+FROZEN_CELL_AREA = 15946.90416
 NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
 
@@ -402,7 +406,7 @@ def main():
     print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, NUM_CMUL {num_cmul}")
 
     # Outline and macros
-    die, core, notch = outline((cell_area + macro_area) / UTILIZATION)
+    die, core, notch = outline((FROZEN_CELL_AREA + macro_area) / UTILIZATION)
     macros, channel, column, acc_west = place(args.platform, core, notch, num_cmul)
     placed = {m["master"]: 0 for m in macros}
     for macro in macros:
