@@ -199,11 +199,27 @@ module iqa_cordic (
   logic [17:0]        scale_x;
   logic signed [17:0] scale_y;
   logic [1:0]         scale_quadrant;
+  logic [1:0]         scale_up;
 
   always_ff @(posedge gated_clk) begin
     scale_x        <= start_x;
     scale_y        <= start_y;
     scale_quadrant <= start_quadrant;
+  end
+
+  // Copy the sign of y for the x and the y half of the first stage
+  // One register per half, kept apart in synthesis. The sign of y steers
+  // every adder of the next stage, and placement buffered that select of
+  // over 110 loads into a slow tree.
+  for (genvar c = 0; c < 2; c++) begin : g_scale_up
+    logic up;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      up <= !start_y[17];
+    end
+
+    assign scale_up[c] = up;
   end
 
   // Decode the pre-rotation angle
@@ -225,6 +241,7 @@ module iqa_cordic (
   logic signed [17:0]    rotate_y    [NUM_STAGES-1];
   logic signed [27:0]    rotate_z    [NUM_STAGES];
   logic [NUM_STAGES-1:0] rotate_late;
+  logic [1:0]            rotate_up   [NUM_STAGES-1];
 
   for (genvar k = 0; k < NUM_STAGES; k++) begin : g_stage
     localparam int FIRST  = 2 * k;
@@ -234,17 +251,18 @@ module iqa_cordic (
     logic signed [19:0] y_in;
     logic signed [27:0] z_in;
     logic               first_up;
+    logic               first_up_x;
     logic               second_up;
     logic signed [27:0] z_next;
 
     // Add the pending angle and the first one
-    assign first_up = !y_in[19];
-
     if (k == 0) begin : g_first
-      assign x_in   = {2'b00, scale_x};
-      assign y_in   = 20'(scale_y);
-      assign z_in   = start_angle;
-      assign z_next = z_in + (first_up ? ANGLE[0] : -ANGLE[0]);
+      assign first_up   = scale_up[1];
+      assign first_up_x = scale_up[0];
+      assign x_in       = {2'b00, scale_x};
+      assign y_in       = 20'(scale_y);
+      assign z_in       = start_angle;
+      assign z_next     = z_in + (first_up ? ANGLE[0] : -ANGLE[0]);
     end else begin : g_next
       localparam logic signed [27:0] UP_UP     = ANGLE[FIRST-1] + ANGLE[FIRST];
       localparam logic signed [27:0] UP_DOWN   = ANGLE[FIRST-1] - ANGLE[FIRST];
@@ -253,9 +271,11 @@ module iqa_cordic (
 
       logic signed [27:0] z_sum [4];
 
-      assign x_in = {2'b00, rotate_x[k-1]};
-      assign y_in = 20'(rotate_y[k-1]);
-      assign z_in = rotate_z[k-1];
+      assign first_up   = rotate_up[k-1][1];
+      assign first_up_x = rotate_up[k-1][0];
+      assign x_in       = {2'b00, rotate_x[k-1]};
+      assign y_in       = 20'(rotate_y[k-1]);
+      assign z_in       = rotate_z[k-1];
 
       // Add every step and select by the signs
       assign z_sum[3] = z_in + UP_UP;
@@ -300,13 +320,13 @@ module iqa_cordic (
       // Its result shifted right by SECOND equals the shifted terms plus the
       // carry out of their low bits, so each outcome of the second rotation
       // is one sum of four terms, and its sign only steers the final select.
-      assign q      = first_up ? y_step_first : ~y_step_first;
+      assign q      = first_up_x ? y_step_first : ~y_step_first;
       assign p      = first_up ? ~x_step_first : x_step_first;
       assign q_step = q >>> SECOND;
       assign p_step = p >>> SECOND;
 
       // Find the carries out of the low bits
-      assign x_low   = {1'b0, x_in[SECOND-1:0]} + {1'b0, q[SECOND-1:0]} + (SECOND+1)'(!first_up);
+      assign x_low   = {1'b0, x_in[SECOND-1:0]} + {1'b0, q[SECOND-1:0]} + (SECOND+1)'(!first_up_x);
       assign y_low   = {1'b0, y_in[SECOND-1:0]} + {1'b0, p[SECOND-1:0]} + (SECOND+1)'(first_up);
       assign x_carry = x_low[SECOND];
       assign y_carry = y_low[SECOND];
@@ -315,8 +335,8 @@ module iqa_cordic (
       assign y_first   = y_in + p + 20'(first_up);
       assign second_up = !y_first[17];
 
-      assign x_second[1] = add_four(x_in, q, y_step_second, p_step, 2'(!first_up), y_carry);
-      assign x_second[0] = add_four(x_in, q, ~y_step_second, ~p_step, 2'(!first_up) + 2'd1, !y_carry);
+      assign x_second[1] = add_four(x_in, q, y_step_second, p_step, 2'(!first_up_x), y_carry);
+      assign x_second[0] = add_four(x_in, q, ~y_step_second, ~p_step, 2'(!first_up_x) + 2'd1, !y_carry);
       assign y_second[1] = add_four(y_in, p, ~x_step_second, ~q_step, 2'(first_up) + 2'd1, !x_carry);
       assign y_second[0] = add_four(y_in, p, x_step_second, q_step, 2'(first_up), x_carry);
 
@@ -324,8 +344,20 @@ module iqa_cordic (
         rotate_x[k] <= x_second[second_up];
         rotate_y[k] <= y_second[second_up];
       end
+
+      // Copy the new sign for the next stage
+      for (genvar c = 0; c < 2; c++) begin : g_up
+        logic up;
+
+        (* keep *)
+        always_ff @(posedge gated_clk) begin
+          up <= !y_second[second_up][17];
+        end
+
+        assign rotate_up[k][c] = up;
+      end
     end else begin : g_last
-      assign second_up = first_up ? (y_in >= (x_in >>> FIRST))
+      assign second_up = first_up_x ? (y_in >= (x_in >>> FIRST))
                                   : (y_in + (x_in >>> FIRST) >= 20'sd0);
     end
   end

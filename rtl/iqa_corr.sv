@@ -128,7 +128,7 @@ module iqa_corr (
   logic        sample_enter_product;
   logic        sample_leave_product;
   logic        sample_leave_power;
-  logic        sample_clear;
+  logic [2:0]  sample_clear;
   logic        sample_ready_held;
   logic        sample_sgl_held;
   logic        sample_dbl_held;
@@ -141,7 +141,6 @@ module iqa_corr (
       sample_enter_product <= enter_product_on && !sample_dbl;
       sample_leave_product <= leave_product_on && !sample_dbl;
       sample_leave_power   <= leave_power_on && !sample_dbl;
-      sample_clear         <= sample_dbl || (count == '0);
       sample_ready_held    <= sample_ready && !sample_dbl;
       sample_sgl_held      <= sample_sgl;
       sample_dbl_held      <= sample_dbl;
@@ -149,6 +148,22 @@ module iqa_corr (
       sample_r_l           <= smp_r_l;
       sample_r_ln          <= smp_r_ln;
     end
+  end
+
+  // Copy the clear for each sum
+  // One register per sum, kept apart in synthesis. A single clear drove
+  // 110 loads, and placement buffered that select into a slow tree.
+  for (genvar k = 0; k < 3; k++) begin : g_clear
+    logic clear;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (smp_valid) begin
+        clear <= sample_dbl || (count == '0);
+      end
+    end
+
+    assign sample_clear[k] = clear;
   end
 
   // Register the multiplier operands
@@ -283,8 +298,8 @@ module iqa_corr (
   logic [27:0] base_re;
   logic [27:0] base_im;
 
-  assign base_re = sample_clear ? 28'd0 : sum_re;
-  assign base_im = sample_clear ? 28'd0 : sum_im;
+  assign base_re = sample_clear[0] ? 28'd0 : sum_re;
+  assign base_im = sample_clear[1] ? 28'd0 : sum_im;
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
@@ -298,7 +313,7 @@ module iqa_corr (
   logic [26:0] energy_base;
   logic [26:0] energy_leave;
 
-  assign energy_base  = sample_clear ? 27'd0 : energy;
+  assign energy_base  = sample_clear[2] ? 27'd0 : energy;
   assign energy_leave = sample_leave_power ? 27'(scaled_second[17:0]) : 27'd0;
 
   always_ff @(posedge clk) begin

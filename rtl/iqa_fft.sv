@@ -86,7 +86,8 @@ module iqa_fft #(
   logic [7:0]  group_delayed;
   logic [8:0]  issue_valid;
   logic [2:0]  issue_phase [10];
-  logic [1:0]  rotation [6];
+  logic [1:0]  rotation [5];
+  logic [1:0]  bank_slot [4][2];
   logic        write_now;
   logic [7:0]  write_group;
   logic [11:0] exponent [NUM_CMUL];
@@ -480,8 +481,25 @@ module iqa_fft #(
       issue_phase[i] <= issue_phase[i-1];
     end
     rotation[0] <= read_bank;
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 5; i++) begin
       rotation[i] <= rotation[i-1];
+    end
+  end
+
+  // Select the slot of each bank half a cycle ahead
+  // One register per half word of each bank, kept apart in synthesis. A
+  // single rotation register drove 335 loads here, and placement buffered
+  // that select into a slow tree.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [1:0] slot;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        slot <= 2'(b) - rotation[4];
+      end
+
+      assign bank_slot[b][h] = slot;
     end
   end
 
@@ -683,8 +701,10 @@ module iqa_fft #(
       end
     end else if (issue_valid[8]) begin
       for (int b = 0; b < 4; b++) begin
-        if (slot_valid[2'(b) - rotation[5]]) begin
-          collection[b][slot_lane[2'(b) - rotation[5]]] <= slot_value[2'(b) - rotation[5]];
+        for (int h = 0; h < 2; h++) begin
+          if (slot_valid[bank_slot[b][h]]) begin
+            collection[b][slot_lane[bank_slot[b][h]]][16*h +: 16] <= slot_value[bank_slot[b][h]][16*h +: 16];
+          end
         end
       end
     end
