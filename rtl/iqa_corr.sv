@@ -31,14 +31,33 @@ module iqa_corr (
 
   // Partial product rows
   // Rows are added modulo 2^44, which is exact for every sum taken here.
-  function automatic logic [43:0] product_row(input logic [15:0] a, input logic [15:0] b, input int j);
-    logic [43:0] extended;
-    extended = 44'($signed(a));
-    if (j == 15) begin
-      product_row = ~(b[15] ? extended : 44'd0) << 15;
-    end else begin
-      product_row = (b[j] ? extended : 44'd0) << j;
+  // The right operand is registered as eight radix-4 Booth digits, each
+  // {negate, two, one}, which halves the rows of the products. A negated row
+  // is inverted, and the one that this owes goes into a free low bit of the
+  // next row, or of the last row for the top digit.
+  function automatic logic [23:0] booth_digits(input logic [15:0] b);
+    logic [16:0] bits;
+    bits = {b, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      booth_digits[3*i]     = bits[2*i+1] ^ bits[2*i];
+      booth_digits[3*i + 1] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      booth_digits[3*i + 2] = bits[2*i+2];
     end
+  endfunction
+
+  function automatic logic [43:0] booth_row(input logic [15:0] a, input logic [23:0] digits, input int i);
+    logic [43:0] extended;
+    logic [43:0] magnitude;
+    extended  = 44'($signed(a));
+    magnitude = (digits[3*i] ? extended : 44'd0) | (digits[3*i + 1] ? extended << 1 : 44'd0);
+    booth_row = (magnitude ^ {44{digits[3*i + 2]}}) << (2 * i);
+    if (i > 0) begin
+      booth_row[2*i - 2] = digits[3*i - 1];
+    end
+  endfunction
+
+  function automatic logic [43:0] last_ones(input logic first, input logic second);
+    return 44'({first & second, first ^ second}) << 14;
   endfunction
 
   function automatic logic [43:0] square_row(input logic [17:0] a, input int j);
@@ -174,7 +193,7 @@ module iqa_corr (
   // the delay line holds it until its next pop, and pops are at least four
   // cycles apart.
   logic [15:0] left  [4];
-  logic [15:0] right [4];
+  logic [23:0] right [4];
   logic [15:0] addend;
   logic        leave_on;
 
@@ -183,33 +202,33 @@ module iqa_corr (
   always_ff @(posedge clk) begin
     if (smp_valid) begin
       left[0]  <= smp_r[15:0];
-      right[0] <= smp_r_n[15:0];
+      right[0] <= booth_digits(smp_r_n[15:0]);
       left[1]  <= smp_r[31:16];
-      right[1] <= smp_r_n[31:16];
+      right[1] <= booth_digits(smp_r_n[31:16]);
       left[2]  <= smp_r[31:16];
-      right[2] <= smp_r_n[15:0];
+      right[2] <= booth_digits(smp_r_n[15:0]);
       left[3]  <= smp_r[15:0];
-      right[3] <= ~smp_r_n[31:16];
+      right[3] <= booth_digits(~smp_r_n[31:16]);
       addend   <= smp_r[15:0];
     end else if (stage_valid[1]) begin
       left[0]  <= sample_r_l[15:0];
-      right[0] <= sample_r_ln[15:0] & {16{leave_on}};
+      right[0] <= booth_digits(sample_r_ln[15:0] & {16{leave_on}});
       left[1]  <= sample_r_l[31:16];
-      right[1] <= sample_r_ln[31:16] & {16{leave_on}};
+      right[1] <= booth_digits(sample_r_ln[31:16] & {16{leave_on}});
       left[2]  <= sample_r_l[31:16];
-      right[2] <= sample_r_ln[15:0] & {16{leave_on}};
+      right[2] <= booth_digits(sample_r_ln[15:0] & {16{leave_on}});
       left[3]  <= sample_r_l[15:0];
-      right[3] <= ~sample_r_ln[31:16] & {16{leave_on}};
+      right[3] <= booth_digits(~sample_r_ln[31:16] & {16{leave_on}});
       addend   <= sample_r_l[15:0] & {16{leave_on}};
     end else begin
       left[0]  <= smp_r[15:0];
-      right[0] <= smp_r[15:0];
+      right[0] <= booth_digits(smp_r[15:0]);
       left[1]  <= smp_r[31:16];
-      right[1] <= smp_r[31:16];
+      right[1] <= booth_digits(smp_r[31:16]);
       left[2]  <= sample_r_l[15:0];
-      right[2] <= sample_r_l[15:0];
+      right[2] <= booth_digits(sample_r_l[15:0]);
       left[3]  <= sample_r_l[31:16];
-      right[3] <= sample_r_l[31:16];
+      right[3] <= booth_digits(sample_r_l[31:16]);
       addend   <= '0;
     end
   end
@@ -217,8 +236,8 @@ module iqa_corr (
   // Reduce the partial products to two rows
   // Each pair of products and its addend is summed in carry-save form and
   // registered, and the carry-propagate add follows in the next cycle.
-  logic [32:0][43:0] first_rows;
-  logic [33:0][43:0] second_rows;
+  logic [16:0][43:0] first_rows;
+  logic [17:0][43:0] second_rows;
   // verilator lint_off UNUSEDSIGNAL
   logic [43:0]       first_row_sum;
   logic [43:0]       first_row_carry;
@@ -231,19 +250,19 @@ module iqa_corr (
   logic [32:0]       second_carry;
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      first_rows[j]       = product_row(left[0], right[0], j);
-      first_rows[16 + j]  = product_row(left[1], right[1], j);
-      second_rows[j]      = product_row(left[2], right[2], j);
-      second_rows[16 + j] = product_row(left[3], right[3], j);
+    for (int i = 0; i < 8; i++) begin
+      first_rows[i]      = booth_row(left[0], right[0], i);
+      first_rows[8 + i]  = booth_row(left[1], right[1], i);
+      second_rows[i]     = booth_row(left[2], right[2], i);
+      second_rows[8 + i] = booth_row(left[3], right[3], i);
     end
-    first_rows[32]  = 44'(1) << 16;
-    second_rows[32] = 44'(1) << 16;
-    second_rows[33] = 44'($signed(addend));
+    first_rows[16]  = last_ones(right[0][23], right[1][23]);
+    second_rows[16] = last_ones(right[2][23], right[3][23]);
+    second_rows[17] = 44'($signed(addend));
   end
 
   iqa_corr_tree #(
-    .COUNT (33)
+    .COUNT (17)
   ) u_first_tree (
     .rows  (first_rows),
     .sum   (first_row_sum),
@@ -251,7 +270,7 @@ module iqa_corr (
   );
 
   iqa_corr_tree #(
-    .COUNT (34)
+    .COUNT (18)
   ) u_second_tree (
     .rows  (second_rows),
     .sum   (second_row_sum),
