@@ -44,6 +44,7 @@ module iqa #(
 
   // Reset synchronizers
   logic rst_core;
+  logic rst_core_next;
   logic rst_sample;
   logic rst_sample_next;
   logic rst_fabric;
@@ -53,7 +54,7 @@ module iqa #(
     .clk      (clk_core),
     .arst_n   (rst_core_n),
     .rst      (rst_core),
-    .rst_next ()
+    .rst_next (rst_core_next)
   );
 
   iqa_reset_sync u_reset_sample (
@@ -339,6 +340,7 @@ module iqa #(
   iqa_cordic u_cordic (
     .clk       (clk_core),
     .rst       (rst_core),
+    .rst_next  (rst_core_next),
     .scan_en   (scan_en),
     .req       (cordic_req),
     .x         (cordic_x),
@@ -485,6 +487,7 @@ module iqa #(
   ) u_fft (
     .clk               (clk_core),
     .rst               (rst_core),
+    .rst_next          (rst_core_next),
     .scan_en           (scan_en),
     .cfg_acc_en        (cfg_acc_en),
     .cfg_occ_thr       (cfg_occ_thr),
@@ -552,6 +555,7 @@ module iqa #(
   iqa_rec u_rec (
     .clk          (clk_core),
     .rst          (rst_core),
+    .rst_next     (rst_core_next),
     .rst_all      (rst_core_all),
     .scan_en      (scan_en),
     .rec_valid    (rec_valid),

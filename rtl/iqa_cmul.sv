@@ -3,6 +3,7 @@
 module iqa_cmul (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
   input  logic        active,
   input  logic        table_write,
@@ -59,11 +60,11 @@ module iqa_cmul (
   localparam logic [35:0] RoundButterfly = 36'd65536 - RowBias;
 
   iqa_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (active),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (datapath_clk)
+    .clk      (clk),
+    .enable   (active),
+    .rst_next (rst_next),
+    .scan_en  (scan_en),
+    .gclk     (datapath_clk)
   );
 
   // Fold the exponent into the first octant

@@ -3,6 +3,7 @@
 module iqa_cordic (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
   input  logic [1:0]  req,
   input  logic [27:0] x [2],
@@ -109,11 +110,11 @@ module iqa_cordic (
   assign gate_enable = issue || capture_valid || scale_valid || |rotate_valid;
 
   iqa_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (gate_enable),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (gated_clk)
+    .clk      (clk),
+    .enable   (gate_enable),
+    .rst_next (rst_next),
+    .scan_en  (scan_en),
+    .gclk     (gated_clk)
   );
 
   // Find the leading one of each stream's larger part

@@ -5,6 +5,7 @@ module iqa_fft #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   scan_en,
   input  logic                   cfg_acc_en,
   input  logic [31:0]            cfg_occ_thr,
@@ -266,6 +267,7 @@ module iqa_fft #(
   iqa_twiddle_init u_twiddle_init (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .scan_en       (scan_en),
     .table_write   (table_write),
     .table_address (table_address),
@@ -274,11 +276,11 @@ module iqa_fft #(
   );
 
   iqa_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (running),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (datapath_clk)
+    .clk      (clk),
+    .enable   (running),
+    .rst_next (rst_next),
+    .scan_en  (scan_en),
+    .gclk     (datapath_clk)
   );
 
   assign ld_start[0] = start && !start_stream;
@@ -658,6 +660,7 @@ module iqa_fft #(
     iqa_cmul u_cmul (
       .clk           (clk),
       .rst           (rst),
+      .rst_next      (rst_next),
       .scan_en       (scan_en),
       .active        (running),
       .table_write   (table_write),
@@ -714,6 +717,7 @@ module iqa_fft #(
   iqa_fft_power u_power (
     .clk          (clk),
     .rst          (rst),
+    .rst_next     (rst_next),
     .scan_en      (scan_en),
     .active       (power_active),
     .start        (start),

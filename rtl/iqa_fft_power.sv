@@ -3,6 +3,7 @@
 module iqa_fft_power (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
   input  logic        active,
   input  logic        start,
@@ -73,11 +74,11 @@ module iqa_fft_power (
   logic [8:0]  accepted;
 
   iqa_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (active),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (datapath_clk)
+    .clk      (clk),
+    .enable   (active),
+    .rst_next (rst_next),
+    .scan_en  (scan_en),
+    .gclk     (datapath_clk)
   );
 
   // Build the Booth rows of I*I + Q*Q

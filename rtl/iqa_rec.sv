@@ -3,6 +3,7 @@
 module iqa_rec (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         rst_all,
   input  logic         scan_en,
   input  logic [1:0]   rec_valid,
@@ -51,11 +52,11 @@ module iqa_rec (
     assign entry_write = entry_first || (accept[1] && (write_slot[1] == k));
 
     iqa_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (entry_write),
-      .rst     (rst),
-      .scan_en (scan_en),
-      .gclk    (entry_clock)
+      .clk      (clk),
+      .enable   (entry_write),
+      .rst_next (rst_next),
+      .scan_en  (scan_en),
+      .gclk     (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin

@@ -3,6 +3,7 @@
 module iqa_twiddle_init (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
   output logic        table_write,
   output logic [7:0]  table_address,
@@ -33,11 +34,11 @@ module iqa_twiddle_init (
   logic [15:0]        sine;
 
   iqa_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (running),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (datapath_clk)
+    .clk      (clk),
+    .enable   (running),
+    .rst_next (rst_next),
+    .scan_en  (scan_en),
+    .gclk     (datapath_clk)
   );
 
   // Count the 40 cycles of each pair of entries
