@@ -377,6 +377,7 @@ module iqa #(
   ) u_loop_0 (
     .clk           (clk_core),
     .rst           (rst_core),
+    .rst_all       (rst_core_all),
     .restart       (restart[0]),
     .cfg_long_min  (cfg_long_min),
     .cfg_lock      (cfg_lock),
@@ -425,6 +426,7 @@ module iqa #(
   ) u_loop_1 (
     .clk           (clk_core),
     .rst           (rst_core),
+    .rst_all       (rst_core_all),
     .restart       (restart[1]),
     .cfg_long_min  (cfg_long_min),
     .cfg_lock      (cfg_lock),
@@ -531,6 +533,7 @@ module iqa #(
   iqa_acc u_acc (
     .clk         (clk_core),
     .rst         (rst_core),
+    .rst_all     (rst_core_all),
     .rb_valid    (rb_valid),
     .rb_ready    (rb_ready),
     .rb_stream   (rb_stream),

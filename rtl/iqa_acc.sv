@@ -3,6 +3,7 @@
 module iqa_acc (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_all,
   input  logic        rb_valid,
   output logic        rb_ready,
   input  logic        rb_stream,
@@ -277,7 +278,6 @@ module iqa_acc (
       clear_pending   <= 1'b0;
       clear_requested <= 1'b0;
       clear_address   <= '0;
-      clear_toggle    <= 1'b0;
     end else if (clearing) begin
       if (clear) begin
         clear_requested <= 1'b1;
@@ -288,9 +288,6 @@ module iqa_acc (
           clearing        <= 1'b0;
           clear_busy      <= 1'b0;
           clear_requested <= 1'b0;
-          if (clear_requested || clear) begin
-            clear_toggle <= !clear_toggle;
-          end
         end
       end
     end else begin
@@ -302,6 +299,16 @@ module iqa_acc (
         clear_pending   <= 1'b0;
         clear_requested <= 1'b1;
       end
+    end
+  end
+
+  // Flip the clear toggle at the end of a requested pass
+  // It holds through a core reset, so that the reset gives the fabric no edge.
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      clear_toggle <= 1'b0;
+    end else if (!rst && clearing && clear_write && clear_address == 8'd255 && (clear_requested || clear)) begin
+      clear_toggle <= !clear_toggle;
     end
   end
 

@@ -5,6 +5,7 @@ module iqa_loop #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_all,
   input  logic         restart,
   input  logic [7:0]   cfg_long_min,
   input  logic [15:0]  cfg_lock,
@@ -160,10 +161,18 @@ module iqa_loop #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lock        <= 1'b0;
-      lock_toggle <= 1'b0;
+      lock <= 1'b0;
     end else begin
-      lock        <= lock_next;
+      lock <= lock_next;
+    end
+  end
+
+  // The lock toggle holds through a core reset, so that the reset gives the
+  // fabric no edge. Only the overlap of all three resets clears it.
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      lock_toggle <= 1'b0;
+    end else if (!rst) begin
       lock_toggle <= lock_toggle ^ (lock_next != lock);
     end
   end
@@ -392,8 +401,6 @@ module iqa_loop #(
       stat_skips    <= '0;
       stat_ecc_corr <= '0;
       stat_ecc_det  <= '0;
-      ecc_toggle    <= 1'b0;
-      skip_toggle   <= 1'b0;
     end else begin
       if (rec_valid) begin
         stat_records  <= stat_records + 32'd1;
@@ -401,12 +408,21 @@ module iqa_loop #(
         stat_freq     <= freq_report;
       end
       if (skip_event) begin
-        stat_skips  <= stat_skips + 32'd1;
-        skip_toggle <= !skip_toggle;
+        stat_skips <= stat_skips + 32'd1;
       end
       stat_ecc_corr <= stat_ecc_corr + 32'(corrected_new);
       stat_ecc_det  <= stat_ecc_det + 32'(detected_new);
-      ecc_toggle    <= ecc_toggle ^ dbl_event;
+    end
+  end
+
+  // The event toggles hold through a core reset, as the lock toggle does
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      ecc_toggle  <= 1'b0;
+      skip_toggle <= 1'b0;
+    end else if (!rst) begin
+      ecc_toggle  <= ecc_toggle ^ dbl_event;
+      skip_toggle <= skip_toggle ^ skip_event;
     end
   end
 

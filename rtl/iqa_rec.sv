@@ -73,7 +73,6 @@ module iqa_rec (
       write_pointer <= '0;
       read_pointer  <= '0;
       dropped       <= '0;
-      drop_toggle   <= 1'b0;
     end else begin
       count         <= count + {2'd0, accept[0]} + {2'd0, accept[1]} - {2'd0, pop};
       write_pointer <= write_pointer + {1'b0, accept[0]} + {1'b0, accept[1]};
@@ -81,9 +80,15 @@ module iqa_rec (
         read_pointer <= read_pointer + 2'd1;
       end
       dropped <= dropped + {31'd0, drop[0]} + {31'd0, drop[1]};
-      if (|drop) begin
-        drop_toggle <= ~drop_toggle;
-      end
+    end
+  end
+
+  // Hold the drop toggle through a core reset, so that it gives the fabric no edge
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      drop_toggle <= 1'b0;
+    end else if (!rst && |drop) begin
+      drop_toggle <= ~drop_toggle;
     end
   end
 
