@@ -91,7 +91,7 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl $(SDC_FILES)
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
@@ -103,9 +103,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# ECO on the routed database (flow/eco.tcl): a clock buffer for each SRAM,
-# slew and hold repair with the parasitics that the final report extracted,
-# and routing of what changed. It writes the flow variant "eco", whose final
+# ECO on the routed database (flow/eco.tcl): slew, setup and hold repair on
+# data paths with the parasitics that the final report extracted, and routing
+# of what changed. It writes the flow variant "eco", whose final
 # database and GDS are what sign-off reads.
 ECO_RESULTS = $(WORK)/results/asap7/iqa/eco
 FINAL       = $(ECO_RESULTS)
@@ -137,19 +137,94 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Hand-off views: an abstract and one Liberty file for each corner, each
-# written in a session of its own so that no corner's delays leak into another
-VIEWS = $(WORK)/views
-views: $(VIEWS)/iqa.lef $(VIEWS)/iqa_slow.lib $(VIEWS)/iqa_fast.lib
+# Hand-off views: the layout, an abstract whose obstructions follow the L, a
+# Liberty model for each corner, each written in an OpenROAD session of its own
+# so that no corner's delays leak into another, the netlist with supplies, the
+# parasitics and the constraints of each mode (flow/views_*). VIEWS_RUN names
+# the run in the headers of the abstract and the models.
+VIEWS          = $(WORK)/views
+VIEWS_RUN     ?=
+VIEW_CORNERS   = ss tt ff
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_PLAN     = $(WORK)/floorplan/floorplan.json
+VIEWS_SOURCE   = $(notdir $(FINAL))/6_final.odb
+VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc IQA_VIEW_OUT=$(abspath $(VIEWS))
+VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=eco run
+.PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative
+views: $(VIEWS)/iqa.gds $(VIEWS)/iqa.lef $(VIEWS)/iqa.v $(VIEWS)/iqa_func.sdc $(VIEWS)/iqa_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/iqa_$(corner).lib $(VIEWS)/iqa_$(corner).spef)
 
-$(VIEWS)/iqa_%.lib: $(FINAL)/6_final.gds
+# The GDS view is the very file that check-layers reads
+$(VIEWS)/iqa.gds: $(FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$*
-	cp $(FINAL)/iqa_$*.lib $@
+	ln -f $< $@
 
-$(VIEWS)/iqa.lef: $(VIEWS)/iqa_slow.lib
-	cp $(FINAL)/iqa.lef $@
-	cp $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.sdc $(VIEWS)/
+# The kit has one set of extraction rules, so every corner reads the flow's one extraction
+$(VIEWS)/iqa_%.spef: $(FINAL)/6_final.odb
+	mkdir -p $(VIEWS)
+	ln -f $(FINAL)/6_final.spef $@
+
+$(VIEWS)/sdc/iqa_func.sdc: $(SDC_FILES) flow/views_sdc.py
+	$(PYTHON) flow/views_sdc.py --constraints constraints --out $(VIEWS)/sdc
+
+$(VIEWS)/iqa_box.lef $(VIEWS)/iqa.v &: $(FINAL)/6_final.odb flow/views_layout.tcl
+	mkdir -p $(VIEWS)
+	IQA_VIEW_DB=$(FINAL)/6_final.odb IQA_VIEW_BOX_LEF=$(VIEWS)/iqa_box.lef IQA_VIEW_NETLIST=$(VIEWS)/iqa.v $(OPENROAD) flow/views_layout.tcl
+
+$(VIEWS)/iqa.lef: $(VIEWS)/iqa_box.lef flow/views_lef.py
+	$(PYTHON) flow/views_lef.py --box-lef $< --floorplan $(VIEWS_PLAN) --source $(VIEWS_SOURCE) --run '$(VIEWS_RUN)' --out $@
+
+$(VIEWS)/iqa_%.model.lib: $(FINAL)/6_final.odb $(VIEWS)/sdc/iqa_func.sdc flow/views_model.tcl
+	$(VIEWS_ENV) IQA_VIEW_CORNER=$* $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$*
+
+$(VIEWS)/iqa_%.lib: $(VIEWS)/iqa_%.model.lib flow/views_lib.py
+	$(PYTHON) flow/views_lib.py --model $< --ports $(VIEWS)/iqa_$*.ports.json --floorplan $(VIEWS_PLAN) \
+	  --source $(VIEWS_SOURCE) --run '$(VIEWS_RUN)' --out $@
+
+# Constraints of each mode as sign-off reads them, resolved on this layout at SS
+$(VIEWS)/iqa_%.sdc: $(FINAL)/6_final.odb constraints/iqa_%.sdc constraints/iqa_common.sdc flow/views_mode.tcl
+	mkdir -p $(VIEWS)
+	IQA_VIEW_MODE=$* $(VIEWS_ENV) $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_mode.tcl RUN_LOG_NAME_STEM=views_$*_sdc
+
+# Nothing of the abstract over the notch, the L obstructed, pins on their sides;
+# the stock abstract, whose obstructions cover the box, must fail
+check-views-lef: $(VIEWS)/iqa.lef
+	$(PYTHON) flow/views_check_lef.py --lef $< --floorplan $(VIEWS_PLAN)
+
+check-views-lef-negative: $(VIEWS)/iqa_box.lef
+	if $(PYTHON) flow/views_check_lef.py --lef $< --floorplan $(VIEWS_PLAN) > $(VIEWS)/check-views-lef-negative.log; then \
+	  cat $(VIEWS)/check-views-lef-negative.log; echo "check-views-lef-negative: the box abstract passed"; exit 1; fi
+	cat $(VIEWS)/check-views-lef-negative.log
+	grep -q "cell at the centre meets" $(VIEWS)/check-views-lef-negative.log
+
+# No shape of the layout inside the notch, the die outline aside
+check-views-gds: $(VIEWS)/iqa.gds
+	$(VIEWS_PYTHON) flow/views_check_lef.py --gds $< --layer-map $(PLATFORM_OUT)/KLayout/asap7.lyt --floorplan $(VIEWS_PLAN)
+
+# Each model against the flat block's port timing in its corner, then in a
+# wrapper design under the specification's budgets; a model with one arc 50 ps
+# off must fail
+VIEWS_CHECK = $(VIEWS)/check
+$(VIEWS_CHECK)/flat_%.json: $(FINAL)/6_final.odb $(VIEWS)/sdc/iqa_func.sdc flow/views_check_model.tcl
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_ENV) IQA_VIEW_CORNER=$* IQA_VIEW_FLAT=$(abspath $@) $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_check_model.tcl \
+	  RUN_LOG_NAME_STEM=check_views_$*
+
+views_check_model = $(PYTHON) flow/views_check_model.py --model $(1) --flat $(VIEWS_CHECK)/flat_$(2).json --sdc $(VIEWS)/sdc \
+  --limits signoff/iqa.limits.toml --out $(VIEWS_CHECK)/$(3) \
+  --driver-library $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(shell echo $(2) | tr a-z A-Z)_nldm_220122.lib.gz
+
+check-views-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/iqa_$(corner).lib $(VIEWS_CHECK)/flat_$(corner).json)
+	$(call views_check_model,$(VIEWS)/iqa_ss.lib,ss,ss)
+	$(call views_check_model,$(VIEWS)/iqa_tt.lib,tt,tt)
+	$(call views_check_model,$(VIEWS)/iqa_ff.lib,ff,ff)
+
+check-views-timing-negative: $(VIEWS)/iqa_ss.lib $(VIEWS_CHECK)/flat_ss.json
+	$(PYTHON) flow/views_damage_lib.py --model $(VIEWS)/iqa_ss.lib --pin m_rec_tready --add-ps 50 --out $(VIEWS_CHECK)/iqa_ss_damaged.lib
+	if $(call views_check_model,$(VIEWS_CHECK)/iqa_ss_damaged.lib,ss,damaged) > $(VIEWS_CHECK)/negative.log; then \
+	  cat $(VIEWS_CHECK)/negative.log; echo "check-views-timing-negative: the damaged model passed"; exit 1; fi
+	cat $(VIEWS_CHECK)/negative.log
+	grep -q "m_rec_tready setup" $(VIEWS_CHECK)/negative.log
 
 # Full sign-off: every signoff group in both modes and all corners, then the
 # project's own checks (flow/signoff.sh lists them)

@@ -66,6 +66,8 @@ export IQA_SCAN_MAX_LENGTH   = 800
 
 # Clock tree
 export PRE_CTS_TCL = $(IQA_ROOT)/flow/pre_cts.tcl
+# The clock buffer that each SRAM's clock pin gets of its own
+export IQA_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Timing repair
 export SETUP_SLACK_MARGIN     = 0
@@ -90,21 +92,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
 export IQA_ECO_HOLD_MARGIN         = 4
 # Setup margin in ps for the ECO's sizing repair
 export IQA_ECO_SETUP_MARGIN        = 5
-# The clock buffer that each SRAM's clock pin gets of its own
-export IQA_ECO_SRAM_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
-# Extra hold margin in ps at the SRAMs' clock pins while hold is repaired: the
-# new SRAM clock wires have no parasitics until the next extraction. In run 09
-# (margin 4, no extra) the extracted result missed hold by 12.9 ps at FF on 48
-# SRAM inputs, so their clocks came at least 17 ps later than the repair saw.
-export IQA_ECO_SRAM_HOLD_MARGIN    = 25
-# The same for the registers on a copy of a leaf buffer (run 10 missed hold by
-# 24.4 ps at FF on them after a 4 ps margin) and for every register below a
-# net that feeds a new buffer (run 10: 3.8 ps)
-export IQA_ECO_CLONE_HOLD_MARGIN   = 35
-export IQA_ECO_TAP_HOLD_MARGIN     = 10
-# A clock pin slower than this at the slow corner (ps) has its leaf split in
-# two. Sign-off's clock slew limit of 60 ps holds at TT, where run 09 read
-# 60.7 ps on a pin that run 08's database put at 52.3 ps at the slow corner.
+# A clock pin slower than this at the slow corner (ps) is reported. Sign-off's
+# clock slew limit of 60 ps holds at TT, where run 09 read 60.7 ps on a pin
+# that run 08's database put at 52.3 ps at the slow corner.
 export IQA_ECO_CLOCK_SLEW          = 45
 # A buffer whose net breaks the slew limit is cloned so that each copy drives at most this many loads
 export IQA_ECO_LOADS_PER_DRIVER    = 40

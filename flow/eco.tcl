@@ -1,5 +1,5 @@
-# ECO on the routed database: a clock buffer for each SRAM, slew, and hold in
-# mission and shift timing, then routing of what changed.
+# ECO on the routed database: slew, setup and hold on data paths, in mission
+# and shift timing, then routing of what changed.
 #
 # Reads base/6_1_fill.odb with the parasitics that the final report extracted
 # (the same extraction that sign-off reads for every corner) and writes
@@ -46,184 +46,19 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
-# SRAM clock pins. The tree left each SRAM's clock pin on the leaf net of its
-# nearest ungated flop, and the pin's load slows that net's edges past the
-# clock slew limit. Give each SRAM a clock buffer of its own, driven from the
-# net that feeds the leaf buffer and placed beside it, so that the SRAM's
-# clock arrives about when the leaf's flops' does.
+# Clock slew. The tree, the SRAMs' clock buffers included, is built and
+# repaired before routing, and this stage changes no clock net. A clock pin
+# over IQA_ECO_CLOCK_SLEW at the slow corner is only reported here.
 # ---------------------------------------------------------------------------
-set clock_master [$::eco_db findMaster $::env(IQA_ECO_SRAM_CLOCK_BUFFER)]
-if {$clock_master eq "NULL"} {
-  error "eco: no master $::env(IQA_ECO_SRAM_CLOCK_BUFFER)"
-}
-set sram_buffers 0
-set tapped_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clk [$inst findITerm clk]
-  if {$clk eq "NULL"} {
-    error "eco: macro [$inst getName] has no clk pin"
-  }
-  set leaf [$clk getNet]
-  set driver NULL
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL"} {
-    error "eco: the clock net [$leaf getName] of [$inst getName] has no driving cell"
-  }
-  set feed [[$driver findITerm A] getNet]
-  if {$feed eq "NULL"} {
-    error "eco: the leaf buffer [$driver getName] has no input net"
-  }
-  dict set tapped_nets [$feed getName] 1
-  set buffer [odb::dbInst_create $block $clock_master "eco_sram_clkbuf_$sram_buffers"]
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block "eco_sram_clk_$sram_buffers"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clk disconnect
-  $clk connect $net
-  puts "eco: [$inst getName] clocked from [$feed getName] through [$buffer getName] (was [$leaf getName])"
-  incr sram_buffers
-}
-global_connect
-puts "eco: $sram_buffers SRAM clock buffers"
-# The same pins in the timer (odb names carry escapes that patterns don't)
-set sram_clock_pins {}
-foreach cell [get_cells -filter "ref_name=~fakeram*" *] {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "clk"} {
-      lappend sram_clock_pins $pin
-    }
-  }
-}
-if {[llength $sram_clock_pins] != $sram_buffers} {
-  error "eco: [llength $sram_clock_pins] SRAM clock pins in the timer, $sram_buffers buffered"
-}
-
-eco_report "after the SRAM clock buffers"
-
-# ---------------------------------------------------------------------------
-# Clock slew. A leaf net whose sinks lie far apart can reach its farthest
-# flops with slow edges. Where a clock pin's slew at the slow corner passes
-# IQA_ECO_CLOCK_SLEW, the leaf's loads are split in two by position
-# (two-means, started from the driver and the slowest pin), and the far group
-# gets a copy of the leaf buffer, fed from the same net and placed at the
-# group's centre, so that no stage is added.
-# ---------------------------------------------------------------------------
-set clock_slew_nets [dict create]
+set slow_clock_pins 0
 foreach pin [get_pins */CLK] {
-  # Register pins only: a clock gate's pin sits on the tree's upper levels
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
   set slew [get_property $pin slew_max_rise]
   if {$slew > $::env(IQA_ECO_CLOCK_SLEW)} {
-    set net_name [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $clock_slew_nets $net_name] || [lindex [dict get $clock_slew_nets $net_name] 0] < $slew} {
-      dict set clock_slew_nets $net_name [list $slew [get_full_name $pin]]
-    }
+    puts "eco: clock pin [get_full_name $pin] at $slew ps, left as routed"
+    incr slow_clock_pins
   }
 }
-puts "eco: [dict size $clock_slew_nets] clock nets with a pin over $::env(IQA_ECO_CLOCK_SLEW) ps at the slow corner"
-set clock_clones 0
-set clone_sink_pins {}
-dict for {net_name worst} $clock_slew_nets {
-  lassign $worst slew pin_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "eco: clock net $net_name not in the database"
-  }
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    error "eco: clock net $net_name has no driving cell"
-  }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    puts "eco: clock net $net_name is driven by [[$inst getMaster] getName], not split"
-    continue
-  }
-  set feed [[$inst findITerm A] getNet]
-  dict set tapped_nets [$feed getName] 1
-  lassign [$inst getLocation] ax ay
-  set worst_inst NULL
-  foreach iterm $loads {
-    if {[string map {\\ ""} [[$iterm getInst] getName]] eq [file dirname $pin_name]} {
-      set worst_inst [$iterm getInst]
-    }
-  }
-  if {$worst_inst eq "NULL"} {
-    error "eco: no load of $net_name is the cell of $pin_name"
-  }
-  lassign [$worst_inst getLocation] bx by
-  set far {}
-  for {set round 0} {$round < 10} {incr round} {
-    set near {}
-    set far {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set da [expr {abs($x - $ax) + abs($y - $ay)}]
-      set db [expr {abs($x - $bx) + abs($y - $by)}]
-      if {$db < $da} {
-        lappend far [list $x $y $iterm]
-      } else {
-        lappend near [list $x $y $iterm]
-      }
-    }
-    if {![llength $far] || ![llength $near]} {
-      break
-    }
-    set sx 0
-    set sy 0
-    foreach member $far {
-      incr sx [lindex $member 0]
-      incr sy [lindex $member 1]
-    }
-    set bx [expr {$sx / [llength $far]}]
-    set by [expr {$sy / [llength $far]}]
-  }
-  if {![llength $far] || ![llength $near]} {
-    puts "eco: clock net $net_name ($slew ps at $pin_name) has no far group, not split"
-    continue
-  }
-  set clone [odb::dbInst_create $block [$inst getMaster] "eco_clock_clone_$clock_clones"]
-  $clone setLocation $bx $by
-  $clone setPlacementStatus PLACED
-  [$clone findITerm A] connect $feed
-  set clone_net [odb::dbNet_create $block "eco_clock_net_$clock_clones"]
-  $clone_net setSigType CLOCK
-  [$clone findITerm Y] connect $clone_net
-  foreach member $far {
-    set iterm [lindex $member 2]
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  puts "eco: $net_name ($slew ps at $pin_name): [llength $far] of [llength $loads] loads to [$clone getName]"
-  foreach pin [get_pins -of_objects [get_nets [$clone_net getName]]] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend clone_sink_pins $pin
-    }
-  }
-  incr clock_clones
-}
-global_connect
-puts "eco: $clock_clones clock buffer copies"
+puts "eco: $slow_clock_pins clock pins over $::env(IQA_ECO_CLOCK_SLEW) ps at the slow corner"
 
 # ---------------------------------------------------------------------------
 # Slew. repair_design estimates wires from placement here, which misses the
@@ -275,6 +110,10 @@ foreach net_name [dict keys $slew_nets] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "eco: slew net $net_name not in the database"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: slew net $net_name is a clock net, left as routed"
+    continue
   }
   set driver NULL
   set loads {}
@@ -361,48 +200,7 @@ eco_report "after setup repair"
 # Hold, in mission timing (scan enable free, so scan hops are in) and from the
 # scan inputs. Setup keeps its margin.
 # ---------------------------------------------------------------------------
-# The SRAMs' new clock wires carry no parasitics yet, so their clocks would be
-# timed early and hold at the SRAM inputs read too well: an uncertainty on
-# their clock pins stands for the wires' delay during this repair only (the
-# written SDC does not carry it).
-# The same holds for the registers that moved to a copy of their leaf
-# buffer, and, by less, for every register below a net that feeds a new
-# buffer, whose leaf buffer now sees an extra load and wire.
-set tapped_sink_pins {}
-foreach net_name [dict keys $tapped_nets] {
-  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-    set cell [get_cells -of_objects $load]
-    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
-      set tapped([get_full_name $load]) $load
-      continue
-    }
-    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-      set leaf [get_nets -quiet -of_objects $output]
-      if {$leaf eq ""} {
-        continue
-      }
-      foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
-        set tapped([get_full_name $pin]) $pin
-      }
-    }
-  }
-}
-foreach pin [concat $sram_clock_pins $clone_sink_pins] {
-  unset -nocomplain tapped([get_full_name $pin])
-}
-foreach name [array names tapped] {
-  lappend tapped_sink_pins $tapped($name)
-}
-set_clock_uncertainty -hold $::env(IQA_ECO_TAP_HOLD_MARGIN) $tapped_sink_pins
-set_clock_uncertainty -hold $::env(IQA_ECO_SRAM_HOLD_MARGIN) $sram_clock_pins
-if {[llength $clone_sink_pins]} {
-  set_clock_uncertainty -hold $::env(IQA_ECO_CLONE_HOLD_MARGIN) $clone_sink_pins
-}
-puts "eco: hold uncertainty on [llength $sram_clock_pins] SRAM clock pins, [llength $clone_sink_pins] pins on leaf copies\
-      and [llength $tapped_sink_pins] pins below tapped nets"
-eco_report "with hold uncertainty at the changed clock pins"
 repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
-unset_clock_uncertainty -hold [concat $sram_clock_pins $clone_sink_pins $tapped_sink_pins]
 
 eco_report "after repair"
 

@@ -117,3 +117,46 @@ proc iqa_attach_sram_clocks {} {
   }
   puts "sram clocks: $attached SRAM clock pins joined to the register tree"
 }
+
+# Give each SRAM a clock buffer of its own, fed from the net above its leaf
+# buffer and placed beside that buffer, so that the SRAM's clock arrives about
+# when the leaf's registers' does. On the leaf net itself the pin's load slows
+# the leaf's edges past the clock slew limit (run 08).
+proc iqa_buffer_sram_clocks {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 903 "no master $master_name for the SRAM clock buffers"
+  }
+  set count 0
+  foreach iterm [iqa_sram_clock_pins] {
+    set name [[$iterm getInst] getName]
+    set leaf [$iterm getNet]
+    set driver NULL
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 904 "the clock net [$leaf getName] of SRAM $name has no driving cell"
+    }
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL" || $feed eq ""} {
+      utl::error FLW 905 "the leaf buffer [$driver getName] of SRAM $name has no input net"
+    }
+    set buffer [odb::dbInst_create $block $master "sram_clkbuf_$count"]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block "sram_clk_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "sram clocks: $name clocked from [$feed getName] through [$buffer getName] beside [$driver getName]"
+    incr count
+  }
+  puts "sram clocks: $count SRAM clock buffers"
+}

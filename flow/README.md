@@ -110,7 +110,7 @@ In CI, `legalize_gp.tcl` first legalizes a copy of the global-placement database
 
 ## Clock trees and routing
 
-`pre_cts.tcl` sets the clock wires' resistance to M5's before the tree is built, since the platform's estimate (51 ohm/um) is about 2.7 times what the tree's layer has. It also takes the SRAMs' clock pins off the clock, because the tree builder would put them on a macro tree of their own, 40 to 80 ps ahead of the flops around them. After the tree, `post_cts.tcl` joins each SRAM's clock pin to the leaf net of the nearest ungated flop (`sram_clock.tcl`), reads the SDC again, so that the port budgets count from the built tree's mean arrival, and repairs setup and then hold at both corners. Repair works on the worst 30% of the failing endpoints (`TNS_END_PERCENT`), because a full pass over 140,000 cells did not end in 40 minutes. The hold margin is 5 ps: at 20 ps, 7,500 scan hops that already met hold took most of 11,000 hold buffers.
+`pre_cts.tcl` sets the clock wires' resistance to M5's before the tree is built, since the platform's estimate (51 ohm/um) is about 2.7 times what the tree's layer has. It also takes the SRAMs' clock pins off the clock, because the tree builder would put them on a macro tree of their own, 40 to 80 ps ahead of the flops around them. After the tree, `post_cts.tcl` finds for each SRAM the leaf net of the nearest ungated flop of its own branch (`sram_clock.tcl`) and gives the SRAM a clock buffer of its own (`IQA_SRAM_CLOCK_BUFFER`), fed from the net above that leaf's buffer and placed beside it, so that the SRAM is clocked about when the leaf's registers are and its pin does not load a leaf net. Because this happens before repair and routing, the hold repair, the router and the extraction all see the whole tree. The script then reads the SDC again, so that the port budgets count from the built tree's mean arrival, and repairs setup and then hold at both corners. Repair works on the worst 30% of the failing endpoints (`TNS_END_PERCENT`), because a full pass over 140,000 cells did not end in 40 minutes. The hold margin is 5 ps: at 20 ps, 7,500 scan hops that already met hold took most of 11,000 hold buffers.
 
 Global routing takes more capacity off M2 (0.55) and M3 (0.45) than the platform's flat 0.25, and less off M5 to M7 (0.1), so that more wiring climbs above the rows' pin layers. `wire_density.py` draws the routed wire per 5 um tile from the final DEF.
 
@@ -136,11 +136,10 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 `eco.tcl` reads `base/6_1_fill.odb` with the parasitics that the first final report extracted (the same extraction that sign-off reads at every corner) and writes `eco/6_2_eco_unrouted.odb`; `eco_route.tcl` routes it into `eco/6_1_fill.odb`, and `make eco` then runs the final report and the GDS merge as the flow variant `eco`, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. In order, the stage:
 
 1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
-2. gives each SRAM a clock buffer of its own (`IQA_ECO_SRAM_CLOCK_BUFFER`), fed from the net ahead of the leaf buffer that clocked it and placed beside that buffer, so the SRAM's clock pin no longer loads a leaf net of flops;
-3. splits the leaf net of any register whose clock pin is slower than `IQA_ECO_CLOCK_SLEW` at the slow corner: the loads far from the leaf buffer move to a copy of it, fed from the same net and placed at their centre (clock gates are left out);
-4. mends each net that drives a pin over the slew limit in the extracted timing: a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
-5. repairs setup by threshold-voltage swaps and upsizing only, with `IQA_ECO_SETUP_MARGIN`, since a new buffer's wires would stay unextracted (added after run 12, whose routed database read -17.1 ps extracted where global routing had read -0.1 ps); then repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners, with hold uncertainty on the clock pins whose new wires have no parasitics yet: `IQA_ECO_SRAM_HOLD_MARGIN` at the SRAMs, `IQA_ECO_CLONE_HOLD_MARGIN` at the registers on a leaf copy and `IQA_ECO_TAP_HOLD_MARGIN` at every register below a net that feeds a new buffer;
-6. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
-7. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
+2. reports any register clock pin slower than `IQA_ECO_CLOCK_SLEW` at the slow corner, and changes no clock net;
+3. mends each data net that drives a pin over the slew limit in the extracted timing (clock nets are left as routed): a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
+4. repairs setup by threshold-voltage swaps and upsizing only, with `IQA_ECO_SETUP_MARGIN`, since a new buffer's wires would stay unextracted (added after run 12, whose routed database read -17.1 ps extracted where global routing had read -0.1 ps); then repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners;
+5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
+6. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
-Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). The stage times the clock wires it adds without parasitics, which the hold uncertainty stands for: run 09 missed hold by 12.9 ps at FF on SRAM inputs without it, and run 10, with it at the SRAMs alone, by 24.4 ps on a register of the leaf copy and 3.8 ps below a tapped net. Run 12, with every margin in place, still missed by 9.9 ps at FF on six SRAM inputs that the stage saw at +4 ps with 25 ps of uncertainty; that gap is not explained.
+Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). Up to run 12 the stage also gave the SRAMs their clock buffers and split slow leaf nets, and timed those new clock wires without parasitics, with hold uncertainty standing for them. Run 12 still missed hold by 9.9 ps at FF on six SRAM inputs that the stage had seen at +4 ps with 25 ps of uncertainty, so the SRAM buffers moved to the clock tree stage.
