@@ -50,7 +50,7 @@ $(RESET_X_DIR)/iqa_plain.v: $(CHECK_RTL) tb/checks/iqa_models.v
 	mv $@.tmp $@
 
 $(RESET_X_VVP): $(RESET_X_DIR)/iqa_plain.v tb/checks/reset_x_tb.sv tb/checks/iqa_models.v
-	iverilog -g2012 -o $@ -s reset_x_tb tb/checks/iqa_models.v $(RESET_X_DIR)/iqa_plain.v tb/checks/reset_x_tb.sv
+	iverilog -g2012 -DIQA_GATE_WATCH -o $@ -s reset_x_tb tb/checks/iqa_models.v $(RESET_X_DIR)/iqa_plain.v tb/checks/reset_x_tb.sv
 
 check-reset-x: $(RESET_X_VVP)
 	@echo "check-reset-x: four-state power-up, log in $(RESET_X_DIR)/run.log"
@@ -65,3 +65,6 @@ check-reset-x-negative: $(RESET_X_VVP)
 	@grep -q "m_rec_tvalid or m_rec_tlast is X" $(RESET_X_DIR)/negative.log && grep -q "^RESET X FAIL" $(RESET_X_DIR)/negative.log \
 	  && echo "check-reset-x-negative: PASS (failed as expected)" \
 	  || { echo "check-reset-x-negative: FAIL (unknown outputs were not caught)"; exit 1; }
+	@grep -q "enable unknown at a rising clock edge" $(RESET_X_DIR)/negative.log \
+	  && echo "check-reset-x-negative: clock gate enables caught" \
+	  || { echo "check-reset-x-negative: FAIL (unknown clock gate enables were not caught)"; exit 1; }

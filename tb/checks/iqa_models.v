@@ -69,4 +69,18 @@ module ICGx1_ASAP7_75t_L (
     if (!CLK) enable_latched <= ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+
+  // Report each gate to the four-state reset check, and every edge that
+  // finds its enable unknown, where that check defines IQA_GATE_WATCH
+`ifdef IQA_GATE_WATCH
+  reg named = 0;
+
+  initial reset_x_tb.gate_watch.add_gate();
+
+  always @(posedge CLK)
+    if (^{ENA, SE} === 1'bx && reset_x_tb.settled) begin
+      reset_x_tb.gate_watch.unknown_edge($sformatf("%m"), !named);
+      named = 1;
+    end
+`endif
 endmodule

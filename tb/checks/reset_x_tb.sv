@@ -102,6 +102,9 @@ module reset_x_tb;
     end
   endtask
 
+  // Clock gate enables, judged from the same point as the outputs
+  iqa_gate_watch gate_watch ();
+
   // Every output is judged once the three ports have been low together for
   // 8 cycles of the slowest clock. The two look-ahead outputs are judged from
   // the rising edge at which their own reset takes effect.
@@ -190,9 +193,31 @@ module reset_x_tb;
 
     for (int i = 0; i < 4; i++)
       if (unknown[i]) $display("%0s still unknown at the end", output_name[i]);
+    $display("[%0.3f us] clock gates: %0d watched, %0d with an unknown enable after the reset settled (%0d edges)",
+             $realtime / 1000.0, gate_watch.gates, gate_watch.bad_gates, gate_watch.bad_edges);
+    if (gate_watch.gates == 0) fail("no clock gate reported to the watch");
     if (errors == 0) $display("RESET X PASS: no control output unknown after the reset settled, m_rec_tvalid stayed 0");
     else             $display("RESET X FAIL: %0d errors", errors);
     $finish;
   end
 
+endmodule
+
+// Clock gates with an unknown enable at a rising edge once the reset has settled
+module iqa_gate_watch;
+  integer gates = 0;
+  integer bad_gates = 0;
+  integer bad_edges = 0;
+
+  function automatic void add_gate();
+    gates = gates + 1;
+  endfunction
+
+  task automatic unknown_edge(input string gate, input reg first);
+    bad_edges = bad_edges + 1;
+    if (first) begin
+      bad_gates = bad_gates + 1;
+      reset_x_tb.fail($sformatf("clock gate %0s: enable unknown at a rising clock edge", gate));
+    end
+  endtask
 endmodule
