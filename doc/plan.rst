@@ -275,6 +275,33 @@ period and then ``f_rep += (f_k - f_rep) >>> FSHIFT``.
 The loop hands the record of symbol k to the record formatter after sample
 ``e_k + 127``.
 
+Detection conditions
+~~~~~~~~~~~~~~~~~~~~
+
+Detection, prefix length and timing are specified for an NR carrier of
+about 4,000 RMS per part at 20 dB SNR or better, with the noise spread over
+the whole 122.88 MHz band, in two channels: a single path, and two paths
+with the second 6 dB below the first and up to 24 samples (195 ns) later.
+A fronthaul link carries downlink carriers well above 20 dB, so the figure
+leaves a margin for uplink carriers and echoes. The reference model
+generates both channels, and its data is drawn once, so the correlation
+peak falls where the data puts it and not on the symbol's end.
+
+Once a stream is locked in these conditions, every symbol must meet the
+following:
+
+* it is a hit,
+* its reported end (``END``, plus 64 for a long prefix) lies within 16
+  samples of the symbol's true end, which keeps the transform window inside
+  the prefix less the echo,
+* its ``LONG`` flag gives its prefix length.
+
+The long prefix is placed as 3GPP TS 38.211, "NR; Physical channels and
+modulation", section 5.3.1, places it: at 30 kHz spacing the first symbol
+of every 0.5 ms slot has it, so a stream carries one 352-sample prefix
+every 14 symbols. The testbench's detection runs use four stimulus starts
+spread over a whole symbol period, both channels and whole slots.
+
 Loop latency
 ~~~~~~~~~~~~
 
