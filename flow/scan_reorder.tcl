@@ -193,15 +193,10 @@ proc iqa_reorder_scan_chains {{late_cost 2.0}} {
     utl::error FLW 944 "scan reorder: $report_path lists no chains"
   }
 
-  # Leaf arrivals after the tree, before any repair
-  estimate_parasitics -placement
-
-  set totals {0 0 0 0 0 0 0}
-  set lines {}
+  # Walk every chain from its scan_in buffer to its scan_out buffer before any change
+  set walks {}
   foreach entry $entries {
     lassign $entry index domain length head_name tail_name
-
-    # Walk the chain from its scan_in buffer to its scan_out buffer
     set heads [iqa_reorder_scan_loads [[iqa_reorder_buffer_pin $block scan_in_buffer_$index Y] getNet]]
     set out_net [[iqa_reorder_buffer_pin $block scan_out_buffer_$index A] getNet]
     if {[llength $heads] != 1} {
@@ -223,6 +218,18 @@ proc iqa_reorder_scan_chains {{late_cost 2.0}} {
         || [iqa_reorder_plain [$tail getName]] ne $tail_name} {
       utl::error FLW 947 "scan reorder: chain $index in the database differs from $report_path"
     }
+    lappend walks [list $index $domain $length $chain]
+  }
+
+  # Leaf arrivals after the tree, before any repair
+  estimate_parasitics -placement
+
+  set totals {0 0 0 0 0 0 0}
+  set lines {}
+  foreach walk $walks {
+    lassign $walk index domain length chain
+    set head [lindex $chain 0]
+    set tail [lindex $chain end]
 
     # Group the flops by clock leaf, with the tail on its own
     set places {}
