@@ -151,6 +151,7 @@ VIEWS_SOURCE   = $(notdir $(FINAL))/6_final.odb
 VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc IQA_VIEW_OUT=$(abspath $(VIEWS))
 VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=eco run
 .PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative
+.PRECIOUS: $(VIEWS)/iqa_%.model.lib
 views: $(VIEWS)/iqa.gds $(VIEWS)/iqa.lef $(VIEWS)/iqa.v $(VIEWS)/iqa_func.sdc $(VIEWS)/iqa_shift.sdc \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/iqa_$(corner).lib $(VIEWS)/iqa_$(corner).spef)
 
