@@ -56,6 +56,9 @@ CASES = [
     # Whole slots, the long prefix on the first symbol of each
     Directed("detect_slots", seed=205, symbols=17, into=(1200, 3100), channel=Channel(20.0),
              longs=(slot_longs(17, 2), slot_longs(17, 9))),
+    # Stream 1 ahead by 400 samples, so that stream 0's transforms are skipped, with
+    # symbols enough for two rounds of lock, skip and record drop around a core reset
+    Directed("events", seed=207, symbols=12, into=(2000, 2400), channel=Channel(30.0)),
     # A full-scale tone that keeps one RB above 2^34 once a dozen symbols have added up
     Directed("rb_full", seed=206, symbols=19, into=(2000, 2000), channel=Channel(60.0),
              offsets=(0.0, 0.0), tone=True),
