@@ -150,8 +150,8 @@ VIEWS_PLAN     = $(WORK)/floorplan/floorplan.json
 VIEWS_SOURCE   = $(notdir $(FINAL))/6_final.odb
 VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc IQA_VIEW_OUT=$(abspath $(VIEWS))
 VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=eco run
-.PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative
-.PRECIOUS: $(VIEWS)/iqa_%.model.lib
+.PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative views-doc
+.PRECIOUS: $(VIEWS)/model/iqa_%.lib
 views: $(VIEWS)/iqa.gds $(VIEWS)/iqa.lef $(VIEWS)/iqa.v $(VIEWS)/iqa_func.sdc $(VIEWS)/iqa_shift.sdc \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/iqa_$(corner).lib $(VIEWS)/iqa_$(corner).spef)
 
@@ -175,11 +175,13 @@ $(VIEWS)/iqa_box.lef $(VIEWS)/iqa.v &: $(FINAL)/6_final.odb flow/views_layout.tc
 $(VIEWS)/iqa.lef: $(VIEWS)/iqa_box.lef flow/views_lef.py
 	$(PYTHON) flow/views_lef.py --box-lef $< --floorplan $(VIEWS_PLAN) --source $(VIEWS_SOURCE) --run '$(VIEWS_RUN)' --out $@
 
-$(VIEWS)/iqa_%.model.lib: $(FINAL)/6_final.odb $(VIEWS)/sdc/iqa_func.sdc flow/views_model.tcl
-	$(VIEWS_ENV) IQA_VIEW_CORNER=$* $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$*
+# The written model and the cells at its ports go to model/, out of the views' own names
+$(VIEWS)/model/iqa_%.lib: $(FINAL)/6_final.odb $(VIEWS)/sdc/iqa_func.sdc flow/views_model.tcl
+	$(VIEWS_ENV) IQA_VIEW_OUT=$(abspath $(VIEWS))/model IQA_VIEW_CORNER=$* $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_model.tcl \
+	  RUN_LOG_NAME_STEM=views_$*
 
-$(VIEWS)/iqa_%.lib: $(VIEWS)/iqa_%.model.lib flow/views_lib.py
-	$(PYTHON) flow/views_lib.py --model $< --ports $(VIEWS)/iqa_$*.ports.json --floorplan $(VIEWS_PLAN) \
+$(VIEWS)/iqa_%.lib: $(VIEWS)/model/iqa_%.lib flow/views_lib.py
+	$(PYTHON) flow/views_lib.py --model $< --ports $(VIEWS)/model/iqa_$*.ports.json --floorplan $(VIEWS_PLAN) \
 	  --source $(VIEWS_SOURCE) --run '$(VIEWS_RUN)' --out $@
 
 # Constraints of each mode as sign-off reads them, resolved on this layout at SS
@@ -226,6 +228,10 @@ check-views-timing-negative: $(VIEWS)/iqa_ss.lib $(VIEWS_CHECK)/flat_ss.json
 	  cat $(VIEWS_CHECK)/negative.log; echo "check-views-timing-negative: the damaged model passed"; exit 1; fi
 	cat $(VIEWS_CHECK)/negative.log
 	grep -q "m_rec_tready setup" $(VIEWS_CHECK)/negative.log
+
+# Pin and clock-arrival tables of doc/integration.rst from the views
+views-doc: $(VIEWS)/iqa.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat_$(corner).json)
+	$(PYTHON) flow/views_doc.py --lef $< --floorplan $(VIEWS_PLAN) --flat $(filter %.json,$^) --run '$(VIEWS_RUN)' --doc doc/integration.rst
 
 # Full sign-off: every signoff group in both modes and all corners, then the
 # project's own checks (flow/signoff.sh lists them)

@@ -85,22 +85,27 @@ Clocks
    * - Clock port
      - Frequency
      - Period
+     - Enters on
      - Domain
    * - ``clk_core``
      - 1.06 GHz
      - 943.4 ps
+     - south edge
      - processing and the record port
    * - ``clk_sample``
      - 245.76 MHz
      - 4,069 ps
+     - notch, beside the samples
      - the sample port and the write side of the sample FIFOs
    * - ``clk_fabric``
      - 250 MHz
      - 4,000 ps
+     - west edge
      - AHB-Lite, the register file and the interrupt
 
-The three clocks are asynchronous to each other, and you may derive them
-from unrelated sources. The block expects 3% of each period as setup
+Each clock enters beside the ports it times, so ``clk_sample`` can come
+from the deframer with its samples. The three clocks are asynchronous to
+each other, and you may derive them from unrelated sources. The block expects 3% of each period as setup
 uncertainty and 8 ps as hold uncertainty on each clock. Every clock must run
 whenever a reset is asserted or released.
 
@@ -163,9 +168,11 @@ Port budgets
 ------------
 
 In mission mode the block is closed to these budgets. Each counts from the
-mean clock arrival at the block's port registers: the outside logic may
-take up to the budget before an input arrives or after an output leaves,
-and the block meets its own setup and hold with the rest of the period.
+mean clock arrival at the registers of its clock, and ``make check-clocks``
+holds every port register within 5% of the period of that mean. The outside
+logic may take up to the budget before an input arrives or after an output
+leaves, and the block meets its own setup and hold with the rest of the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +202,9 @@ the budgets leave no hold time to your flops. Every AHB-Lite output, ``irq``, ``
 record outputs come from flops, and no input reaches an output in the same
 cycle.
 
-The mean clock arrival at the port registers, measured from the block's
-clock pin on run 12 with the flow's extraction, is the following (ps).
+The mean clock arrival at the registers, measured from the block's clock
+pin with the flow's extraction and no driver on the clock pin, is the
+following (ps).
 
 .. arrival table from flow/views_doc.py
 .. end of arrival table
@@ -205,7 +213,7 @@ Balance your clock tree so that the flops at these ports see their clock
 that much later than the block's clock pin, or tighten the budgets by the
 difference. The reset ports and, in mission mode, the scan ports have no
 budget. Inside the block they are bounded to one period and have no hold
-check.
+check, so their models carry setup times only.
 
 Interface rules
 ---------------
@@ -313,7 +321,7 @@ The abstract and the three Liberty files are also committed under
      - the sign-off constraints of each mode, resolved on the layout at SS
        (``flow/views_mode.tcl``), for timing the block flat in your chip
 
-Each model contains setup and hold at every input against its clock,
+Each model contains setup and hold at every data input against its clock,
 clock-to-output at every output against its clock as a table over the
 output load, the clock insertion delay of each clock pin, pin capacitances,
 transition limits at every pin, capacitance limits at the outputs, the area
@@ -324,7 +332,16 @@ the clock ports, so the clock insertion starts at the clock pin.
 The kit ships TT libraries for every cell class, so each corner uses its
 own cell libraries. The SRAMs have only a typical view (see Known limits).
 
-The abstract and the models are checked by their own targets:
+Time the models with propagated clocks and with the three clocks in
+asynchronous groups. With an ideal clock, OpenSTA took the model's clock
+tree delay out of its clock-to-output delays in the wrapper check. The
+model's clock pins carry that delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``, which a clock tree tool can use to balance the
+block against your flops.
+
+The abstract and the models are checked by their own targets.
+``make views-doc`` writes the pin table and the arrival table of this guide
+from the views.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +354,9 @@ The abstract and the models are checked by their own targets:
        each pin is on its side and the supplies are on M7; its negative run
        on the box-shaped stock abstract must fail
    * - ``check-views-gds``
-     - no shape of the layout inside the notch, the die outline aside
+     - no shape of the layout inside the notch, the die outline aside; it
+       fails on run 12 for the box on layer 26/0 and passes on a copy
+       without that layer
    * - ``check-views-timing``
      - every arc of each model within 2 ps or 1% of the flat block's timing
        at its ports in the same corner, and the models read through

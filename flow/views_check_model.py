@@ -147,7 +147,9 @@ def compare(pins, flat, load, absolute, relative):
             if table is None:
                 problems.append(f"{port}: clock-to-output {rf} from {clock} is {block:.2f} ps in the block and missing in the model")
                 continue
-            judge(f"{port} {rf} from {clock} at {load} fF", table_value(table, load), block)
+            # Evaluate at the pin's own capacitance plus the load, the net capacitance that OpenSTA gives the arc
+            net = load + float(pins[port]["attributes"].get("capacitance", 0.0))
+            judge(f"{port} {rf} from {clock} at {net:.1f} fF", table_value(table, net), block)
         for related, kind, tables in arcs:
             if kind == "rising_edge" and not any(key.startswith(f"{related}/") for key in delays):
                 problems.append(f"{port}: the model has a clock-to-output arc from {related}, which the block does not time")
@@ -206,7 +208,11 @@ def wrapper(cell, pins, out, clocks, port_budgets, flat, driver_library, sta):
         lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
                   f"set_clock_uncertainty -setup {clock['setup']} [get_clocks {name}]",
                   f"set_clock_uncertainty -hold {clock['hold']} [get_clocks {name}]"]
-    lines += ["set_case_analysis 0 [get_ports {scan_en test_mode}]",
+    # Propagate the clocks, since OpenSTA takes a model's clock tree delay out of its arcs on an ideal clock
+    groups = " ".join(f"-group {name}" for name in clocks)
+    lines += ["set_propagated_clock [all_clocks]",
+              f"set_clock_groups -asynchronous {groups}",
+              "set_case_analysis 0 [get_ports {scan_en test_mode}]",
               "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]",
               "set_load 10.0 [all_outputs]",
               "set_timing_derate -early 0.95 -cell_delay", "set_timing_derate -late 1.05 -cell_delay",
@@ -237,7 +243,8 @@ def wrapper(cell, pins, out, clocks, port_budgets, flat, driver_library, sta):
         constrained += 1
     lines += ["report_checks -path_delay max -group_path_count 1 -format end",
               "report_checks -path_delay min -group_path_count 1 -format end",
-              "puts \"setup [sta::worst_slack_cmd max]\"", "puts \"hold [sta::worst_slack_cmd min]\"",
+              "puts \"setup [sta::format_time [sta::worst_slack_cmd max] 3]\"",
+              "puts \"hold [sta::format_time [sta::worst_slack_cmd min] 3]\"",
               "check_setup -verbose -unconstrained_endpoints"]
     script = out / "wrapper.tcl"
     script.write_text("\n".join(lines) + "\n")

@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 source [file join $::env(IQA_VIEW_SDC) iqa_func.sdc]
 set_propagated_clock [all_clocks]
 
+# Read the parasitics again, without which the loads that the constraints set on the outputs are not timed
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
 # Time without derates, which write_timing_model sets aside too
 unset_timing_derate
 
@@ -69,7 +72,7 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "check-views-timing: [llength $inputs] inputs timed"
 
-# Latest clock-to-output delay of each output at the constraints' load
+# Latest clock-to-output delay of each output with the constraints' load
 set outputs {}
 foreach port [all_outputs] {
   set name [get_full_name $port]

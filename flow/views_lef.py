@@ -82,7 +82,7 @@ def main():
     polygon = (f"0 0 {number(width)} 0 {number(width)} {number(notch[1])} {number(notch[0])} "
                f"{number(notch[1])} {number(notch[0])} {number(height)} 0 {number(height)}")
     header = [
-        f"# iqa abstract, written by flow/views_lef.tcl and flow/views_lef.py from {run}{args.source}",
+        f"# iqa abstract, written by flow/views_layout.tcl and flow/views_lef.py from {run}{args.source}",
         f"# Obstructions cover the L only. The notch ({number(notch[0])} {number(notch[1])} to "
         f"{number(width)} {number(height)}) holds no obstruction, pin or supply shape.",
         "# The kit's technology LEF has no OVERLAP layer. With one, the outline of the L is",

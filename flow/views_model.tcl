@@ -2,6 +2,7 @@
 
 set corner $::env(IQA_VIEW_CORNER)
 set out $::env(IQA_VIEW_OUT)
+file mkdir $out
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 puts "views: corner $corner from $::env(RESULTS_DIR)/6_final.odb"
 
@@ -18,7 +19,7 @@ source [file join $::env(IQA_VIEW_SDC) iqa_func.sdc]
 set_propagated_clock [all_clocks]
 
 # Write the model, which sets aside port delays, loads, derates and clock latency
-write_timing_model -library_name iqa_$corner -cell_name iqa [file join $out iqa_$corner.model.lib]
+write_timing_model -library_name iqa_$corner -cell_name iqa [file join $out iqa_$corner.lib]
 
 # Record what the model leaves out: leakage and the cells at each port
 set power [sta::design_power [sta::cmd_scene]]
