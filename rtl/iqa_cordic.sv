@@ -200,7 +200,7 @@ module iqa_cordic (
   logic [17:0]        scale_x;
   logic signed [17:0] scale_y;
   logic [1:0]         scale_quadrant;
-  logic [1:0]         scale_up;
+  logic [2:0]         scale_up;
 
   always_ff @(posedge gated_clk) begin
     scale_x        <= start_x;
@@ -208,11 +208,11 @@ module iqa_cordic (
     scale_quadrant <= start_quadrant;
   end
 
-  // Copy the sign of y for the x and the y half of the first stage
-  // One register per half, kept apart in synthesis. The sign of y steers
+  // Copy the sign of y for the x half, the angle and the y half of the first stage
+  // One register for each, kept apart in synthesis. The sign of y steers
   // every adder of the next stage, and placement buffered that select of
   // over 110 loads into a slow tree.
-  for (genvar c = 0; c < 2; c++) begin : g_scale_up
+  for (genvar c = 0; c < 3; c++) begin : g_scale_up
     logic up;
 
     (* keep *)
@@ -242,7 +242,9 @@ module iqa_cordic (
   logic signed [17:0]    rotate_y    [NUM_STAGES-1];
   logic signed [27:0]    rotate_z    [NUM_STAGES];
   logic [NUM_STAGES-1:0] rotate_late;
-  logic [1:0]            rotate_up   [NUM_STAGES-1];
+  logic [NUM_STAGES-2:0] rotate_up_x;
+  logic [NUM_STAGES-2:0] rotate_up_z;
+  logic [NUM_STAGES-3:0] rotate_up_y;
 
   for (genvar k = 0; k < NUM_STAGES; k++) begin : g_stage
     localparam int FIRST  = 2 * k;
@@ -251,19 +253,19 @@ module iqa_cordic (
     logic signed [19:0] x_in;
     logic signed [19:0] y_in;
     logic signed [27:0] z_in;
-    logic               first_up;
     logic               first_up_x;
+    logic               first_up_z;
     logic               second_up;
     logic signed [27:0] z_next;
 
     // Add the pending angle and the first one
     if (k == 0) begin : g_first
-      assign first_up   = scale_up[1];
       assign first_up_x = scale_up[0];
+      assign first_up_z = scale_up[1];
       assign x_in       = {2'b00, scale_x};
       assign y_in       = 20'(scale_y);
       assign z_in       = start_angle;
-      assign z_next     = z_in + (first_up ? ANGLE[0] : -ANGLE[0]);
+      assign z_next     = z_in + (first_up_z ? ANGLE[0] : -ANGLE[0]);
     end else begin : g_next
       localparam logic signed [27:0] UP_UP     = ANGLE[FIRST-1] + ANGLE[FIRST];
       localparam logic signed [27:0] UP_DOWN   = ANGLE[FIRST-1] - ANGLE[FIRST];
@@ -272,8 +274,8 @@ module iqa_cordic (
 
       logic signed [27:0] z_sum [4];
 
-      assign first_up   = rotate_up[k-1][1];
-      assign first_up_x = rotate_up[k-1][0];
+      assign first_up_x = rotate_up_x[k-1];
+      assign first_up_z = rotate_up_z[k-1];
       assign x_in       = {2'b00, rotate_x[k-1]};
       assign y_in       = 20'(rotate_y[k-1]);
       assign z_in       = rotate_z[k-1];
@@ -283,7 +285,7 @@ module iqa_cordic (
       assign z_sum[2] = z_in + UP_DOWN;
       assign z_sum[1] = z_in + DOWN_UP;
       assign z_sum[0] = z_in + DOWN_DOWN;
-      assign z_next   = z_sum[{rotate_late[k-1], first_up}];
+      assign z_next   = z_sum[{rotate_late[k-1], first_up_z}];
     end
 
     always_ff @(posedge gated_clk) begin
@@ -293,6 +295,7 @@ module iqa_cordic (
 
     // The last stage needs only its second sign
     if (k < NUM_STAGES - 1) begin : g_vector
+      logic               first_up;
       logic signed [19:0] x_step_first;
       logic signed [19:0] y_step_first;
       logic signed [19:0] x_step_second;
@@ -310,6 +313,12 @@ module iqa_cordic (
       // verilator lint_on UNUSEDSIGNAL
       logic        [17:0] x_second [2];
       logic signed [17:0] y_second [2];
+
+      if (k == 0) begin : g_first_y
+        assign first_up = scale_up[2];
+      end else begin : g_next_y
+        assign first_up = rotate_up_y[k-1];
+      end
 
       assign x_step_first  = x_in >>> FIRST;
       assign y_step_first  = y_in >>> FIRST;
@@ -346,16 +355,22 @@ module iqa_cordic (
         rotate_y[k] <= y_second[second_up];
       end
 
-      // Copy the new sign for the next stage
-      for (genvar c = 0; c < 2; c++) begin : g_up
-        logic up;
+      // Copy the new sign for the next stage, the y half only where one follows
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        rotate_up_x[k] <= !y_second[second_up][17];
+      end
 
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        rotate_up_z[k] <= !y_second[second_up][17];
+      end
+
+      if (k < NUM_STAGES - 2) begin : g_up_y
         (* keep *)
         always_ff @(posedge gated_clk) begin
-          up <= !y_second[second_up][17];
+          rotate_up_y[k] <= !y_second[second_up][17];
         end
-
-        assign rotate_up[k][c] = up;
       end
     end else begin : g_last
       assign second_up = first_up_x ? (y_in >= (x_in >>> FIRST))
