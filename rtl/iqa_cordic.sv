@@ -391,4 +391,39 @@ module iqa_cordic (
     out_freq <= rotate_late[NUM_STAGES-1] ? final_up[27:12] : final_down[27:12];
   end
 
+  // Check the request spacing and the held vectors in simulation
+  // Stream 1 is read again from the port a cycle after a shared request.
+`ifndef SYNTHESIS
+  logic [1:0]  check_asked;
+  int unsigned check_since [2];
+  logic [27:0] check_x [2];
+  logic [27:0] check_y [2];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (rst) begin
+        check_asked[s] <= 1'b0;
+        check_since[s] <= 0;
+      end else begin
+        if (req[s]) begin
+          assert (!check_asked[s] || check_since[s] >= 4)
+            else $error("%m: req[%0d] %0d cycles after the previous request at %0t", s, check_since[s], $time);
+          check_since[s] <= 1;
+        end else begin
+          check_since[s] <= check_since[s] + 1;
+        end
+        if (check_asked[s] && check_since[s] == 1) begin
+          assert (x[s] === check_x[s] && y[s] === check_y[s])
+            else $error("%m: x[%0d] or y[%0d] changed in the cycle after the request at %0t", s, s, $time);
+        end
+        if (req[s]) begin
+          check_asked[s] <= 1'b1;
+          check_x[s]     <= x[s];
+          check_y[s]     <= y[s];
+        end
+      end
+    end
+  end
+`endif
+
 endmodule

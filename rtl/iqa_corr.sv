@@ -140,14 +140,14 @@ module iqa_corr (
   end
 
   // Hold the sample's controls and reads
-  // Samples are at least five cycles apart, so these stay put for every
-  // pass of the sample and need no copies further down the pipeline. The
-  // first sample after a restart clears the sums, which keeps the restart
-  // off the adders.
+  // Samples are at least four cycles apart, so these stay put up to the
+  // update of the product sums. The power sum is updated a cycle later and
+  // takes its own copy. The first sample after a restart clears the sums,
+  // which keeps the restart off the adders.
   logic        sample_enter_product;
   logic        sample_leave_product;
   logic        sample_leave_power;
-  logic [2:0]  sample_clear;
+  logic [1:0]  sample_clear;
   logic        sample_ready_held;
   logic        sample_sgl_held;
   logic        sample_dbl_held;
@@ -169,10 +169,10 @@ module iqa_corr (
     end
   end
 
-  // Copy the clear for each sum
+  // Copy the clear for each product sum
   // One register per sum, kept apart in synthesis. A single clear drove
   // 110 loads, and placement buffered that select into a slow tree.
-  for (genvar k = 0; k < 3; k++) begin : g_clear
+  for (genvar k = 0; k < 2; k++) begin : g_clear
     logic clear;
 
     (* keep *)
@@ -328,12 +328,23 @@ module iqa_corr (
   end
 
   // Update the power sum
+  // Its controls are taken with the product sums' update, because the next
+  // sample may reload the sample's controls in that cycle.
+  logic        energy_clear;
+  logic        energy_leave_on;
   logic [26:0] energy;
   logic [26:0] energy_base;
   logic [26:0] energy_leave;
 
-  assign energy_base  = sample_clear[2] ? 27'd0 : energy;
-  assign energy_leave = sample_leave_power ? 27'(scaled_second[17:0]) : 27'd0;
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      energy_clear    <= sample_clear[0];
+      energy_leave_on <= sample_leave_power;
+    end
+  end
+
+  assign energy_base  = energy_clear ? 27'd0 : energy;
+  assign energy_leave = energy_leave_on ? 27'(scaled_second[17:0]) : 27'd0;
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
@@ -415,6 +426,8 @@ module iqa_corr (
   assign square_total = square_sum + square_carry;
 
   // Take the magnitude and check readiness and power
+  logic [35:0] magnitude;
+  logic [31:0] magnitude_index;
   logic [33:0] energy_square;
   logic        test_ok;
   logic        test_sgl;
@@ -422,11 +435,11 @@ module iqa_corr (
 
   always_ff @(posedge clk) begin
     if (stage_valid[7]) begin
-      test_mag   <= square_total[35:0];
-      test_index <= sum_index;
-      test_sgl   <= sum_sgl;
-      test_dbl   <= sum_dbl;
-      test_ok    <= sum_ready && (energy[26:10] >= power_min);
+      magnitude       <= square_total[35:0];
+      magnitude_index <= sum_index;
+      test_sgl        <= sum_sgl;
+      test_dbl        <= sum_dbl;
+      test_ok         <= sum_ready && (energy[26:10] >= power_min);
     end
     if (stage_valid[8]) begin
       energy_square <= square_total[33:0];
@@ -480,7 +493,7 @@ module iqa_corr (
   always_comb begin
     compare_left    = 46'(threshold_sum);
     compare_right   = 46'(threshold_carry);
-    compare_inverse = ~46'({test_mag, 8'd0});
+    compare_inverse = ~46'({magnitude, 8'd0});
     compare_sum     = compare_left ^ compare_right ^ compare_inverse;
     compare_carry   = ((compare_left & compare_right) | (compare_inverse & (compare_left | compare_right))) << 1;
     compare_total   = compare_sum + compare_carry;
@@ -488,6 +501,16 @@ module iqa_corr (
 
   always_ff @(posedge clk) begin
     test_above <= compare_total[45];
+  end
+
+  // Present the magnitude and index from the cycle before test_valid
+  // The loop compares them in that cycle and keeps them in the next. The
+  // next sample's magnitude is taken four cycles after this one's.
+  always_ff @(posedge clk) begin
+    if (stage_valid[10]) begin
+      test_mag   <= magnitude;
+      test_index <= magnitude_index;
+    end
   end
 
   // Report the errors and the result
@@ -504,5 +527,30 @@ module iqa_corr (
       used_dbl_err <= stage_valid[11] && test_dbl;
     end
   end
+
+  // Check the sample spacing and the held sample in simulation
+  // The squares read smp_r from the port two cycles after smp_valid.
+`ifndef SYNTHESIS
+  logic        check_armed;
+  int unsigned check_since;
+  logic [31:0] check_r;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b0;
+      check_since <= 0;
+    end else if (smp_valid) begin
+      assert (!check_armed || check_since >= 4)
+        else $error("%m: smp_valid %0d cycles after the previous sample at %0t", check_since, $time);
+      check_armed <= 1'b1;
+      check_since <= 1;
+    end else begin
+      assert (!check_armed || smp_r === check_r)
+        else $error("%m: smp_r changed between samples at %0t", $time);
+      check_since <= check_since + 1;
+    end
+    check_r <= smp_r;
+  end
+`endif
 
 endmodule

@@ -723,4 +723,35 @@ module iqa_dline #(
   assign load_sgl_err = (single_pending != '0);
   assign load_dbl_err = (double_pending != '0);
 
+  // Check the pop spacing and the held FIFO word in simulation
+`ifndef SYNTHESIS
+  logic        check_armed;
+  logic        check_waiting;
+  int unsigned check_since;
+  logic [33:0] check_data;
+
+  always @(posedge clk) begin
+    if (rst || fifo_flush) begin
+      check_armed   <= 1'b0;
+      check_waiting <= 1'b0;
+      check_since   <= 0;
+    end else begin
+      if (fifo_pop) begin
+        assert (!check_armed || check_since >= 4)
+          else $error("%m: fifo_pop %0d cycles after the previous pop at %0t", check_since, $time);
+        check_armed <= 1'b1;
+        check_since <= 1;
+      end else begin
+        check_since <= check_since + 1;
+      end
+      if (check_waiting) begin
+        assert (fifo_valid && fifo_data === check_data)
+          else $error("%m: fifo_valid or fifo_data changed before the pop at %0t", $time);
+      end
+      check_waiting <= fifo_valid && !fifo_pop;
+      check_data    <= fifo_data;
+    end
+  end
+`endif
+
 endmodule
