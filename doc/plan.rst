@@ -342,9 +342,10 @@ loaded by the clock edge at the end of cycle 18 at the latest.
 
 Each step is the register written at the end of its cycle. The multipliers
 start from registers, because a multiplier behind the operand select did not
-fit the cycle, and each product takes two cycles. The partial products are
-reduced to two rows in carry-save form, and the carry-propagate add follows
-in the next cycle.
+fit the cycle, and each product takes two cycles. The right operands are
+registered as radix-4 Booth digits, so each pair of products takes 17 rows
+(18 with its addend). These are reduced to two rows in carry-save form in
+six levels, and the carry-propagate add follows in the next cycle.
 
 The correlator asserts ``sum_valid`` in the cycle at whose end it writes the
 sums, so the loop compares the index while the sums are updated, and the
@@ -588,9 +589,11 @@ its domain and used as a synchronous reset, so every functional flop can be
 a scan flop. Clocks run during reset. The look-ahead reset that holds
 ``s_smp_tready`` and ``ahb_hreadyout`` low in the first reset cycle is taken
 from the second stage, because a first synchronizer stage may feed only the
-second. A clock gate's enable is ORed with its
-domain's reset, so gated flops see the reset, and each gated unit keeps its
-control state on the free-running clock.
+second. A clock gate's enable is ORed with a copy of its domain's reset,
+so gated flops see the reset, and each gated unit keeps its control state
+on the free-running clock. The copy is a flop beside the gate, loaded from
+the synchronizer's second stage, because the gate's clock pin leads its
+flops by the depth of the gated tree and the reset net reaches every flop.
 
 A reset of one domain alone does the following:
 
@@ -600,7 +603,10 @@ A reset of one domain alone does the following:
   that has TLAST and the abort bit, before it takes the reset. The core's
   copy of the configuration returns to the reset values and is then loaded
   from the register file through the bridge, as an apply that software did
-  not write. ``STATUS.CORE_READY`` rises only after the load.
+  not write. ``STATUS.CORE_READY`` rises only after the load. The event
+  toggles that the fabric edge-detects keep their values, so the reset
+  sets no ``IRQ_STATUS`` bit, and an event that flipped a toggle before the
+  reset still reaches the fabric.
 * sample: ``s_smp_tready`` is low, both FIFOs are flushed and both loops
   drop to acquisition (the flush restarts the correlators).
 * fabric: the register file returns to its reset values, and the core
@@ -620,7 +626,8 @@ again.
 At power-up all three resets overlap. Each of the core and fabric domains
 synchronizes the other two reset ports with a two-flop level synchronizer,
 and when its own reset and both others are in effect, the record output
-stage and the AHB-Lite data-phase flag are cleared at once. Their deferred
+stage, the AHB-Lite data-phase flag and the core's event toggles are
+cleared at once. Their deferred
 reset cannot be used at power-up because it starts from their own state,
 which is random in silicon and unknown in simulation.
 

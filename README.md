@@ -117,12 +117,12 @@ rebuilds it from the committed files.
 
 ## Known weaknesses
 
-- The clock gates' enables include the core reset, whose net reaches
-  every flop, while a gate's clock pin sits about 350 ps ahead of its
-  flops. Before repair these paths missed by up to 235 ps; they meet only
-  through the resizer's buffering of the reset net (run 07). A copy of
-  the reset registered beside each gate removed the misses but was not
-  kept, to leave the frozen RTL as it was.
+- Each clock gate takes the core reset from a flop of its own beside it,
+  loaded from the synchronizer's second stage, because the shared reset net
+  reached the gates' enables up to 235 ps late before repair (run 07). Run
+  07 built this alternative only to the tree stage, where its enables met
+  before repair and hold repair fell from 3,959 to 2,732 endpoints; no full
+  flow has run on it yet.
 - Setup at SS misses by 9.4 ps after run 12's ECO, which repaired only
   hold; the setup repair of commit 88bda3b has not been routed.
 - The ECO stage times the clock wires it adds without parasitics and
@@ -164,12 +164,13 @@ rebuilds it from the committed files.
 - The KLayout DRC deck still names the removed layers.
 - Long-prefix detection by run length is fragile at 30 dB SNR; the test
   symbols were drawn so that the correlation peak falls on the symbol's end.
-- On a single-slave bus, where `ahb_hready` is `ahb_hreadyout`, every fabric
-  reset ends with one ERROR response; event toggles that a reset returns to
-  0 can set a false IRQ_STATUS bit.
+- The sample domain's overflow toggles are still cleared by the sample
+  reset, so a sample reset alone can set a false overflow bit in
+  IRQ_STATUS. The core's event toggles hold through a core reset alone.
 - The correlator, CORDIC and delay line rely on samples arriving at least
   four cycles apart and on producers holding their values until the next
-  sample; no assertion checks this.
+  sample. Simulation assertions at their inputs check this, and synthesis
+  does not see them, so a netlist run does not check it.
 - The scan shift check simulates only the cells on the chains (about a
   tenth of the netlist), with cell models generated from Liberty.
 - The placement repair uses only threshold-voltage swaps and upsizing; the
