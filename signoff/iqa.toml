@@ -61,6 +61,24 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 top = "iqa_fifo_tb"
 files = ["tb/fifo/iqa_fifo_tb.sv", "tb/iqa_tb_ahb.sv"]
 
+# Directed runs of the main bench: core resets after interrupt events, fabric
+# resets on a bus with this slave alone, sample backlogs, detection off the
+# symbol end and an RB sum past 2^34
+[[extra_bench]]
+top = "iqa_tb"
+files = ["tb/iqa_tb.sv", "tb/iqa_tb_ahb.sv"]
+plusargs = [
+  "+test=reset_events +case=events",
+  "+test=fabric_single +case=resets +single_slave",
+  "+test=backlog +case=resets",
+  "+test=detect +case=detect_offset_a",
+  "+test=detect +case=detect_offset_b",
+  "+test=detect +case=detect_two_path",
+  "+test=detect +case=detect_snr",
+  "+test=detect +case=detect_slots",
+  "+test=rb_full +case=rb_full",
+]
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

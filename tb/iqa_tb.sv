@@ -556,6 +556,7 @@ module iqa_tb;
   int      epoch [2] = '{0, 0};
   longint  offset [2] = '{0, 0};
   bit      use_sym2 = 0;
+  bit      records_loose = 0;
   bit      drop_allowed = 0;
   int      dropped [2] = '{0, 0};
   bit      window_switch [2] = '{0, 0};
@@ -684,6 +685,16 @@ module iqa_tb;
       fail($sformatf("unnamed record bits set: %h %h", b0, b1));
     if (b0[10] && b0[9])
       fail($sformatf("record has both SKIPPED and XFORM: %s", describe(b0, b1)));
+
+    // Runs that disturb the core on purpose keep only the structural checks
+    if (records_loose) begin
+      entry.epoch = epoch[s];
+      history[s].push_back(entry);
+      records_seen++;
+      if (b0[9]) xform_seen[s][epoch[s]]++;
+      if (b0[6]) locked_seen[s][epoch[s]]++;
+      return;
+    end
 
     check_order(s, b0);
 
@@ -1478,6 +1489,9 @@ module iqa_tb;
                          acc_expect[RBS * s + edges[i]][47:0], acc_expect[RBS * s + edges[i]][63:48]));
     end
 
+    if (test_name == "detect") check_detection();
+    if (test_name == "rb_full") check_rb_full();
+
     if (test_name == "workload") begin
       int total = transform_cycles[0] + transform_cycles[1];
       $display("FIGURE transform_cycles %0d", total);
@@ -2202,6 +2216,412 @@ module iqa_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Detection off the symbol end
+  //--------------------------------------------------------------------------
+
+  // Once locked, every record is a hit, its prefix length is right and its
+  // END (64 later for a long prefix) lies within the timing limit of a true end
+  task automatic check_detection();
+    bit ok;
+    int limit = cfg.exists("timing_limit") ? cfg["timing_limit"] : 16;
+
+    for (int s = 0; s < 2; s++) begin
+      longint true_end [$];
+      bit     true_long [$];
+      int     locked = 0;
+      int     misses = 0;
+      int     wrong_long = 0;
+      int     worst = 0;
+      bit     seen_lock = 0;
+
+      read_hex($sformatf("true_s%0d.hex", s), 9, ok);
+      if (!ok) return;
+      foreach (hex_buffer[i]) begin
+        true_long.push_back(hex_buffer[i][32]);
+        true_end.push_back(longint'(hex_buffer[i][31:0]) + (hex_buffer[i][32] ? 64 : 0));
+      end
+      if (true_end.size() == 0) begin
+        fail($sformatf("true_s%0d.hex lists no symbol", s));
+        continue;
+      end
+
+      foreach (history[s][h]) begin
+        logic [63:0] b0 = history[s][h].beat0;
+        longint      reported = longint'(b0[63:32]) + (b0[7] ? 64 : 0);
+        int          nearest = 0;
+        longint      distance;
+        if (!seen_lock && !b0[6]) continue;
+        seen_lock = 1;
+        locked++;
+        foreach (true_end[i])
+          if ((true_end[i] - reported) * (true_end[i] - reported) <
+              (true_end[nearest] - reported) * (true_end[nearest] - reported))
+            nearest = i;
+        distance = reported - true_end[nearest];
+        if (distance < 0) distance = -distance;
+        if (distance > worst) worst = distance;
+        if (!b0[8]) misses++;
+        if (b0[7] != true_long[nearest]) begin
+          wrong_long++;
+          note($sformatf("stream %0d: LONG %0d where the prefix is %0d samples: %s", s, b0[7],
+                         true_long[nearest] ? 352 : 288, describe(b0, history[s][h].beat1)));
+        end
+      end
+
+      note($sformatf("stream %0d detection at %0d dB SNR, echo %0d samples: %0d locked records, worst timing %0d samples (limit %0d), %0d misses, %0d wrong prefix lengths",
+                     s, cfg["snr_db"], cfg["echo_delay"], locked, worst, limit, misses, wrong_long));
+      if (locked == 0) fail($sformatf("stream %0d never locked", s));
+      if (worst > limit) fail($sformatf("stream %0d: timing off by %0d samples, the limit is %0d", s, worst, limit));
+      if (misses != 0) fail($sformatf("stream %0d: %0d misses while locked", s, misses));
+      if (wrong_long != 0) fail($sformatf("stream %0d: %0d of %0d locked records have the wrong prefix length", s, wrong_long, locked));
+    end
+  endtask
+
+  // The case must carry an RB sum past 2^34 and then add to it
+  localparam int TONE_RB = 147;
+
+  task automatic check_rb_full();
+    logic [47:0] sum = acc_lines[TONE_RB][47:0];
+    note($sformatf("stream 0 RB %0d: power %0d (%0.2f x 2^34) after %0d transforms", TONE_RB, sum,
+                   real'(sum) / real'(64'd1 << 34), xform_seen[0][0]));
+    if (sum < (48'd1 << 34) + (48'd1 << 30)) fail($sformatf("stream 0 RB %0d ends at power %0d, not far enough past 2^34", TONE_RB, sum));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset after each interrupt event
+  //--------------------------------------------------------------------------
+
+  localparam logic [31:0] IRQ_ALL = 32'h3FF;
+
+  function automatic string irq_names(logic [31:0] bits);
+    string names [10] = '{"LOCK0", "LOCK1", "OVERFLOW0", "OVERFLOW1", "ECC0", "ECC1", "SKIP0", "SKIP1",
+                          "REC_DROP", "CLEAR_DONE"};
+    string text = "";
+    for (int i = 0; i < 10; i++)
+      if (bits[i]) text = {text, text.len() ? " " : "", names[i]};
+    return text.len() ? text : "none";
+  endfunction
+
+  task automatic wait_irq(input logic [31:0] bits, input realtime limit, input string what);
+    logic [31:0] pending;
+    realtime     start = $realtime;
+    forever begin
+      reg_read(REG_IRQ_STATUS, pending);
+      if ((pending & bits) == bits) break;
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: IRQ_STATUS 0x%08h (%s) after %0.1f us, expected %s", what, pending,
+                       irq_names(pending), limit / 1000.0, irq_names(bits)));
+        return;
+      end
+      #(500.0);
+    end
+    note($sformatf("%s: IRQ_STATUS 0x%08h (%s)", what, pending, irq_names(pending)));
+  endtask
+
+  // Clear every bit with the stimulus paused, reset the core alone and expect no bit to rise
+  task automatic quiet_core_reset(input string after);
+    logic [31:0] pending;
+    int          resets_before = core_resets;
+
+    stim_pause = 1;
+    while (offer_pending) @(negedge clk_sample);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    expect_reg(REG_IRQ_STATUS, 32'h0, {"IRQ_STATUS cleared before the core reset after ", after});
+
+    @(negedge clk_core);
+    rst_core_n = 0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1;
+    while (core_resets == resets_before || core_in_reset) @(negedge clk_core);
+    wait_core_ready(60_000.0);
+    #(3000.0);
+    for (int s = 0; s < 2; s++) life_start[s] = history[s].size();
+
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != 0)
+      fail($sformatf("core reset after %s: IRQ_STATUS 0x%08h (%s) rose with no event", after, pending, irq_names(pending)));
+    else
+      note($sformatf("core reset after %s: IRQ_STATUS stays 0", after));
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // One pass of the accumulator clear
+  task automatic clear_pass(input string when);
+    logic [31:0] ctrl;
+    realtime     start = $realtime;
+    reg_write(REG_CTRL, (cfg["acc_en"] != 0 ? 32'h100 : 32'h0) | 32'h2);
+    do reg_read(REG_CTRL, ctrl); while (ctrl[1] && $realtime - start < 20_000.0);
+    wait_irq(32'h200, 5000.0, {"clear pass ", when});
+  endtask
+
+  // Overflow each sample FIFO by exactly one beat with the core clock stopped
+  task automatic overflow_once(input string when);
+    stim_pause = 0;
+    stim_stop = stim_pos;
+    repeat (DRAIN_CYCLES) @(negedge clk_sample);
+    core_running = 0;
+    repeat (4) @(negedge clk_sample);
+    drive_each(FIFO_DEPTH + 1);
+    repeat (4) @(negedge clk_sample);
+    core_running = 1;
+    wait_irq(32'h00C, 5000.0, {"sample overflow ", when});
+  endtask
+
+  // A double-bit injection on stream 0 a little ahead of the write counter
+  task automatic ecc_once(input string when);
+    logic [31:0] samples;
+    reg_read(stream_reg(0, SAMPLES), samples);
+    reg_write(REG_ECC_INJ_INDEX, samples + 200);
+    reg_write(REG_ECC_INJ_CTRL, 32'h0000_0003);
+    apply_config(0);
+    stim_pause = 0;
+    stim_stop = stim.size();
+    wait_irq(32'h010, 40_000.0, {"double-bit error ", when});
+  endtask
+
+  // Lock on both streams, a skip on stream 0 and a record drop, from the stimulus
+  // Hold the record port from the start, so that drops come with the first skips
+  task automatic stream_events(input string when);
+    stim_pause = 0;
+    stim_stop = stim.size();
+    rec_hold = 1;
+    wait_irq(32'h143, 200_000.0, {"lock, skip and record drop ", when});
+    rec_hold = 0;
+  endtask
+
+  task automatic run_reset_events();
+    records_loose = 1;
+    drop_allowed = 1;
+    irq_lock_checkable = 0;
+
+    // configure() ended with a clear pass
+    wait_irq(32'h200, 2000.0, "clear pass before the reset");
+    quiet_core_reset("a clear pass");
+    clear_pass("after the reset");
+
+    overflow_once("before the reset");
+    quiet_core_reset("a sample overflow");
+    overflow_once("after the reset");
+
+    ecc_once("before the reset");
+    quiet_core_reset("a double-bit error");
+    ecc_once("after the reset");
+
+    // Lock, skip and drop need whole symbols, so they come last
+    stream_events("before the reset");
+    quiet_core_reset("lock, skip and record drop");
+    stream_events("after the reset");
+    stim_pause = 1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Fabric reset on a bus with this slave alone
+  //--------------------------------------------------------------------------
+
+  task automatic fabric_pulse(input int cycles);
+    @(negedge clk_fabric);
+    rst_fabric_n = 0;
+    repeat (cycles) @(negedge clk_fabric);
+    rst_fabric_n = 1;
+  endtask
+
+  task automatic wait_fabric_out();
+    do @(negedge clk_fabric); while (fabric_in_reset);
+  endtask
+
+  task automatic expect_id_okay(input string when);
+    logic [31:0] data;
+    bit          error;
+    ahb.transfer(REG_ID, 0, 3'd2, 32'h0, data, error);
+    if (error) fail($sformatf("read of ID %s ended with ERROR", when));
+    else if (data != ID_VALUE) fail($sformatf("ID reads 0x%08h %s", data, when));
+  endtask
+
+  task automatic expect_irq_clear(input string when);
+    logic [31:0] pending;
+    reg_read(REG_IRQ_STATUS, pending);
+    if (pending != 0) fail($sformatf("IRQ_STATUS 0x%08h (%s) %s", pending, irq_names(pending), when));
+  endtask
+
+  task automatic run_fabric_single();
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+
+    if (!ahb.single_slave) fail("the fabric_single run needs +single_slave");
+    note($sformatf("single-slave bus: %0d wait states in IDLE data phases so far", ahb.idle_waits));
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+
+    // Between transfers with the slave deselected
+    ahb.claim();
+    fabric_pulse(4);
+    wait_fabric_out();
+    repeat (8) @(negedge clk_fabric);
+    ahb.release_bus();
+    expect_id_okay("after a fabric reset between transfers");
+    expect_irq_clear("after a fabric reset between transfers");
+    note("fabric reset between transfers, slave deselected");
+
+    // An IDLE transfer to the slave held through the reset
+    ahb.claim();
+    @(negedge clk_fabric);
+    ahb.hsel = 1;
+    ahb.htrans = 2'b00;
+    fabric_pulse(6);
+    wait_fabric_out();
+    repeat (8) @(negedge clk_fabric);
+    ahb.hsel = 0;
+    ahb.release_bus();
+    expect_id_okay("after a fabric reset with an IDLE transfer");
+    note("fabric reset with an IDLE transfer to the slave");
+
+    // A write presented while the reset is in effect is taken after it
+    @(negedge clk_fabric);
+    rst_fabric_n = 0;
+    wait (fabric_in_reset);
+    done = 0;
+    fork
+      begin
+        ahb.transfer(REG_WINDOW, 1, 3'd2, 32'h0000_0155, data, error);
+        done = 1;
+      end
+    join_none
+    repeat (3) @(negedge clk_fabric);
+    rst_fabric_n = 1;
+    wait (done);
+    if (error) fail("write presented during the fabric reset ended with ERROR");
+    expect_reg(REG_WINDOW, 32'h155, "WINDOW written across the fabric reset");
+    expect_irq_clear("after a fabric reset with a write waiting");
+    note("write presented during the fabric reset");
+
+    // A core read cut by the reset ends with ERROR, the next transfer with OKAY
+    ahb.claim();
+    @(negedge clk_fabric);
+    cut_done = 0;
+    fork
+      begin
+        ahb.transfer_now(stream_reg(0, SAMPLES), 0, 3'd2, 32'h0, cut_data, cut_error);
+        cut_done = 1;
+      end
+    join_none
+    wait (ahb.data_phase);
+    @(negedge clk_fabric);
+    rst_fabric_n = 0;
+    wait (fabric_in_reset);
+    if (cut_done) fail("the core read ended before the fabric reset took effect, so the cut was not tested");
+    repeat (2) @(negedge clk_fabric);
+    rst_fabric_n = 1;
+    wait (cut_done);
+    ahb.transfer_now(REG_ID, 0, 3'd2, 32'h0, next_data, next_error);
+    repeat (8) @(negedge clk_fabric);
+    ahb.release_bus();
+    if (!cut_error) fail("the core read cut by the fabric reset ended with OKAY");
+    if (next_error) fail("the transfer after the cut read ended with ERROR");
+    else if (next_data != ID_VALUE) fail($sformatf("the transfer after the cut read read ID as 0x%08h", next_data));
+    expect_irq_clear("after a fabric reset during a core read");
+    note("fabric reset during a core read");
+
+    // Back-to-back resets with the bus idle
+    for (int i = 0; i < 3; i++) begin
+      fabric_pulse(3 + i);
+      wait_fabric_out();
+      @(negedge clk_fabric);
+    end
+    expect_id_okay("after back-to-back fabric resets");
+    note($sformatf("single-slave bus: %0d wait states in IDLE data phases in all", ahb.idle_waits));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sample backlog
+  //--------------------------------------------------------------------------
+
+  localparam int BACKLOG_BEATS = 2 * FIFO_DEPTH;
+  localparam int BACKLOG_GAP   = 1537;
+
+  // Wait until the core has written every accepted sample of both streams
+  task automatic wait_fifos_empty(input string when, output realtime took);
+    logic [31:0] count [2];
+    realtime     start = $realtime;
+    forever begin
+      for (int s = 0; s < 2; s++) reg_read(stream_reg(s, SAMPLES), count[s]);
+      if (count[0] == 32'(accepted[0]) && count[1] == 32'(accepted[1])) break;
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("%s: SAMPLES %0d/%0d still short of the %0d/%0d accepted after 5 us", when, count[0], count[1],
+                       accepted[0], accepted[1]));
+        break;
+      end
+    end
+    took = $realtime - start;
+  endtask
+
+  // Let the FIFOs empty, stop the core and fill both FIFOs, then restart the core
+  realtime backlog_worst = 0;
+
+  task automatic backlog_stall();
+    realtime took;
+    while (!drive_done()) @(negedge clk_sample);
+    wait_fifos_empty("before a backlog", took);
+    core_running = 0;
+    repeat (2) @(negedge clk_sample);
+    stim_stop = stim_pos + BACKLOG_BEATS;
+    while (!drive_done()) @(negedge clk_sample);
+    repeat (2) @(negedge clk_sample);
+    core_running = 1;
+    wait_fifos_empty("after a backlog", took);
+    if (took > backlog_worst) backlog_worst = took;
+  endtask
+
+  task automatic run_backlog();
+    int     stop;
+    int     stalls = 0;
+    int     ends_before;
+    longint target;
+
+    // Full FIFOs behind a stopped core clock, spread over two transforms a stream
+    stop = safe_stop(xform_target(2) + 300);
+    for (int point = BACKLOG_GAP; point + BACKLOG_BEATS < stop; point += BACKLOG_GAP) begin
+      stim_stop = point;
+      backlog_stall();
+      stalls++;
+    end
+    stim_stop = stop;
+    wait_drive_done();
+    #(400 * SAMPLE_PERIOD);
+    note($sformatf("%0d backlogs of %0d beats with the core clock stopped, each written within %0.0f ns, %0d and %0d records so far",
+                   stalls, BACKLOG_BEATS, backlog_worst, history[0].size(), history[1].size()));
+    for (int s = 0; s < 2; s++) check_all_records(s);
+    check_written("after the backlogs");
+    expect_overflow(2'b00, "after the backlogs");
+
+    // Core reset, then the core comes out of it to full FIFOs
+    stim_stop = stim.size();
+    wait_restart_point(accepted[0] + 250, cfg["window"]);
+    stim_pause = 1;
+    while (offer_pending) @(negedge clk_sample);
+    switch_on_flush = 1;
+    ends_before = flush_ends;
+    @(negedge clk_core);
+    rst_core_n = 0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1;
+    while (flush_ends == ends_before) @(negedge clk_sample);
+    core_running = 0;
+    stim_stop = stim_pos + BACKLOG_BEATS;
+    stim_pause = 0;
+    while (!drive_done()) @(negedge clk_sample);
+    repeat (2) @(negedge clk_sample);
+    core_running = 1;
+    for (int s = 0; s < 2; s++) life_start[s] = history[s].size();
+    note("core reset released into full sample FIFOs");
+    wait_core_ready(60_000.0);
+
+    target = relock_target(flush_end_count[0], cfg["window"], lock_count());
+    stop_after(target < 0 ? stim.size() * 2 : target + 300, "one transform after relock");
+    drain();
+    after_disturbance_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main sequence
   //--------------------------------------------------------------------------
 
@@ -2216,11 +2636,11 @@ module iqa_tb;
     $display("run: test %s, case %s, clk_core %0.4f ns", test_name, case_name, core_period);
 
     need_sym2 = test_name == "window_change";
-    need_acc = test_name inside {"workload", "freq_step", "skew", "skew_over", "rb_edges", "ecc"};
+    need_acc = test_name inside {"workload", "freq_step", "skew", "skew_over", "rb_edges", "ecc", "detect", "rb_full"};
     load_case();
     if (errors != 0) finish_run();
 
-    deadline = stim.size() * SAMPLE_PERIOD * 1.1 + 300_000.0;
+    deadline = stim.size() * SAMPLE_PERIOD * 1.1 + (test_name == "reset_events" ? 700_000.0 : 300_000.0);
     fork
       begin
         #(deadline);
@@ -2233,7 +2653,11 @@ module iqa_tb;
     expect_reg(REG_WINDOW, cfg["window"], "WINDOW");
 
     case (test_name)
-      "workload", "freq_step", "skew", "skew_over", "rb_edges", "ecc": run_full();
+      "workload", "freq_step", "skew", "skew_over", "rb_edges", "ecc",
+      "detect", "rb_full":          run_full();
+      "reset_events":  run_reset_events();
+      "fabric_single": run_fabric_single();
+      "backlog":       run_backlog();
       "power_min":     run_power_min();
       "acc_read":      run_acc_read();
       "reset_core":    run_reset_core();

@@ -34,8 +34,13 @@ module iqa_tb_ahb (
     hwdata = '0;
   end
 
-  // Single-slave interconnect: HREADY follows the slave only in its data phase
-  assign hready = data_phase ? hreadyout : 1'b1;
+  // Interconnect: HREADY follows the slave in its data phase, or in every
+  // cycle with +single_slave, as on a bus that has this slave alone
+  bit single_slave = 0;
+
+  initial single_slave = $test$plusargs("single_slave");
+
+  assign hready = (single_slave || data_phase) ? hreadyout : 1'b1;
 
   function automatic void fail(string text);
     errors++;
@@ -103,6 +108,7 @@ module iqa_tb_ahb (
   // Response checks on the values each cycle ends with
   bit in_data_phase = 0;
   bit error_first = 0;
+  int idle_waits = 0;
 
   always @(posedge clk) begin
     if (live && in_reset && hreadyout)
@@ -116,6 +122,9 @@ module iqa_tb_ahb (
           fail("one-cycle ERROR response");
       end else if (hresp) begin
         fail("hresp high with no transfer in its data phase");
+      end else if (single_slave && !hreadyout) begin
+        idle_waits++;
+        fail("wait state in an IDLE data phase");
       end
       if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(irq))
         fail("X on hreadyout, hresp or irq");
