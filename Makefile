@@ -282,17 +282,33 @@ ci-flow: gpl
 	IQA_GP_DB=$(RESULTS)/3_3_place_gp.odb IQA_LEGAL_DB=$(WORK)/ci/3_3_place_gp_legal.odb $(OPENROAD) flow/legalize_gp.tcl
 	$(OPENROAD) -python flow/check_floorplan.py $(WORK)/ci/3_3_place_gp_legal.odb $(WORK)/floorplan/floorplan.json flow/config.mk
 
-# Clock insertion delay and skew at the port registers of a stage's database
-CLOCKS_DB ?= 6_final
+# Clock insertion delay and skew of the extracted database, one session for each corner
+CLOCKS_DB      ?= 6_final
 CLOCKS_VARIANT ?= eco
-check-clocks:
-	$(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
-	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.75 IQA_SKEW_LIMIT=0.05
+CLOCKS_RESULTS ?= $(WORK)/results/asap7/iqa/$(CLOCKS_VARIANT)
+CLOCKS_LOGS     = $(WORK)/logs/asap7/iqa/$(CLOCKS_VARIANT)
+CLOCKS_SINKS   ?=
+# Targets in ps, from the plan's clock tree targets
+CLOCKS_INSERTION ?= clk_core 650 clk_sample 2800 clk_fabric 2750
+CLOCKS_SKEW      ?= clk_core 65 clk_sample 280 clk_fabric 275
+CLOCKS_PORT      ?= clk_core 32 clk_sample 140 clk_fabric 137
+CLOCKS_SESSION  = $(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl \
+	  IQA_CLOCK_DB=$(abspath $(CLOCKS_RESULTS))/$(CLOCKS_DB).odb IQA_CLOCK_SPEF=$(abspath $(CLOCKS_RESULTS))/$(CLOCKS_DB).spef \
+	  IQA_CLOCK_SDC=$(IQA_ROOT)/constraints/iqa_func.sdc IQA_CLOCK_SKEW='$(CLOCKS_SKEW)' IQA_CLOCK_PORT='$(CLOCKS_PORT)'
 
-# An insertion limit of 10% of the period is below any built tree, so the check must fail
+# Run both corners before judging, so that a failing SS session still gives the FF figures
+check-clocks:
+	$(CLOCKS_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=check_clocks_slow IQA_CLOCK_INSERTION='$(CLOCKS_INSERTION)' \
+	  IQA_CLOCK_SINKS=$(if $(CLOCKS_SINKS),$(abspath $(CLOCKS_SINKS))); slow=$$?; \
+	$(CLOCKS_SESSION) CORNERS=fast RUN_LOG_NAME_STEM=check_clocks_fast IQA_CLOCK_INSERTION='$(CLOCKS_INSERTION)'; fast=$$?; \
+	echo "check-clocks: SS exit $$slow, FF exit $$fast"; test $$slow -eq 0 -a $$fast -eq 0
+
+# An insertion target of 50 ps is below any built tree: the session must fail, and on that target for every clock
 check-clocks-negative:
-	! $(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_ROOT)/flow/report_clocks.tcl IQA_REPORT_DB=$(CLOCKS_DB).odb \
-	  IQA_REPORT_SDC=$(CLOCKS_DB).sdc IQA_INSERTION_LIMIT=0.1 IQA_SKEW_LIMIT=0.05
+	if $(CLOCKS_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=check_clocks_negative \
+	  IQA_CLOCK_INSERTION='clk_core 50 clk_sample 50 clk_fabric 50'; then exit 1; fi; \
+	found=$$(grep -c '^clocks: FAIL .* insertion .* is over the target of 50.0 ps' $(CLOCKS_LOGS)/check_clocks_negative.log); \
+	echo "check-clocks-negative: $$found of 3 clocks over the bad target"; test "$$found" -eq 3
 
 # Clock tree probe on the placed database: make cts-probe CTS_PROBE_ARGS='-balance_levels'
 CTS_PROBE_ARGS ?=

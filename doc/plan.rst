@@ -686,6 +686,127 @@ counting 4 mW per 2048x39, 5 mW per 256x128 and 2 mW per 256x64 (56 mW for
 the sixteen SRAMs). The grid is sized for about 120 mW until the workload
 run gives the figure.
 
+Clock tree targets
+------------------
+
+Timing is closed with propagated clocks, so the clock tree takes its share
+of every period next to the logic. On a path between two flops the tree
+costs the launch clock's late arrival over the capture clock's early
+arrival, with the part that both clock paths share credited back. This cost
+is the path's skew below. The 5% derates make it grow with the insertion
+delay, because a pair whose clock paths part at the root pays 10% of the
+delay below the root even when the tree is balanced.
+
+On clk_core, 943.4 ps less the 28.3 ps of setup uncertainty, about 70 ps
+of clock-to-output of a scan flop and about 20 ps of its setup at SS leaves
+about 825 ps, and the logic budget above takes 760 ps of it. The remaining
+65 ps (6.9% of the period) is the clock tree's. The targets follow from it:
+
+* The skew on every one of the clock's 2,000 worst setup paths between its
+  own registers and macros is at most 65 ps. Clock-gate enables are not
+  counted, because an ICG sits high in its tree by design.
+* The insertion delay (latest arrival at a register or macro clock pin at
+  SS) is at most 650 ps, so that the derates alone cannot use up the 65 ps
+  on a pair that parts at the root.
+* Every port register lies within 32 ps, half the allowance, of the mean
+  arrival at the port registers of its clock, because the port budgets
+  count from that mean.
+
+clk_sample and clk_fabric carry the port budgets and short internal paths,
+and no logic budget of their own. They are held to the same 6.9% of their
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay
+     - Skew on setup paths
+     - Port register from the mean
+   * - clk_core
+     - 943.4 ps
+     - 650 ps
+     - 65 ps
+     - 32 ps
+   * - clk_sample
+     - 4,069 ps
+     - 2,800 ps
+     - 280 ps
+     - 140 ps
+   * - clk_fabric
+     - 4,000 ps
+     - 2,750 ps
+     - 275 ps
+     - 137 ps
+
+``make check-clocks`` holds the routed database to these targets at SS and
+at FF, each corner in its own OpenROAD session that reads the database, its
+SPEF from extraction and the mission-mode constraints, with propagated
+clocks and the clock uncertainty set to zero so that the skew is the
+tree's alone. ``make check-clocks-negative`` runs the SS session with an
+insertion target of 50 ps and must fail on every clock.
+
+Run 12's routed database after its ECO (``eco/6_final.odb`` with
+``eco/6_final.spef``) meets every target but the skew of clk_core, which
+reaches 104.1 ps at SS and 89.6 ps at FF on a setup path into
+``u_dline_1.load_word[2][2]``. That path starts behind
+``clkbuf_leaf_220_clk_core_regs``, a leaf buffer of 108.1 ps at SS where
+the other buffers of both clock paths take 26 to 43 ps, and has 119.7 ps of
+slack. The median over the 2,000 worst setup paths is 26.5 ps at SS. In
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Insertion delay
+     - Skew on setup paths
+     - Between any two sinks
+     - Port register from the mean
+   * - clk_core, SS
+     - 12,764
+     - 345.8 to 434.7
+     - 104.1
+     - 88.9
+     - 4.0
+   * - clk_core, FF
+     - 12,764
+     - 217.7 to 308.5
+     - 89.6
+     - 90.8
+     - 4.0
+   * - clk_sample, SS
+     - 1,078
+     - 176.1 to 230.7
+     - 44.5
+     - 54.6
+     - 27.6
+   * - clk_sample, FF
+     - 1,078
+     - 117.2 to 170.7
+     - 38.8
+     - 53.5
+     - 27.2
+   * - clk_fabric, SS
+     - 430
+     - 123.9 to 147.9
+     - 28.6
+     - 24.0
+     - 12.0
+   * - clk_fabric, FF
+     - 430
+     - 77.2 to 101.5
+     - 25.8
+     - 24.3
+     - 13.0
+
+The clk_core picture (``runs/img/r12_clk_core_latency.png``, from
+``flow/draw_clock_latency.py``) shows the latest sinks in the delay line
+buffers of ``u_dline_1`` between the north-west SRAM pairs, about 60 ps
+behind the median.
+
 Floorplan
 ---------
 
