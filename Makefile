@@ -91,7 +91,7 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl $(SDC_FILES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_reorder.tcl $(SDC_FILES)
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
@@ -148,7 +148,7 @@ VIEW_CORNERS   = ss tt ff
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 VIEWS_PLAN     = $(WORK)/floorplan/floorplan.json
 VIEWS_SOURCE   = $(notdir $(FINAL))/6_final.odb
-VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc IQA_VIEW_OUT=$(abspath $(VIEWS))
+VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc
 VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=eco run
 .PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative views-doc
 .PRECIOUS: $(VIEWS)/model/iqa_%.lib
@@ -187,7 +187,7 @@ $(VIEWS)/iqa_%.lib: $(VIEWS)/model/iqa_%.lib flow/views_lib.py
 # Constraints of each mode as sign-off reads them, resolved on this layout at SS
 $(VIEWS)/iqa_%.sdc: $(FINAL)/6_final.odb constraints/iqa_%.sdc constraints/iqa_common.sdc flow/views_mode.tcl
 	mkdir -p $(VIEWS)
-	IQA_VIEW_MODE=$* $(VIEWS_ENV) $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_mode.tcl RUN_LOG_NAME_STEM=views_$*_sdc
+	IQA_VIEW_MODE=$* IQA_VIEW_OUT=$(abspath $(VIEWS)) $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_mode.tcl RUN_LOG_NAME_STEM=views_$*_sdc
 
 # Nothing of the abstract over the notch, the L obstructed, pins on their sides;
 # the stock abstract, whose obstructions cover the box, must fail
@@ -213,7 +213,7 @@ $(VIEWS_CHECK)/flat_%.json: $(FINAL)/6_final.odb $(VIEWS)/sdc/iqa_func.sdc flow/
 	$(VIEWS_ENV) IQA_VIEW_CORNER=$* IQA_VIEW_FLAT=$(abspath $@) $(VIEWS_SESSION) RUN_SCRIPT=$(IQA_ROOT)/flow/views_check_model.tcl \
 	  RUN_LOG_NAME_STEM=check_views_$*
 
-views_check_model = $(PYTHON) flow/views_check_model.py --model $(1) --flat $(VIEWS_CHECK)/flat_$(2).json --sdc $(VIEWS)/sdc \
+views_check_model = $(PYTHON) flow/views_check_model.py --model $(1) --flat $(VIEWS_CHECK)/flat_$(2).json \
   --limits signoff/iqa.limits.toml --out $(VIEWS_CHECK)/$(3) \
   --driver-library $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(shell echo $(2) | tr a-z A-Z)_nldm_220122.lib.gz
 

@@ -10,6 +10,11 @@ iqa_attach_sram_clocks
 iqa_buffer_sram_clocks $::env(IQA_SRAM_CLOCK_BUFFER)
 global_connect
 
+# Restitch the scan chains leaf by leaf. Hops across clock leaves took most
+# of run 12's 10,966 hold buffers; none within a leaf needed one.
+source $::env(IQA_ROOT)/flow/scan_reorder.tcl
+iqa_reorder_scan_chains
+
 # Read the constraints again so that port budgets take the built tree's mean arrival.
 # The flow has dropped SDC_FILE by now, so the path comes in IQA_SDC.
 set ::clock_tree_built 1
