@@ -70,7 +70,10 @@ export PRE_CTS_TCL = $(IQA_ROOT)/flow/pre_cts.tcl
 export IQA_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Timing repair
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 10 ps over the placement and global-route estimates,
+# which read 17 ps better than extraction on run 12's worst path (run 13);
+# the ECO then repairs what extraction shows by sizing alone
+export SETUP_SLACK_MARGIN     = 10
 
 # Work on the worst 30% of the failing endpoints: a full pass over 140,000
 # cells did not end in 40 minutes
