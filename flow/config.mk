@@ -43,6 +43,9 @@ export REMOVE_ABC_BUFFERS   = 1
 export SKIP_REPORT_METRICS  = 1
 
 # Timing corners
+# Wire RC for the estimates: the platform's at the slow corner, values fitted
+# to the extraction at the fast corner (run 13)
+export LAYER_PARASITICS_FILE = $(IQA_ROOT)/flow/layer_rc.tcl
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
