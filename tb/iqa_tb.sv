@@ -478,7 +478,8 @@ module iqa_tb;
         core_resets_seen = core_resets;
       end
 
-      if (core_in_reset && s_smp_tready && $realtime - core_reset_start > 6 * SAMPLE_PERIOD)
+      // core_reset_start is set at the falling core edge after the reset takes effect, so wait for it
+      if (core_in_reset && core_in_reset_last && s_smp_tready && $realtime - core_reset_start > 6 * SAMPLE_PERIOD)
         fail("s_smp_tready high while the core reset is in effect");
 
       if (sample_in_reset_last && !sample_in_reset)
