@@ -52,9 +52,10 @@ commented out) and add an obstruction on it with the outline of the L
 above. The abstract carries that polygon as a comment in its header.
 
 Note that the block's GDS holds one box on GDS layer 26/0 that exactly
-covers the notch. It is the floorplan's placement blockage as the flow's
-GDS merge wrote it, and the kit's layer map names no layer 26/0. Delete that
-layer from the block's GDS before you merge it into the chip.
+covers the notch. It matches the placement blockage of the final DEF, which
+the flow's GDS merge carried into the layout, and the kit's layer map names
+no layer 26/0. Delete that layer from the block's GDS before you merge it
+into the chip.
 
 Pins
 ----
@@ -67,6 +68,163 @@ interrupt, the fabric clock and reset and the scan ports are on the west
 edge.
 
 .. pin table from flow/views_doc.py
+.. Written by make views-doc from the abstract of run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 18 40
+
+   * - Port
+     - Dir
+     - Layer
+     - Side
+     - Pin centre (um)
+   * - ``s_smp_tdata[31:0]``
+     - input
+     - M4
+     - notch, west edge
+     - 234.704, 158.892 (bit 0) to 234.704, 252.636 (bit 31)
+   * - ``clk_sample``
+     - input
+     - M4
+     - notch, west edge
+     - 234.704, 255.660
+   * - ``rst_sample_n``
+     - input
+     - M4
+     - notch, west edge
+     - 234.704, 258.684
+   * - ``s_smp_tready``
+     - output
+     - M4
+     - notch, west edge
+     - 234.704, 261.708
+   * - ``s_smp_tuser[1:0]``
+     - input
+     - M4
+     - notch, west edge
+     - 234.704, 264.732 (bit 0) to 234.704, 267.756 (bit 1)
+   * - ``s_smp_tvalid``
+     - input
+     - M4
+     - notch, west edge
+     - 234.704, 270.780
+   * - ``m_rec_tdata[63:0]``
+     - output
+     - M5
+     - south
+     - 84.252, 0.250 (bit 0) to 159.852, 0.250 (bit 63)
+   * - ``clk_core``
+     - input
+     - M5
+     - south
+     - 161.052, 0.250
+   * - ``rst_core_n``
+     - input
+     - M5
+     - south
+     - 162.252, 0.250
+   * - ``m_rec_tlast``
+     - output
+     - M5
+     - south
+     - 163.452, 0.250
+   * - ``m_rec_tready``
+     - input
+     - M5
+     - south
+     - 164.652, 0.250
+   * - ``m_rec_tvalid``
+     - output
+     - M5
+     - south
+     - 165.852, 0.250
+   * - ``scan_out[19:0]``
+     - output
+     - M4
+     - west
+     - 0.250, 6.540 (bit 0) to 0.250, 20.220 (bit 19)
+   * - ``scan_in[19:0]``
+     - input
+     - M4
+     - west
+     - 0.250, 20.940 (bit 0) to 0.250, 34.620 (bit 19)
+   * - ``scan_en``
+     - input
+     - M4
+     - west
+     - 0.250, 35.340
+   * - ``test_mode``
+     - input
+     - M4
+     - west
+     - 0.250, 36.060
+   * - ``ahb_haddr[15:0]``
+     - input
+     - M4
+     - west
+     - 0.250, 36.780 (bit 0) to 0.250, 47.580 (bit 15)
+   * - ``ahb_hsel``
+     - input
+     - M4
+     - west
+     - 0.250, 48.300
+   * - ``ahb_hsize[2:0]``
+     - input
+     - M4
+     - west
+     - 0.250, 49.020 (bit 0) to 0.250, 50.460 (bit 2)
+   * - ``ahb_htrans[1:0]``
+     - input
+     - M4
+     - west
+     - 0.250, 51.180 (bit 0) to 0.250, 51.900 (bit 1)
+   * - ``ahb_hwrite``
+     - input
+     - M4
+     - west
+     - 0.250, 52.620
+   * - ``clk_fabric``
+     - input
+     - M4
+     - west
+     - 0.250, 53.340
+   * - ``rst_fabric_n``
+     - input
+     - M4
+     - west
+     - 0.250, 54.060
+   * - ``ahb_hwdata[31:0]``
+     - input
+     - M4
+     - west
+     - 0.250, 54.780 (bit 0) to 0.250, 77.100 (bit 31)
+   * - ``ahb_hready``
+     - input
+     - M4
+     - west
+     - 0.250, 77.820
+   * - ``ahb_hreadyout``
+     - output
+     - M4
+     - west
+     - 0.250, 78.540
+   * - ``ahb_hresp``
+     - output
+     - M4
+     - west
+     - 0.250, 79.260
+   * - ``ahb_hrdata[31:0]``
+     - output
+     - M4
+     - west
+     - 0.250, 79.980 (bit 0) to 0.250, 102.300 (bit 31)
+   * - ``irq``
+     - output
+     - M4
+     - west
+     - 0.250, 103.020
+
 .. end of pin table
 
 The supply pins are the block's M7 straps, 0.544 um wide, in VSS and VDD
@@ -105,9 +263,10 @@ Clocks
 
 Each clock enters beside the ports it times, so ``clk_sample`` can come
 from the deframer with its samples. The three clocks are asynchronous to
-each other, and you may derive them from unrelated sources. The block expects 3% of each period as setup
-uncertainty and 8 ps as hold uncertainty on each clock. Every clock must run
-whenever a reset is asserted or released.
+each other, and you may derive them from unrelated sources. The block
+expects 3% of each period as setup uncertainty and 8 ps as hold uncertainty
+on each clock. Every clock must run whenever a reset is asserted or
+released.
 
 Signals cross between domains at these places only, each bounded inside the
 block to the shorter of the two periods:
@@ -196,17 +355,39 @@ period.
 
 The budgets assume that your launching and capturing flops see their clock
 at the same time as the block's port registers, each input is driven by
-BUFx4_ASAP7_75t_L and each output sees 10 fF. The earliest input change is
-at the mean arrival on, and the block's outputs change no earlier than that, so
-the budgets leave no hold time to your flops. Every AHB-Lite output, ``irq``, ``s_smp_tready`` and the
-record outputs come from flops, and no input reaches an output in the same
-cycle.
+BUFx4_ASAP7_75t_L and each output sees 10 fF. Inputs may change from the
+mean arrival on, and the block's outputs change no earlier than that, so the
+budgets leave no hold time to your flops. Every AHB-Lite output, ``irq``,
+``s_smp_tready`` and the record outputs come from flops, and no input
+reaches an output in the same cycle.
 
 The mean clock arrival at the registers, measured from the block's clock
 pin with the flow's extraction and no driver on the clock pin, is the
 following (ps).
 
 .. arrival table from flow/views_doc.py
+.. Written by make views-doc from the flat timing of run 12 (check-views-timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 323.6
+     - 258.7
+     - 221.2
+   * - ``clk_fabric``
+     - 107.7
+     - 86.5
+     - 74.7
+   * - ``clk_sample``
+     - 160.8
+     - 136.5
+     - 122.7
+
 .. end of arrival table
 
 Balance your clock tree so that the flops at these ports see their clock
@@ -229,8 +410,9 @@ false ``IRQ_STATUS`` bit. Clear ``IRQ_STATUS`` after a fabric reset.
 
 **Sample port.** Both streams share the port, interleaved, each at
 122.88 Msps, so the port carries up to one beat in every ``clk_sample``
-cycle. Samples of one stream must arrive at least four core cycles apart,
-which that rate keeps with room to spare. ``s_smp_tready`` falls only while
+cycle. The block relies on the samples of one stream arriving at least
+four core cycles apart, and no assertion checks this. At 122.88 Msps they
+are about 8.6 core cycles apart on average. ``s_smp_tready`` falls only while
 the sample or core domain is in reset or a FIFO is being flushed. A beat
 offered while it is low is not taken, so hold the beat. A beat taken while
 its stream's FIFO is full is dropped and sets the stream's OVERFLOW bit.
@@ -358,9 +540,11 @@ from the views.
        fails on run 12 for the box on layer 26/0 and passes on a copy
        without that layer
    * - ``check-views-timing``
-     - every arc of each model within 2 ps or 1% of the flat block's timing
-       at its ports in the same corner, and the models read through
-       OpenSTA in a wrapper design that meets the budgets above; its
+     - every arc of each model within 0.5 ps or 0.1% of the flat block's
+       timing at its ports in the same corner (clock-to-output without an
+       outside load), and the models read through OpenSTA in a wrapper
+       design that meets the budgets above with the 10 fF loads and 5%
+       derates; its
        negative run on a model with one setup arc moved by 50 ps must fail
 
 The stack script makes the M7 platform from an installed ASAP7, by
@@ -400,4 +584,9 @@ Known limits
   that the mean clock arrival picked there. Sign-off resolves them afresh
   at each corner.
 * The GDS holds the placement blockage over the notch on layer 26/0 (see
-  Outline and notch).
+  Outline and notch), so ``check-views-gds`` fails on run 12.
+* In the OpenROAD sessions that read the flow's SPEF, ``set_load`` on an
+  output port did not move its arrival (0, 10 and 30 fF on
+  ``ahb_hrdata[0]`` at SS all gave 334.9 ps). The models add your load
+  through their tables (360.4 ps there with 10 fF), so time the outputs
+  with the models or with a load your tool is seen to apply.

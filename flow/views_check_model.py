@@ -104,7 +104,7 @@ def model_arcs(path):
     return cells[0], pins
 
 
-def compare(pins, flat, load, absolute, relative):
+def compare(pins, flat, absolute, relative):
     """Differences between the model's arcs and the flat block's figures."""
     problems = []
     compared = 0
@@ -131,13 +131,13 @@ def compare(pins, flat, load, absolute, relative):
                 problems.append(f"{port}: {side} {rf} against {clock} is {block:.2f} ps in the block and missing in the model")
                 continue
             seen.add((clock, TIMING_TYPES[side], rf))
-            judge(f"{port} {side} {rf} against {clock}", table_value(table, load), block)
+            judge(f"{port} {side} {rf} against {clock}", table_value(table, 0.0), block)
         for related, kind, tables in arcs:
             for rf in ("rise", "fall"):
                 if f"{rf}_constraint" in tables and (related, kind, rf) not in seen:
                     problems.append(f"{port}: the model has {kind} {rf} against {related}, which the block does not time")
 
-    # Outputs at the constraints' load
+    # Outputs without an outside load
     for port, delays in flat["outputs"].items():
         arcs = pins.get(port, {}).get("arcs", [])
         for key, block in delays.items():
@@ -147,8 +147,8 @@ def compare(pins, flat, load, absolute, relative):
             if table is None:
                 problems.append(f"{port}: clock-to-output {rf} from {clock} is {block:.2f} ps in the block and missing in the model")
                 continue
-            # Evaluate at the pin's own capacitance plus the load, the net capacitance that OpenSTA gives the arc
-            net = load + float(pins[port]["attributes"].get("capacitance", 0.0))
+            # Evaluate at the pin's own capacitance, the net that the flat block's arrival drives
+            net = float(pins[port]["attributes"].get("capacitance", 0.0))
             judge(f"{port} {rf} from {clock} at {net:.1f} fF", table_value(table, net), block)
         for related, kind, tables in arcs:
             if kind == "rising_edge" and not any(key.startswith(f"{related}/") for key in delays):
@@ -271,13 +271,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="the Liberty view")
     parser.add_argument("--flat", required=True, help="flat.json of flow/views_check_model.tcl in the same corner")
-    parser.add_argument("--sdc", required=True, help="the views SDC folder, for the load at the outputs")
     parser.add_argument("--limits", required=True, help="the specification's limits (clocks and port budgets)")
     parser.add_argument("--driver-library", required=True, help="the corner's Liberty file with the driving buffer")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--tolerance-ps", type=float, default=2.0)
-    parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--tolerance-ps", type=float, default=0.5)
+    parser.add_argument("--tolerance-pct", type=float, default=0.1)
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -286,15 +285,14 @@ def main():
     try:
         flat = json.load(open(args.flat))
         cell, pins = model_arcs(args.model)
-        load = float(re.search(r"^set_load ([\d.]+) \[all_outputs\]", open(pathlib.Path(args.sdc) / "iqa_common.sdc").read(), re.M).group(1))
-    except (OSError, ValueError, AttributeError, KeyError) as error:
+    except (OSError, ValueError, KeyError) as error:
         print(f"check-views-timing: FAIL: {error}")
         return 1
     print(f"check-views-timing: {args.model} against {args.flat} (corner {flat['corner']}), tolerance "
           f"{args.tolerance_ps} ps or {args.tolerance_pct}%")
 
     # Compare every arc with the flat block
-    found, compared, worst = compare(pins, flat, load, args.tolerance_ps, args.tolerance_pct / 100)
+    found, compared, worst = compare(pins, flat, args.tolerance_ps, args.tolerance_pct / 100)
     problems += found
     print(f"  {compared} arcs compared, largest difference {worst[0]:+.2f} ps ({worst[1]})")
     silent = sorted(name for name, pin in pins.items() if pin["direction"] == "input" and not pin["arcs"]

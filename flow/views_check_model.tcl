@@ -14,9 +14,6 @@ set ::clock_tree_built 1
 source [file join $::env(IQA_VIEW_SDC) iqa_func.sdc]
 set_propagated_clock [all_clocks]
 
-# Read the parasitics again, without which the loads that the constraints set on the outputs are not timed
-read_spef $::env(RESULTS_DIR)/6_final.spef
-
 # Time without derates, which write_timing_model sets aside too
 unset_timing_derate
 
@@ -72,7 +69,9 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "check-views-timing: [llength $inputs] inputs timed"
 
-# Latest clock-to-output delay of each output with the constraints' load
+# Latest clock-to-output delay of each output. With the flow's SPEF read, set_load on an output
+# port did not move its arrival (0, 10 and 30 fF on ahb_hrdata[0] at SS), so this is the delay
+# into the port's own net alone.
 set outputs {}
 foreach port [all_outputs] {
   set name [get_full_name $port]

@@ -37,7 +37,7 @@ def arrival_lines(flats, run):
     """Mean clock arrival of each clock at each corner."""
     corners = [json.load(open(path)) for path in flats]
     clocks = sorted(corners[0]["clocks"])
-    lines = [f".. Written from the flat timing of run {run} by make check-views-timing.", "",
+    lines = [f".. Written by make views-doc from the flat timing of run {run} (check-views-timing).", "",
              ".. list-table::", "   :header-rows: 1", "", "   * - Clock"]
     lines += [f"     - {corner['corner'].upper()}" for corner in corners]
     for clock in clocks:
@@ -80,7 +80,7 @@ def pin_lines(lef, floorplan, run):
         rows.append((sides[0], first[3][1] if "west" in sides[0] else first[3][0], name,
                      first[4].lower(), layers[0], where))
     rows.sort()
-    lines = [f".. Written from the abstract of run {run}; run the script again after a new abstract.", "",
+    lines = [f".. Written by make views-doc from the abstract of run {run}.", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 26 8 8 18 40", "",
              "   * - Port", "     - Dir", "     - Layer", "     - Side", "     - Pin centre (um)"]
     for side, position, name, direction, layer, where in rows:
