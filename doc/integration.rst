@@ -327,8 +327,8 @@ Port budgets
 ------------
 
 In mission mode the block is closed to these budgets. Each counts from the
-mean clock arrival at the registers of its clock, and ``make check-clocks``
-holds every port register within 5% of the period of that mean. The outside
+mean clock arrival at the registers of its clock, and sign-off and
+``make check-clocks`` hold the port registers close to that mean. The outside
 logic may take up to the budget before an input arrives or after an output
 leaves, and the block meets its own setup and hold with the rest of the
 period.
