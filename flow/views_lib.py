@@ -175,9 +175,8 @@ def main():
             lines.append(f"{indent}max_capacitance : {port['max_capacitance'] - capacitance:.3f};")
         return "\n".join(lines)
 
-    text, count = re.subn(r'pin\("([^"]+)"\) \{\n(?:\s*)direction : (input|output);(?=\n(\s*))', lambda m: m.group(0), text)
     pattern = re.compile(r'pin\("([^"]+)"\) \{\n\s*direction : (input|output);(?=\n(\s*))')
-    text = pattern.sub(add_limits, text)
+    text, count = pattern.subn(add_limits, text)
     if missing or count != len(limits):
         print(f"views-lib: FAIL: {count} model pins against {len(limits)} ports; without limits: {missing[:5]}")
         return 1
