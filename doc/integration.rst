@@ -506,7 +506,8 @@ The abstract and the three Liberty files are also committed under
 Each model contains setup and hold at every data input against its clock,
 clock-to-output at every output against its clock as a table over the
 output load, the clock insertion delay of each clock pin, pin capacitances,
-transition limits at every pin, capacitance limits at the outputs, the area
+transition limits at every pin that reaches a cell (all but the three
+unread inputs below), capacitance limits at the outputs, the area
 of the L and the leakage at that corner. VDD and VSS are supply pins. The
 models were written from the sign-off constraints without a driving cell on
 the clock ports, so the clock insertion starts at the clock pin.
@@ -577,9 +578,9 @@ Known limits
   the mean clock arrival), not on the models.
 * The models are for mission mode. Time scan shift flat with the netlist,
   the SPEF and ``iqa_shift.sdc``.
-* Four inputs have no arc in the models. ``s_smp_tuser[1]`` and
-  ``ahb_htrans[0]`` are read by no logic, and ``scan_en`` and ``test_mode``
-  are held at 0 in mission mode.
+* Four inputs have no arc in the models. ``s_smp_tuser[1]``,
+  ``ahb_htrans[0]`` and ``test_mode`` are read by no logic, and ``scan_en``
+  is held at 0 in mission mode.
 * The mode constraints were resolved at SS, with the reference registers
   that the mean clock arrival picked there. Sign-off resolves them afresh
   at each corner.
