@@ -7,7 +7,7 @@
 BUILD        ?= build
 WORK         ?= $(BUILD)/iqa
 PLATFORM_OUT ?= $(BUILD)/platform/asap7_m7
-NUM_CORES    ?= 8
+NUM_CORES    ?= 12
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 

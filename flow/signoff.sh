@@ -4,7 +4,7 @@
 # Run every check, then judge: a failure counts unless signoff/pending lists its key
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-12}
 pending=signoff/pending
 failed=()
 

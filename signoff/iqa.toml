@@ -1,8 +1,8 @@
 include = "signoff/iqa.limits.toml"
 design = "design.json"
 
-# 140,000 placed cells: give every tool four times its usual time
-patience = 4
+# 140,000 placed cells: give every tool eight times its usual time (run 12's first RTL reading ran out of time at four under a full machine)
+patience = 8
 
 # The flow folder; another run is judged with -D work=build/NAME
 [vars]

@@ -31,7 +31,7 @@ The variables below can be set on the command line.
 | `RTL_INCLUDE` | the `inc` of `design.json` | include folders |
 | `WORK` | `build/iqa` | flow folder (`results/`, `logs/`, `reports/`, `floorplan/` under it) |
 | `PLATFORM_OUT` | `build/platform/asap7_m7` | derived platform |
-| `NUM_CORES` | 4 | threads of every OpenROAD run, fixed so that runs repeat |
+| `NUM_CORES` | 12 | threads of every OpenROAD run and of `signoff run` in `make signoff` (`SIGNOFF_CORES`), fixed so that runs repeat; 12 of the machine's 15 cores |
 
 Results are in `$(WORK)/results/asap7/iqa/base`, logs and reports beside them.
 
