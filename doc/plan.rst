@@ -14,8 +14,8 @@ and an AHB-Lite port sets the configuration and reads the accumulators.
 The block is implemented flat as the level ``iqa`` (top module ``iqa``) on
 ASAP7 with the metal stack cut to M7. This document is the specification:
 the RTL, the reference model (``model/``) and the testbench are written
-from it. Ports and registers are in the interface specification
-(doc/interface.rst).
+from it. Ports and registers are in the Damodar-IQA interface
+specification.
 
 Data flow
 ---------
@@ -137,6 +137,23 @@ the free cycles and restores the sample order in a small reorder buffer.
 With L = 288 the write of r(n) and the read of r(n-288) fall in one macro
 (288 is a multiple of 3), and the two reads 4,096 back in another, so a
 macro is busy for at most two of the 8.6 cycles of a sample period.
+
+Because the reads take three cycles, the pops of one stream are at least
+four core cycles apart, and a backlog in the FIFO drains at that
+spacing. The correlator, the CORDIC and the delay line are built for it,
+and each also relies on its producer holding the values it reads later:
+
+* the delay line reads the FIFO word from the cycle it is offered until its
+  pop,
+* the correlator reads the sample ``smp_r`` between one ``smp_valid`` and
+  the next,
+* the CORDIC reads each stream's vector in the cycle after its request, and
+  requests of one stream are at least four cycles apart.
+
+Simulation assertions at the inputs of the three units check the spacing
+and the held values, and a failing one stops the bench run with an error
+that names the instance, the signal and the time. They sit under
+``ifndef SYNTHESIS``, so the netlists and gate-level simulation carry none.
 
 The error-injection registers select one sample index of one stream. The
 write of that sample has its check bits XORed with the mask, so one mask bit
@@ -608,12 +625,18 @@ A reset of one domain alone does the following:
   sets no ``IRQ_STATUS`` bit, and an event that flipped a toggle before the
   reset still reaches the fabric.
 * sample: ``s_smp_tready`` is low, both FIFOs are flushed and both loops
-  drop to acquisition (the flush restarts the correlators).
-* fabric: the register file returns to its reset values, and the core
-  keeps running on its own copy of the configuration until software writes
-  and applies a new one or the core is reset. The AHB-Lite slave
-  remembers a transfer stalled in its data phase and ends it with ERROR
-  after the reset.
+  drop to acquisition (the flush restarts the correlators). The reset
+  returns the overflow toggles to 0, so a stream that has dropped an odd
+  number of beats since the previous sample reset sets its ``OVERFLOW`` bit
+  in ``IRQ_STATUS`` again.
+* fabric: the register file returns to its reset values, ``IRQ_STATUS``
+  included, and the core keeps running on its own copy of the
+  configuration until software writes and applies a new one or the core is
+  reset. The fabric side loads the synchronized toggles during the reset,
+  so the reset itself sets no ``IRQ_STATUS`` bit, and an event while it is
+  in effect can be lost. The AHB-Lite slave ends a transfer stalled in its data
+  phase with ERROR after the reset and any other data phase with OKAY, as
+  the interface specification gives.
 
 The core asks for its load with a level that is set by the core reset and
 cleared when the copy arrives. The bridge's fabric side sends the load
