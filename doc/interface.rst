@@ -2,7 +2,7 @@ Damodar-IQA interface
 =====================
 
 This is what you see of the block at its ports and registers. Formats and
-algorithms are in the plan (doc/plan.rst); numbers given here are not
+algorithms are in the Damodar-IQA plan, and numbers given here are not
 repeated there.
 
 Ports
@@ -213,7 +213,10 @@ with the two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high). Writes to read-only registers are
 ignored and end with OKAY.
 
-Register reads take one wait state and writes none. A read that follows a
+Register reads take one wait state and writes none. An IDLE or BUSY
+transfer to the slave, and a transfer with ``ahb_hsel`` low, end their data
+phase with OKAY and no wait state, so ``ahb_hready`` may be tied to
+``ahb_hreadyout`` on a bus with this slave alone. A read that follows a
 write to the same register returns the written value. Reads of core
 registers and accumulators go through the bridge to the core clock domain
 and take about 12 fabric cycles, during which ``ahb_hreadyout`` is low.
@@ -228,10 +231,11 @@ in its data phase from its address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ
 or SEQ and ``ahb_hready`` high) until ``ahb_hready`` is high again, and the
 slave remembers this through a fabric reset. If such a transfer is still
 stalled in the reset's last cycle, the slave ends it with ERROR and never
-with OKAY. An idle data phase that was stalled by the low
-``ahb_hreadyout`` ends with OKAY. The first access after a reset is taken
-normally. After a power-up reset (all three resets together) no transfer is
-open.
+with OKAY. Any other data phase that the low ``ahb_hreadyout`` stalled, an
+IDLE one or one addressed to another slave, ends with OKAY in the first
+cycle after the reset, also when ``ahb_hready`` is ``ahb_hreadyout``. The
+first access after a reset is taken normally. After a power-up reset (all
+three resets together) no transfer is open.
 
 Register map
 ------------
@@ -418,8 +422,11 @@ Where requests meet
        index
    * - core reset during a core read on the bridge
      - the read ends with ERROR
-   * - fabric reset during a data phase
+   * - fabric reset during a data phase of the slave
      - ``ahb_hreadyout`` low during the reset, then ERROR
+   * - fabric reset during an IDLE data phase or none
+     - ``ahb_hreadyout`` low during the reset, then OKAY in the first cycle
+       after it
    * - core reset while the core's load is on the bridge
      - the load is sent again after the reset
    * - core reset while the fabric is in reset
