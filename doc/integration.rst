@@ -7,8 +7,8 @@ notch cut from its north-east corner. The notch belongs to you. It is left
 free for the link deframer, whose sample stream enters the block on the
 notch's edges. The block takes three asynchronous clocks, gives a record
 stream and is configured and read over AHB-Lite. What it computes is in the
-plan (doc/plan.rst), and its ports, registers and record format are in the
-interface specification (doc/interface.rst).
+Damodar-IQA plan, and its ports, registers and record format are in the
+Damodar-IQA interface specification.
 
 The views described here were built from run 12, which is **not signed
 off** (see Known limits). They will be built again from the run that
@@ -294,7 +294,8 @@ and ends at the third rising edge at which it is high again.
 
 At power-up, hold all three ports low together for at least 8 cycles of the
 slowest clock (about 33 ns) with all clocks running. Only this overlap
-clears the record output stage and the AHB-Lite data phase at once.
+clears the record output stage, the AHB-Lite data phase and the core's
+event toggles at once.
 Without it, ``m_rec_tvalid`` can come up high with a random beat. After
 power-up you may release the three resets in any order. The core reads its
 configuration from the register file after its own reset, and
@@ -314,14 +315,21 @@ A reset of one domain alone shows at the ports as follows.
        port first finishes the beat on offer; a record cut after its first
        beat is closed by a second beat with TLAST and the ABORT bit. Queued
        records are lost. Core reads over AHB-Lite end with ERROR until
-       ``CORE_READY`` rises again.
+       ``CORE_READY`` rises again. The reset sets no ``IRQ_STATUS`` bit,
+       and an event from before it still sets its bit.
    * - sample
      - ``s_smp_tready`` is low from the first cycle of the reset until the
-       flush handshake ends. Both streams drop to acquisition.
+       flush handshake ends. Both streams drop to acquisition. A stream
+       that has dropped an odd number of beats since the previous sample
+       reset sets its ``OVERFLOW`` bit again, so clear ``OVERFLOW0`` and
+       ``OVERFLOW1`` after a sample reset.
    * - fabric
-     - ``ahb_hreadyout`` is low. A transfer stalled in its data phase ends
-       with ERROR after the reset. The register file returns to its reset
-       values while the core keeps working on its own copy.
+     - ``ahb_hreadyout`` is low. A transfer to the block stalled in its
+       data phase ends with ERROR after the reset, and an IDLE data phase
+       or one addressed to another slave ends with OKAY in the first cycle
+       after it. The register file, ``IRQ_STATUS`` included, returns to
+       its reset values while the core keeps working on its own copy. The
+       reset sets no ``IRQ_STATUS`` bit.
 
 Port budgets
 ------------
@@ -402,21 +410,23 @@ Interface rules
 **AHB-Lite.** The block is a slave that takes 32-bit word accesses only.
 Any other size, an unaligned or an unmapped address ends with the two-cycle
 ERROR response. Register reads take one wait state and core reads about 12
-fabric cycles. If the block is the only slave on its bus, so that
-``ahb_hready`` is ``ahb_hreadyout``, every fabric reset ends with one
-ERROR response, and an event toggle that the reset returns to 0 can set a
-false ``IRQ_STATUS`` bit. Clear ``IRQ_STATUS`` after a fabric reset.
-``irq`` is a level from a flop.
+fabric cycles. IDLE and BUSY transfers and transfers to other slaves end
+with OKAY and no wait state, also in the first cycle after a fabric reset.
+You can therefore make the block the only slave on its bus and tie
+``ahb_hready`` to ``ahb_hreadyout``. ``irq`` is a level from a flop.
 
 **Sample port.** Both streams share the port, interleaved, each at
 122.88 Msps, so the port carries up to one beat in every ``clk_sample``
-cycle. The block relies on the samples of one stream arriving at least
-four core cycles apart, and no assertion checks this. At 122.88 Msps they
-are about 8.6 core cycles apart on average. ``s_smp_tready`` falls only while
-the sample or core domain is in reset or a FIFO is being flushed. A beat
-offered while it is low is not taken, so hold the beat. A beat taken while
-its stream's FIFO is full is dropped and sets the stream's OVERFLOW bit.
-This happens only if the core clock is missing or slow.
+cycle. Inside the block each stream's samples leave their FIFO at least
+four core cycles apart (about 8.6 on average at 122.88 Msps), and the
+correlator, CORDIC and delay line are built for that spacing. Simulation
+assertions at their inputs check it in RTL simulation. You need not space
+the samples at the port, because one stream alone at the port's full rate
+still arrives more than four core cycles apart. ``s_smp_tready`` falls
+only while the sample or core domain is in reset or a FIFO is being
+flushed. A beat offered while it is low is not taken, so hold the beat. A
+beat taken while its stream's FIFO is full is dropped and sets the stream's
+OVERFLOW bit. This happens only if the core clock is missing or slow.
 
 **Record port.** The block is an AXI4-Stream master that never withdraws a
 beat. Each record is two beats. You may hold ``m_rec_tready`` low, and the
@@ -565,6 +575,12 @@ Known limits
   inside the core and hold by up to 9.9 ps at FF on six SRAM inputs, and
   the RTL comparison fails on the final netlist. None of the missing paths
   starts or ends at a port.
+* Run 12 was built from the RTL of commit 7b87bde, which predates several
+  changes that this guide describes. In its netlist and layout a core
+  reset alone can set a false ``IRQ_STATUS`` bit, the clock gates take the
+  core reset from the shared reset net, and the correlator's power sum and
+  peak search can take values of the next sample when a stream's samples
+  leave their FIFO four core cycles apart, as after a backlog.
 * The SRAMs have typical timing views only. The block's sign-off applies a
   10% derate on them at every corner in their stead. No port path passes
   through an SRAM, because every SRAM input comes from a register and every
