@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. Each finding below was shown with a
-failing case and the plan was fixed. The last column names the testbench
-run (``+test=NAME`` of ``tb/iqa_tb.sv``) or flow run that covers it; runs
-are recorded in runs/.
+failing case and the plan was fixed. Findings 23 to 28 came later and
+concern the RTL and the testbench. The last column names the testbench run
+(``+test=NAME``, with ``+case=CASE`` for the directed runs) or the flow run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +235,162 @@ are recorded in runs/.
      - ``protocol`` (``m_rec_tready`` low for four symbol periods, eight
        records, the four oldest kept intact and in order, four dropped and
        counted with ``REC_DROP`` set, and the waiting beat unchanged)
+   * - 23
+     - Clock-gate enables and the core reset. Each gate's enable took the
+       core reset from the net that reaches all core flops, while a gate's
+       clock pin sits about 350 ps ahead of its flops. Before repair the
+       enables missed setup by up to 235 ps (run 07) and met only through
+       the buffering that repair added to the reset net.
+     - minor
+     - Each gate registers the core reset in a flop of its own beside it,
+       loaded from the synchronizer's second stage, so the copy is high in
+       exactly the cycles of the core reset. Synthesis keeps the ten copies
+       apart.
+     - ``make check-reset-x`` (every gate's enable known at each rising
+       edge once the reset has settled, ten gates watched, and unknown
+       enables in its negative run with the core reset left high),
+       gate-level simulation from random and all-ones starts, and the
+       enables' timing in run 14
+   * - 24
+     - Core reset after an interrupt event. The core reset cleared the lock,
+       ECC, skip, record-drop and clear toggles, so a toggle left at 1 by
+       an earlier event fell to 0, and the fabric's edge detector set a
+       false ``IRQ_STATUS`` bit.
+     - serious
+     - The toggles hold their values through a core reset alone and are
+       cleared only when all three resets overlap, as at power-up. An event
+       from before the reset keeps its edge.
+     - ``+test=reset_events +case=events``: a core reset after a clear
+       pass, after a sample overflow, after a double-bit error and after
+       lock, skip and record drop, each with ``IRQ_STATUS`` cleared before
+       it. No bit may rise, and each event must set its bit again after
+       the reset.
+   * - 25
+     - Fabric reset on a bus with this slave alone, where ``ahb_hready`` is
+       ``ahb_hreadyout``. The slave took the low ``ahb_hready`` of the
+       reset's last cycle for a stalled access, so every fabric reset ended
+       with one ERROR response.
+     - serious
+     - The data-phase flag of finding 21 (commit e9c35b7). Only a transfer
+       to the slave that is still stalled in its data phase ends with
+       ERROR. An IDLE data phase, or one addressed to another slave, ends
+       with OKAY and no wait state from the first cycle after the reset.
+     - ``+test=fabric_single +case=resets +single_slave``: fabric resets
+       between transfers, with an IDLE transfer held through the reset,
+       with a write waiting, during a core read (ERROR, then OKAY for the
+       next transfer) and three back to back. The bus monitor fails on any
+       wait state or ERROR in an IDLE data phase, and ``IRQ_STATUS`` must
+       stay 0.
+   * - 26
+     - Sample spacing. The correlator, CORDIC and delay line assume each
+       stream's samples at least four core cycles apart and producers that
+       hold their values, and nothing checked this. Checked at the five
+       cycles that the correlator's comment claimed, the ``power_min`` run
+       failed. Its delay line pops four cycles apart, and at that spacing
+       the power sum took the next sample's clear and leave controls and
+       the loop read the next sample's magnitude and index.
+     - serious
+     - The power sum takes its controls with the product sums' update, and
+       the magnitude and index are registered in the cycle before
+       ``test_valid``, so the correlator keeps up with samples four cycles
+       apart. Simulation assertions at the inputs of the three units check
+       the spacing and the held values.
+     - the assertions, in every RTL bench run, and
+       ``+test=backlog +case=resets`` (backlogs of 32 beats behind a
+       stopped core clock and a core reset released into full FIFOs,
+       records and accumulators checked against the model)
+   * - 27
+     - Detection on real data. Every case's symbols were redrawn until the
+       correlation peak fell exactly on the symbol's last sample and each
+       long prefix counted long, so no run showed detection as a carrier
+       gives it, and the plan named no channel or SNR.
+     - serious
+     - The plan gives the detection conditions (20 dB SNR or better, one
+       path or a second path 6 dB down and 24 samples late, timing within
+       16 samples, the right prefix length on every symbol), and directed
+       cases are drawn once, with no redraw. These runs show that the
+       prefix decision by run length (``LONG_MIN``) does not meet the
+       conditions. That is not fixed.
+     - ``+test=detect +case=detect_offset_a`` and
+       ``+test=detect +case=detect_offset_b`` (four stimulus starts,
+       30 dB, one path), ``+test=detect +case=detect_two_path`` (20 dB,
+       echo), ``+test=detect +case=detect_snr`` (20 dB, one path) and
+       ``+test=detect +case=detect_slots`` (20 dB, whole slots). Only
+       ``detect_snr`` passes (below).
+   * - 28
+     - Surviving mutants 15 and 20. Mutant 15 holds bit 34 of the RB power
+       at 1 where the accumulator's adder forms its carries, which changes
+       a sum only once the stored word has passed 2^34. Mutant 20 holds the
+       sign bit of the rounded sine at 1 in the twiddle init's test against
+       32,767, which only switches off the sine's upper clamp.
+     - minor
+     - For mutant 15, a case whose accumulated power passes 2^34. Mutant
+       20 is left as it is. The twiddle init has no input and fills the
+       same 512 entries after every core reset, and the largest sine among
+       them is 23,135 (t = 511), so the clamp never acts and no test can
+       tell the mutant from the design.
+     - ``+test=rb_full +case=rb_full`` for mutant 15 (a full-scale tone in
+       RB 147 takes its sum past 2^34 after about 13 transforms and adds
+       to it twice more). Nothing reaches mutant 20.
 
-The bench runs named above, including the directed tests for findings 18
-to 22, pass on the RTL of commit 5526968 (17 of 17 bench items, run 08).
-The loop latency is measured by ``make check-loop-latency`` (17 cycles for
-stream 0 and 18 for stream 1, both last samples leaving in the same cycle),
-and ``make check-reset-x`` runs the four-state reset simulation of finding
-12 on the RTL; both pass, and each has a negative target that fails as it
-should. Gate-level simulation (finding 12) passed in run 08: all 12 bench
-runs from three random starts and from all ones, on the synthesized and on
-the final netlist. Findings 15, 16 and 17 point to run 08's records. Run 09, the ECO stage on
-run 08's database, routed again with no router marker and gave the same
-static drop (1.86% on VDD, 2.34% on VSS, at 134.9 mW); the gate-level
-simulation passed there too. In run 12, a clean build of commit 7b87bde
-with the synthesis of commit 6c78e26, gate-level simulation passed 24 of
-24 items and the four-state reset simulation passed again. Its static drop read 1.86% on VDD and 2.34% on
-VSS, as in run 09.
+The function sign-off of commit d4edb67 (``signoff run signoff/iqa.toml
+--only lock,design,bench,coverage,mutants``) ran every bench run named
+above on the RTL of that commit. Lock, design and bench pass. The bench
+check passes 17 of 17 items, the twelve runs of the main bench among them,
+in 48 s of simulation against the 40 s aimed at (transform_cycles 21,697,
+butterfly_cycles 17,534). Coverage and mutants also run the two extra
+benches. The sample-FIFO overflow bench passes, and five of the nine
+directed runs pass: ``+test=reset_events +case=events``,
+``+test=fabric_single +case=resets +single_slave``, ``+test=backlog
++case=resets``, ``+test=detect +case=detect_snr`` and ``+test=rb_full
++case=rb_full`` (RB 147 at 1.16 x 2^34 after 15 transforms). Four detection
+runs fail, so both checks stop with an error at the first of them. Coverage
+is not judged and no mutant is tried. In each failing run a stream has one
+locked record with the wrong prefix length and its END is about 64 samples
+off, against the limit of 16. Records and accumulators equal the model's in
+every one of them, so the RTL follows the plan, and the prefix decision by
+run length misses the detection conditions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Run
+     - SNR
+     - Failure
+   * - ``+test=detect +case=detect_offset_a``
+     - 30 dB
+     - stream 0: a 288-sample prefix counted 190 at ``LONG_MIN`` 190 and
+       reported long, END 64 samples off (1 of 4 locked records)
+   * - ``+test=detect +case=detect_offset_b``
+     - 30 dB
+     - stream 0: a 352-sample prefix counted 189 and reported short,
+       64 samples off. Stream 1: a 288-sample prefix counted 197 and
+       reported long, 63 samples off (1 of 4 locked records each)
+   * - ``+test=detect +case=detect_two_path``
+     - 20 dB
+     - stream 1: a 288-sample prefix counted 208 with the echo 24 samples
+       late and reported long, 68 samples off (1 of 4 locked records)
+   * - ``+test=detect +case=detect_slots``
+     - 20 dB
+     - stream 0: a 288-sample prefix counted 193 and reported long,
+       63 samples off (1 of 15 locked records). Every slot's long prefix
+       was found on both streams.
+
+The mutated RTL that the mutants check built in that run was simulated
+again on ``+test=rb_full +case=rb_full`` with mutant 15 switched on. It
+fails on RB 147 of stream 0 (power 88,569,340,659 against 19,849,863,923),
+so ``rb_full`` catches the mutant. On the same commit ``make
+check-loop-latency`` gives 17 cycles for stream 0 and 18 for stream 1 with
+both last samples leaving in the same cycle, and ``make check-reset-x``
+passes with ten gates watched and no unknown enable. The negative targets
+of both checks fail as they should.
+
+Gate-level simulation has not run on the RTL of these changes. It passed
+in run 08 (all 12 bench runs from three random starts and from all ones,
+on the synthesized and on the final netlist), in run 09, the ECO stage on
+run 08's database, and in run 12 (24 of 24 items), a clean build of commit
+7b87bde with the synthesis of commit 6c78e26. Findings 15, 16 and 17 point
+to run 08's records. Run 09 routed again with no router marker and gave
+the same static drop (1.86% on VDD, 2.34% on VSS, at 134.9 mW), and run
+12 read 1.86% and 2.34% again.
