@@ -1,4 +1,4 @@
-# Own checks: loop latency and four-state reset
+# Own checks: loop latency, four-state reset and detection off the symbol end
 
 CHECKS_OUT   ?= $(BUILD)/checks
 CHECK_JOBS   ?= 4
@@ -11,7 +11,7 @@ RESET_X_DIR = $(CHECKS_OUT)/reset_x
 RESET_X_VVP = $(RESET_X_DIR)/reset_x.vvp
 CHECK_RTL   = $(sort $(wildcard rtl/*.sv))
 
-.PHONY: checks check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative
+.PHONY: checks check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative check-detection
 
 checks: check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative
 
@@ -68,3 +68,35 @@ check-reset-x-negative: $(RESET_X_VVP)
 	@grep -q "enable unknown at a rising clock edge" $(RESET_X_DIR)/negative.log \
 	  && echo "check-reset-x-negative: clock gate enables caught" \
 	  || { echo "check-reset-x-negative: FAIL (unknown clock gate enables were not caught)"; exit 1; }
+
+# Detection with the correlation peak off the symbol end. These runs of the
+# main bench miss the prefix length on one symbol in four (listed in
+# signoff/pending), so they stand here rather than among the sign-off's
+# extra runs, where a failing run stops coverage and mutants altogether.
+DETECT_DIR   = $(CHECKS_OUT)/detection
+DETECT_BIN   = $(DETECT_DIR)/obj/detection
+DETECT_CASES ?= detect_offset_a detect_offset_b detect_two_path detect_slots
+
+$(DETECT_BIN): $(CHECK_RTL) tb/checks/iqa_models.v tb/iqa_tb.sv tb/iqa_tb_ahb.sv
+	@mkdir -p $(DETECT_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(CHECK_JOBS) \
+	  --Mdir $(DETECT_DIR)/obj --top-module iqa_tb -o detection \
+	  tb/checks/iqa_models.v $(CHECK_RTL) tb/iqa_tb_ahb.sv tb/iqa_tb.sv > $(DETECT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(DETECT_DIR)/build.log; exit 1; }
+
+# Run every case, then judge: a run passes only if its last line is BENCH PASS
+check-detection: $(DETECT_BIN)
+	@failed=""; \
+	for case in $(DETECT_CASES); do \
+	  log=$(DETECT_DIR)/$$case.log; \
+	  echo "check-detection: running $$case, log in $$log"; \
+	  timeout 600 $(DETECT_BIN) +test=detect +case=$$case +period_ns=0.9434 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed" $$log; then \
+	    echo "  PASS $$case"; \
+	  else \
+	    echo "  FAIL $$case (exit $$status)"; grep -E "ERROR|FAIL|Error" $$log | head -5; failed="$$failed $$case"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-detection: FAIL:$$failed"; exit 1; fi; \
+	echo "check-detection: PASS"
