@@ -385,9 +385,9 @@ sign-off of commit 966c7a2 then judged coverage and mutants on the
 remaining runs. Coverage passes (lines 98.6% and branches 96.6% by the
 main bench alone). Mutants pass with 86.7% of the 30 drawn mutants and
 75.0% of the 20 control mutants caught by the main bench alone, against
-bars of 26 and 14. Mutant 15 is caught. The survivors are 6, 20 and 28 of
-the first draw and 90, 96, 100, 101 and 104 of the control draw, as in
-run 12 without 15.
+bars of 26 and 14. With the extra benches, 27 of 30 and 15 of 20 are
+caught, mutant 15 among them (by ``rb_full``). The survivors are 6, 20 and
+28 of the first draw and 90, 96, 100, 101 and 104 of the control draw.
 
 The mutated RTL that the mutants check built in that run was simulated
 again on ``+test=rb_full +case=rb_full`` with mutant 15 switched on. It
