@@ -15,12 +15,6 @@ global_connect
 source $::env(IQA_ROOT)/flow/scan_reorder.tcl
 iqa_reorder_scan_chains
 
-# Delay the gated branches of clk_core to its register tree. This comes before
-# the constraints are read again, so that the port budgets take the balanced
-# tree's mean arrival.
-source $::env(IQA_ROOT)/flow/clock_balance.tcl
-iqa_balance_gated_clocks clk_core BUFx24_ASAP7_75t_L
-
 # Read the constraints again so that port budgets take the built tree's mean arrival.
 # The flow has dropped SDC_FILE by now, so the path comes in IQA_SDC.
 set ::clock_tree_built 1
