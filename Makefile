@@ -258,7 +258,7 @@ clean-flow:
 # Continuous integration: make ci
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 SIGNOFF = signoff run signoff/iqa.toml -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-function ci-flow

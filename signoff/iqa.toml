@@ -77,6 +77,16 @@ plusargs = [
   "+test=rb_full +case=rb_full",
 ]
 
+# Hand-off views committed under views/ must equal the ones that make views
+# builds from the judged database
+[[rebuilt]]
+committed = "views/iqa.lef"
+built = "$work/views/iqa.lef"
+
+[[rebuilt]]
+committed = "views/iqa_*.lib"
+built = "$work/views/iqa_*.lib"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

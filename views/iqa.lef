@@ -1,4 +1,4 @@
-# iqa abstract, written by flow/views_layout.tcl and flow/views_lef.py from run 12, eco/6_final.odb
+# iqa abstract, written by flow/views_layout.tcl and flow/views_lef.py from eco/6_final.odb
 # Obstructions cover the L only. The notch (234.954 153.36 to 391.608 279.72) holds no obstruction, pin or supply shape.
 # The kit's technology LEF has no OVERLAP layer. With one, the outline of the L is
 #   OBS LAYER OVERLAP ; POLYGON 0 0 391.608 0 391.608 153.36 234.954 153.36 234.954 279.72 0 279.72 ; END
