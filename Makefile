@@ -141,7 +141,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Liberty model for each corner, each written in an OpenROAD session of its own
 # so that no corner's delays leak into another, the netlist with supplies, the
 # parasitics and the constraints of each mode (flow/views_*). VIEWS_RUN names
-# the run in the headers of the abstract and the models.
+# the run in the headers of the abstract and the models; leave it empty for the
+# committed views, which sign-off compares with the ones rebuilt by make signoff.
 VIEWS          = $(WORK)/views
 VIEWS_RUN     ?=
 VIEW_CORNERS   = ss tt ff

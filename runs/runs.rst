@@ -139,6 +139,16 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers; deck passes on 224 of 1,120 windows
      - 18,246 (137,260 cells)
      - r12_clean_build.rst
+   * - 13
+     - 2e8a055
+     - run 12's databases timed again in the flow's view and set beside sign-off's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r13_correlation.rst
 
 ``runs/signoff.csv`` holds the main figures of run 12's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
