@@ -332,6 +332,59 @@ that covers it.
      - ``+test=rb_full +case=rb_full`` for mutant 15 (a full-scale tone in
        RB 147 takes its sum past 2^34 after about 13 transforms and adds
        to it twice more). Nothing reaches mutant 20.
+   * - 29
+     - Setup at SS on the routed database. Run 12 missed by 9.4 ps after
+       its ECO, behind a select signal that placement buffered to 174 loads
+       and in the correlator's second adder row, while the flow, repairing
+       to no margin on its own wire estimate, read 17 ps better than
+       extraction.
+     - serious
+     - Select copies in the RTL (FFT, correlator, CORDIC), Booth rows in
+       the correlator, the fast corner's wire RC fitted to extraction
+       (run 13) and a setup repair margin of 10 ps in the flow.
+     - run 14: +10.1 ps at global route, +24.0 ps extracted before the
+       ECO, +25.1 ps in sign-off at SS
+   * - 30
+     - Hold at FF below the SRAMs' clock buffers. The ECO added a buffer to
+       each SRAM's clock after routing and timed its wires without
+       parasitics, so its hold view read 39 ps better than sign-off's, and
+       scan hops across clock leaves made most of the tree stage's 10,966
+       hold buffers.
+     - serious
+     - The SRAMs' clock buffers are built in the clock tree stage, so that
+       routing and extraction see the whole tree and the ECO changes no
+       clock net, and the scan chains are restitched leaf by leaf after
+       the tree.
+     - run 14: 4,801 hold buffers at the tree stage, 105 in the ECO,
+       +2.1 ps in sign-off at FF
+   * - 31
+     - RTL comparison on the final netlist. Run 12's final netlist failed
+       the comparison (629 registers) while its synthesized netlist passed.
+       Run on run 12's database alone, the comparison passes; in the full
+       run its first reading of the RTL ran out of time on a full machine.
+     - serious
+     - Sign-off's tools get eight times their usual time (patience 8).
+     - run 14: the comparison had not ended when the run was recorded, so
+       the row in ``signoff/pending`` stays
+   * - 32
+     - Run time. Run 12 took 5 hours 36 minutes, 107 minutes of it in three
+       tries of the ECO's routing.
+     - minor
+     - Routing of the ECO in the router's incremental mode, and a base
+       flow that meets setup, so that the ECO is small (106 cells in run
+       14, against 536).
+     - run 14: the make reached sign-off after 4 hours 7 minutes, and the
+       whole run took over 5 hours 40 minutes; not met
+   * - 33
+     - Clock tree figures. Insertion and skew were read from the estimate
+       with the platform's mean resistance, against a bar of 75% of the
+       period.
+     - minor
+     - Targets from the timing budget in the plan (65 ps of skew on the
+       worst setup paths, 650 ps of insertion, 32 ps of port-register
+       spread on clk_core), held by ``make check-clocks`` on the extracted
+       routed database, one corner a session.
+     - run 14: insertion and port spread met, skew 96.5 ps at SS before the ECO; not met
 
 The function sign-off of commit d4edb67 (``signoff run signoff/iqa.toml
 --only lock,design,bench,coverage,mutants``) ran every bench run named

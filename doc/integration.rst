@@ -10,7 +10,7 @@ stream and is configured and read over AHB-Lite. What it computes is in the
 Damodar-IQA plan, and its ports, registers and record format are in the
 Damodar-IQA interface specification.
 
-The views described here were built from run 12, which is **not signed
+The views described here were built from run 14, which is **not signed
 off** (see Known limits). They will be built again from the run that
 closure signs off.
 
@@ -68,7 +68,7 @@ interrupt, the fabric clock and reset and the scan ports are on the west
 edge.
 
 .. pin table from flow/views_doc.py
-.. Written by make views-doc from the abstract of run 12.
+.. Written by make views-doc from the abstract of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ pin with the flow's extraction and no driver on the clock pin, is the
 following (ps).
 
 .. arrival table from flow/views_doc.py
-.. Written by make views-doc from the flat timing of run 12 (check-views-timing).
+.. Written by make views-doc from the flat timing of run 14 (check-views-timing).
 
 .. list-table::
    :header-rows: 1
@@ -384,17 +384,17 @@ following (ps).
      - TT
      - FF
    * - ``clk_core``
-     - 323.6
-     - 258.7
-     - 221.2
+     - 324.4
+     - 259.6
+     - 222.3
    * - ``clk_fabric``
-     - 107.7
-     - 86.5
-     - 74.7
+     - 110.0
+     - 88.0
+     - 75.4
    * - ``clk_sample``
-     - 160.8
-     - 136.5
-     - 122.7
+     - 158.5
+     - 134.5
+     - 120.9
 
 .. end of arrival table
 
@@ -448,10 +448,10 @@ without lockup latches. You shift at 100 MHz on all three clock ports with
 
    * - Chains
      - Clock
-     - Flops per chain (run 12)
+     - Flops per chain (run 14)
    * - ``scan_in[0]`` to ``scan_in[16]``
      - ``clk_core``
-     - 749 in chain 0, 750 in the others
+     - 766 in chain 16, 765 in the others
    * - ``scan_in[17]``
      - ``clk_fabric``
      - 430
@@ -548,8 +548,8 @@ from the views.
        on the box-shaped stock abstract must fail
    * - ``check-views-gds``
      - no shape of the layout inside the notch, the die outline aside; it
-       fails on run 12 for the box on layer 26/0 and passes on a copy
-       without that layer
+       fails on run 14 for the box on layer 26/0, and passed on a copy of
+       run 12's layout without that layer
    * - ``check-views-timing``
      - every arc of each model within 0.5 ps or 0.1% of the flat block's
        timing at its ports in the same corner (clock-to-output without an
@@ -571,16 +571,10 @@ or obstruct M8 and above there yourself.
 Known limits
 ------------
 
-* Run 12 is not signed off. Setup misses by 9.4 ps at SS on four endpoints
-  inside the core and hold by up to 9.9 ps at FF on six SRAM inputs, and
-  the RTL comparison fails on the final netlist. None of the missing paths
-  starts or ends at a port.
-* Run 12 was built from the RTL of commit 7b87bde, which predates several
-  changes that this guide describes. In its netlist and layout a core
-  reset alone can set a false ``IRQ_STATUS`` bit, the clock gates take the
-  core reset from the shared reset net, and the correlator's power sum and
-  peak search can take values of the next sample when a stream's samples
-  leave their FIFO four core cycles apart, as after a backlog.
+* Run 14 is not signed off. Its setup and hold pass in both modes at
+  every corner, but clk_core's clock tree misses the plan's skew target,
+  four detection runs miss the prefix length on one symbol, and the GDS
+  still holds the notch's placement blockage on layer 26/0.
 * The SRAMs have typical timing views only. The block's sign-off applies a
   10% derate on them at every corner in their stead. No port path passes
   through an SRAM, because every SRAM input comes from a register and every
@@ -601,7 +595,7 @@ Known limits
   that the mean clock arrival picked there. Sign-off resolves them afresh
   at each corner.
 * The GDS holds the placement blockage over the notch on layer 26/0 (see
-  Outline and notch), so ``check-views-gds`` fails on run 12.
+  Outline and notch), so ``check-views-gds`` fails on run 14.
 * In the OpenROAD sessions that read the flow's SPEF, ``set_load`` on an
   output port did not move its arrival (0, 10 and 30 fF on
   ``ahb_hrdata[0]`` at SS all gave 334.9 ps). The models add your load

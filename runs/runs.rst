@@ -149,6 +149,16 @@ Area is standard-cell area without the SRAMs.
      - n/a
      - n/a
      - r13_correlation.rst
+   * - 14
+     - d4edb67
+     - clean checkout through one ``make signoff``: every stage, ECO, GDS, views and sign-off run
+     - +25.1 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - n/a (125,676 cells synthesized)
+     - r14_clean_build.rst
 
 ``runs/signoff.csv`` holds the main figures of run 12's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
