@@ -11,7 +11,7 @@ restitched leaf by leaf after the tree, a setup repair margin of 10 ps and
 the fitted fast-corner wire RC of run 13. The make started at 13:02.
 
 The sign-off run had not reached its verdict when this record was
-written (18:55), 1 hour 46 minutes after it started. Every group that had
+written (18:50), 1 hour 41 minutes after it started. Every group that had
 ended passed, except coverage, which stopped at a detection run that
 later commits take out of sign-off's benches, and slack, whose only
 failing item is a pending row with nothing left to cover. Setup and hold
@@ -168,7 +168,7 @@ Sign-off
 
 ``signoff run signoff/iqa.toml -j 8`` started at 17:09 on
 ``eco/6_final.odb`` and ``eco/6_final.gds``. By group, as far as it had
-come at 18:45:
+come at 18:50:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ come at 18:45:
      - pass: 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV), read
        from the check's voltage files
    * - rtl, drc, mutants, goals, record, levels, faults
-     - not ended at 18:55; the DRC deck had finished 150 of its 224
+     - not ended at 18:50; the DRC deck had finished 150 of its 224
        windows, and the RTL comparison had gone on from its first reading
        of the RTL to an optimised one
 

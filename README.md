@@ -28,9 +28,9 @@ ECO stage (`make eco`: slew and hold repair on data paths with the
 extracted parasitics, and routing of what changed), GDS, the hand-off
 views, `signoff run signoff/iqa.toml` and the project's own checks.
 The make reached the sign-off run after 4 hours 7 minutes (13:02 to
-17:09). The sign-off run took more than 1 hour 35 minutes on 8 threads
+17:09). The sign-off run took more than 1 hour 40 minutes on 8 threads
 after that, so one `make signoff` takes well over the 4 hours 30 minutes
-aimed at. When this status was written, at 18:55, the sign-off run had
+aimed at. When this status was written, at 18:50, the sign-off run had
 not ended: rtl, drc, mutants, goals, record, levels and faults were still
 running, and the own checks that `flow/signoff.sh` runs after it had not
 started. `make check-clocks` and the views' checks were run by hand on
@@ -141,7 +141,7 @@ rebuilds it from the committed files.
   with one path (`+test=detect +case=detect_snr`) passes.
 - One `make signoff` takes longer than 4 hours 30 minutes (run 14: the
   make reached sign-off after 4 hours 7 minutes, and its sign-off run
-  had not ended 1 hour 45 minutes later, with the DRC deck on 150 of 224
+  had not ended 1 hour 40 minutes later, with the DRC deck on 150 of 224
   windows). The ECO's router stopped once on a pin that had lost its
   access point (DRT-1231, `u_fifo_0.memory[11][5]` SI), and the second try
   took another 35 minutes for 106 changed cells. The base flow leaves
