@@ -99,6 +99,13 @@ def cut_lyt(text, path):
         return "<layer-map>layer_map(%s)</layer-map>" % ";".join(kept)
 
     text = re.sub(r"<layer-map>layer_map\((.*?)\)</layer-map>", edit_map, text)
+    # A placement blockage in the DEF (the notch's) is no mask shape: keep it
+    # out of the merged GDS, where it came out on a layer of no mask (26/0)
+    text, count = re.subn(r"<produce-placement-blockages>true</produce-placement-blockages>",
+                          "<produce-placement-blockages>false</produce-placement-blockages>", text)
+    if count != 1:
+        sys.exit(f"stack: {path}: no placement-blockage switch to turn off")
+    report(path, "setting", ["produce-placement-blockages true"])
     out = []
     for line in text.splitlines(keepends=True):
         if re.search(r"<(connection|symbols)>", line) and names_removed(line):
