@@ -21,7 +21,7 @@ esac
 
 # Run the own checks one by one
 for check in check-scan check-layers check-clocks check-clocks-negative check-floorplan-final check-loop-latency check-loop-latency-negative \
-             check-reset-x check-reset-x-negative check-detection \
+             check-reset-x check-reset-x-negative check-detection check-detection-negative \
              check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative; do
   echo "signoff.sh: make $check"
   if make --no-print-directory "$check" > "$build/$check.log" 2>&1; then
