@@ -365,7 +365,7 @@ that covers it.
      - serious
      - Sign-off's tools get eight times their usual time (patience 8).
      - run 14: the comparison had not ended when the run was recorded, so
-       the row in ``signoff/pending`` stays
+       the row in the open items (now ``tb/pending``) stays
    * - 32
      - Run time. Run 12 took 5 hours 36 minutes, 107 minutes of it in three
        tries of the ECO's routing.
@@ -432,8 +432,10 @@ detection conditions.
 
 Commit 966c7a2 moves these four runs to ``make check-detection``, which
 builds the main bench with the project's own SRAM models and fails on each
-of them with the figures above. They stand in ``signoff/pending`` under
-that check's name until the prefix decision is improved. The function
+of them with the figures above. Each stands in ``tb/pending`` under its
+run's name, with its figure, until the prefix decision is improved;
+``check-detection`` passes while every failing run is listed there and
+fails on an unlisted failure or a listed run that passes. The function
 sign-off of commit 966c7a2 then judged coverage and mutants on the
 remaining runs. Coverage passes (lines 98.6% and branches 96.6% by the
 main bench alone). Mutants pass with 86.7% of the 30 drawn mutants and

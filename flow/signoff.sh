@@ -1,11 +1,11 @@
 #!/bin/bash
 # Full sign-off run and the project's own checks
 
-# Run every check, then judge: a failure counts unless signoff/pending lists its key
+# Run every check, then judge: a failure counts unless tb/pending lists its key
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 cores=${SIGNOFF_CORES:-12}
-pending=signoff/pending
+pending=tb/pending
 failed=()
 
 # Run the sign-off command on every group, mode and corner

@@ -65,7 +65,7 @@ files = ["tb/fifo/iqa_fifo_tb.sv", "tb/iqa_tb_ahb.sv"]
 # resets on a bus with this slave alone, sample backlogs, detection at the
 # specified SNR and an RB sum past 2^34. The detection runs with the peak off
 # the symbol end miss and would stop coverage and mutants, so make
-# check-detection runs them, under their row in signoff/pending.
+# check-detection runs them, each a listed miss in tb/pending.
 [[extra_bench]]
 top = "iqa_tb"
 files = ["tb/iqa_tb.sv", "tb/iqa_tb_ahb.sv"]

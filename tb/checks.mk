@@ -71,7 +71,7 @@ check-reset-x-negative: $(RESET_X_VVP)
 
 # Detection with the correlation peak off the symbol end. These runs of the
 # main bench miss the prefix length on one symbol in four (listed in
-# signoff/pending), so they stand here rather than among the sign-off's
+# tb/pending), so they stand here rather than among the sign-off's
 # extra runs, where a failing run stops coverage and mutants altogether.
 DETECT_DIR   = $(CHECKS_OUT)/detection
 DETECT_BIN   = $(DETECT_DIR)/obj/detection

@@ -40,12 +40,13 @@ Closed in run 14:
 
 - Setup and hold in both modes at every corner: clk_core's setup +25.1 ps
   at SS and hold +2.1 ps at FF (run 12: -9.4 and -9.9 ps). The row of
-  `signoff/pending` for slack was removed.
+  the open items for slack was removed.
 - Equivalence, crossings, LVS, grid, bench (17 of 17), electrical,
   parasitics, corners, exceptions, constraints, clocks, SDC, gate-level
   simulation (24 of 24), macros, power and routing pass.
 
-Open, and listed in `signoff/pending`:
+Open, and listed in `tb/pending`, the one list of open items that the
+`signoff` command and `flow/signoff.sh` read:
 
 - check-clocks: clk_core's skew on its worst setup paths, 96.5 ps at SS
   against the plan's 65 ps (Known weaknesses).

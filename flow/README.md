@@ -120,7 +120,7 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 
 ## Own sign-off checks
 
-`make signoff` runs these after the `signoff` command. A failure counts unless `signoff/pending` lists its target name.
+`make signoff` runs these after the `signoff` command. A failure counts unless `tb/pending`, the project's one list of open items (the `signoff` command reads it too), lists its target name.
 
 | Target | What it holds the layout to |
 |---|---|
