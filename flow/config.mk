@@ -69,6 +69,15 @@ export IQA_SCAN_MAX_LENGTH   = 800
 
 # Clock tree
 export PRE_CTS_TCL = $(IQA_ROOT)/flow/pre_cts.tcl
+# The stock arguments, with the tree's branch points placed where the H-tree
+# puts them rather than moved off the SRAM columns: moved, they drove their
+# leaves across the columns (run 14: 133 ps from clkbuf_6_23_0 to its leaves'
+# outputs). On run 14's placed database this took clk_core's late insertion
+# from 378.7-498.6 to 378.1-476.0 ps, the setup paths over the skew target from
+# 574 to 216 of 2,000, and setup before repair from -61.3 to -29.7 ps
+# (placement estimate at SS before repair, recorded in runs/r15_clean_build.rst);
+# the legalizer moved the buffers that landed on an SRAM by at most 21.3 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 # The clock buffer that each SRAM's clock pin gets of its own
 export IQA_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
