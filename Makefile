@@ -237,7 +237,11 @@ views-doc: $(VIEWS)/iqa.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat
 # Full sign-off: every signoff group in both modes and all corners, then the
 # project's own checks (flow/signoff.sh lists them)
 .PHONY: signoff check-floorplan-final
-signoff: eco views
+# The views are built three at a time: each corner's model is an OpenROAD
+# session of its own, and one after another they took 24 minutes in run 14
+VIEWS_JOBS ?= 3
+signoff: eco
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views
 	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' BUILD=$(BUILD) bash flow/signoff.sh
 
 check-floorplan-final: $(FINAL)/6_final.odb
