@@ -770,14 +770,16 @@ clocks and the clock uncertainty set to zero so that the skew is the
 tree's alone. ``make check-clocks-negative`` runs the SS session with an
 insertion target of 50 ps and must fail on every clock.
 
-Run 12's routed database after its ECO (``eco/6_final.odb`` with
-``eco/6_final.spef``) meets every target but the skew of clk_core, which
-reaches 104.1 ps at SS and 89.6 ps at FF on a setup path into
-``u_dline_1.load_word[2][2]``. That path starts behind
-``clkbuf_leaf_220_clk_core_regs``, a leaf buffer of 108.1 ps at SS where
-the other buffers of both clock paths take 26 to 43 ps, and has 119.7 ps of
-slack. The median over the 2,000 worst setup paths is 26.5 ps at SS. In
-ps:
+Run 15's routed database before its ECO (``base/6_final.odb`` with
+``base/6_final.spef``; the ECO changes no clock net) meets every target but
+the skew of clk_core, which reaches 102.7 ps at SS and 81.9 ps at FF on a
+setup path into ``u_fft.x_re[16]``, the earliest sink of the tree, behind
+the FFT's clock gate. The median over the 2,000 worst setup paths is 25.2 ps
+at SS. The tree is built with ``-no_obstruction_aware`` (``flow/config.mk``),
+which took the spread of clk_core's arrivals from 95.2 ps (run 14) to
+69.8 ps and its insertion from 440.8 to 408.9 ps, but not the worst skew
+(96.5 ps in run 14), because the FFT's gated branch is now the early end.
+In ps:
 
 .. list-table::
    :header-rows: 1
@@ -789,46 +791,46 @@ ps:
      - Between any two sinks
      - Port register from the mean
    * - clk_core, SS
-     - 12,764
-     - 345.8 to 434.7
-     - 104.1
-     - 88.9
-     - 4.0
+     - 13,021
+     - 339.1 to 408.9
+     - 102.7
+     - 69.8
+     - 2.4
    * - clk_core, FF
-     - 12,764
-     - 217.7 to 308.5
-     - 89.6
-     - 90.8
-     - 4.0
+     - 13,021
+     - 218.3 to 276.6
+     - 81.9
+     - 58.3
+     - 2.4
    * - clk_sample, SS
      - 1,078
-     - 176.1 to 230.7
-     - 44.5
-     - 54.6
-     - 27.6
+     - 172.9 to 195.3
+     - 24.3
+     - 22.5
+     - 12.1
    * - clk_sample, FF
      - 1,078
-     - 117.2 to 170.7
-     - 38.8
-     - 53.5
-     - 27.2
+     - 113.7 to 137.8
+     - 19.6
+     - 24.1
+     - 12.6
    * - clk_fabric, SS
      - 430
-     - 123.9 to 147.9
-     - 28.6
-     - 24.0
-     - 12.0
+     - 133.0 to 147.2
+     - 20.2
+     - 14.3
+     - 7.6
    * - clk_fabric, FF
      - 430
-     - 77.2 to 101.5
-     - 25.8
-     - 24.3
-     - 13.0
+     - 82.9 to 95.7
+     - 13.8
+     - 12.8
+     - 6.5
 
-The clk_core picture (``runs/img/r12_clk_core_latency.png``, from
-``flow/draw_clock_latency.py``) shows the latest sinks in the delay line
-buffers of ``u_dline_1`` between the north-west SRAM pairs, about 60 ps
-behind the median.
+The clk_core picture (``runs/img/r15_clk_core_latency.png``, from
+``flow/draw_clock_latency.py``) shows the latest sinks at the working
+memory's SRAM clock pins and at the top of the delay lines' channels, and
+the earliest in the FFT's datapath behind its clock gate.
 
 Floorplan
 ---------
