@@ -159,10 +159,21 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - n/a (125,676 cells synthesized)
      - r14_clean_build.rst
+   * - 15
+     - f836314, 6991984
+     - probes of run 14's databases (the RTL comparison stage by stage, clock tree builds), then run 14's placement through the tree built without obstruction awareness, ECO, views and sign-off with ``--record`` at b096fe6
+     - +26.3 (sign-off, SS)
+     - 0
+     - -7.2 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,879
+     - r15_clean_build.rst
 
-``runs/signoff.csv`` holds the main figures of run 12's sign-off run, as
-``signoff run signoff/iqa.toml --record`` wrote them; sign-off's record
-check holds later runs to them.
+``runs/signoff.csv`` holds the main figures of run 15's sign-off run, as
+``signoff run signoff/iqa.toml --record`` wrote them (that run's verdict
+was SIGNOFF FAIL, on hold at FF); sign-off's record check holds later runs
+to them.
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced
