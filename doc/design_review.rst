@@ -356,16 +356,27 @@ that covers it.
        clock net, and the scan chains are restitched leaf by leaf after
        the tree.
      - run 14: 4,801 hold buffers at the tree stage, 105 in the ECO,
-       +2.1 ps in sign-off at FF
+       +2.1 ps in sign-off at FF. Run 15 (tree built without obstruction
+       awareness): 6,933 at the tree stage, 34 in the ECO, and -7.2 ps in
+       sign-off at FF on four write-data inputs of ``u_dline_1.u_bank_0``,
+       whose clock was joined to the leaf of its nearest flop, on another
+       branch than its write-data registers (ECO view +4.0 ps); not met.
+       Joining each SRAM to the leaf of its own registers instead, tried
+       on run 15's placed database, made the hold miss before repair worse
+       (-170 ps against -102 ps) and was not kept
    * - 31
      - RTL comparison on the final netlist. Run 12's final netlist failed
        the comparison (629 registers) while its synthesized netlist passed.
        Run on run 12's database alone, the comparison passes; in the full
        run its first reading of the RTL ran out of time on a full machine.
      - serious
-     - Sign-off's tools get eight times their usual time (patience 8).
-     - run 14: the comparison had not ended when the run was recorded, so
-       the row in the open items (now ``tb/pending``) stays
+     - Sign-off's tools get eight times their usual time (patience 8;
+       32 in run 15 changed nothing).
+     - run 15: every stage's database of run 14 passes the comparison run
+       alone (``--only rtl``), the final one included; inside whole runs
+       at 8, 10 and 12 threads and patience 8 and 32 the check abandons
+       its first reading of the RTL after about 45 minutes and fails on
+       its optimised reading. Listed as a 'tool:' row; not met
    * - 32
      - Run time. Run 12 took 5 hours 36 minutes, 107 minutes of it in three
        tries of the ECO's routing.
@@ -374,7 +385,10 @@ that covers it.
        flow that meets setup, so that the ECO is small (106 cells in run
        14, against 536).
      - run 14: the make reached sign-off after 4 hours 7 minutes, and the
-       whole run took over 5 hours 40 minutes; not met
+       whole run took over 5 hours 40 minutes. Run 15: the views built
+       three at a time in 5.5 minutes (24 in run 14), the ECO's routing
+       took 49 minutes in three tries (DRT-1231 twice, on scan pins 7.5
+       and 22.7 um from the nearest changed cell); not met
    * - 33
      - Clock tree figures. Insertion and skew were read from the estimate
        with the platform's mean resistance, against a bar of 75% of the
@@ -384,7 +398,10 @@ that covers it.
        worst setup paths, 650 ps of insertion, 32 ps of port-register
        spread on clk_core), held by ``make check-clocks`` on the extracted
        routed database, one corner a session.
-     - run 14: insertion and port spread met, skew 96.5 ps at SS before the ECO; not met
+     - run 14: insertion and port spread met, skew 96.5 ps at SS before
+       the ECO. Run 15 (``-no_obstruction_aware``): arrivals spread over
+       69.8 ps instead of 95.2, insertion 408.9 ps, skew 102.7 ps at SS
+       into the FFT's gated branch; not met
 
 The function sign-off of commit d4edb67 (``signoff run signoff/iqa.toml
 --only lock,design,bench,coverage,mutants``) ran every bench run named

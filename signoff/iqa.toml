@@ -1,13 +1,13 @@
 include = "signoff/iqa.limits.toml"
 design = "design.json"
 
-# 140,000 placed cells: give every tool 32 times its usual time. The RTL
+# 140,000 placed cells: give every tool eight times its usual time. The RTL
 # comparison of run 14's final database passes alone in 18 minutes (run 15),
-# but inside the whole run, at 8 and at 10 threads, its first reading of the
-# RTL took 9 to 10 minutes instead of one and it gave that reading up after
-# about 45 minutes of comparison, for an optimised reading that cannot pair
-# the registers (runs 12 and 14 at patience 4 and 8)
-patience = 32
+# but inside the whole run its first reading of the RTL is given up after
+# about 45 minutes for an optimised reading that cannot pair the registers,
+# at patience 4, 8 and 32 alike (runs 12, 14 and 15); see the rtl row in
+# tb/pending
+patience = 8
 
 # The flow folder; another run is judged with -D work=build/NAME
 [vars]

@@ -11,71 +11,75 @@ AHB-Lite port sets the configuration and reads the accumulators. The block
 is implemented flat on ASAP7 at 1.06 GHz with the metal stack cut to M7,
 with 15 SRAM macros (NUM_CMUL = 2) on an L-shaped outline.
 
-![routed layout, run 14](runs/img/r14_routing_small.png)
+![routed layout, run 15](runs/img/r15_routing_small.png)
 
-The picture shows run 14 after its ECO: the six delay-line SRAMs along the
+The picture shows run 15 after its ECO: the six delay-line SRAMs along the
 north-west, the working memory's four banks under the notch (top right,
 empty), the accumulators and one twiddle table on the south edge, and the
 wiring between them.
 
 ## Status
 
-The design is **not signed off**. Run 14 built a clean checkout of commit
-d4edb67 with one `make signoff` into an empty `build/` at the pinned 12
-threads: synthesis, floorplan, placement, clock trees with the SRAMs'
-clock buffers and the scan chains restitched leaf by leaf, routing, the
-ECO stage (`make eco`: slew and hold repair on data paths with the
-extracted parasitics, and routing of what changed), GDS, the hand-off
-views, `signoff run signoff/iqa.toml` and the project's own checks.
-The make reached the sign-off run after 4 hours 7 minutes (13:02 to
-17:09). The sign-off run took more than 1 hour 40 minutes on 8 threads
-after that, so one `make signoff` takes well over the 4 hours 30 minutes
-aimed at. When this status was written, at 18:50, the sign-off run had
-not ended: rtl, drc, mutants, goals, record, levels and faults were still
-running, and the own checks that `flow/signoff.sh` runs after it had not
-started. `make check-clocks` and the views' checks were run by hand on
-the same build.
+The design is **not signed off**. The latest full results come from two
+runs:
 
-Closed in run 14:
-
-- Setup and hold in both modes at every corner: clk_core's setup +25.1 ps
-  at SS and hold +2.1 ps at FF (run 12: -9.4 and -9.9 ps). The row of
-  the open items for slack was removed.
-- Equivalence, crossings, LVS, grid, bench (17 of 17), electrical,
-  parasitics, corners, exceptions, constraints, clocks, SDC, gate-level
-  simulation (24 of 24), macros, power and routing pass.
+- Run 14, a clean `make signoff` of commit d4edb67 at 12 threads, was
+  judged again by a whole `flow/signoff.sh` at commit 6e0d597 (10 threads,
+  90 minutes with the own checks). Every sign-off group passed but two:
+  `rtl` (listed) and `record` (`runs/signoff.csv` still held run 12's
+  figures). Among the own checks only check-clocks and check-views-gds
+  failed, both listed.
+- Run 15 rebuilt the design with the clock trees built without obstruction
+  awareness (commit 6991984) and was signed off at commit b096fe6 with
+  `--record` (`runs/r15_clean_build.rst`; synthesis and placement ran at
+  commit f836314 and are byte for byte those of run 14).
+  Its sign-off reads SIGNOFF FAIL: hold at FF misses by 7.2 ps on four
+  write-data inputs of one delay-line SRAM (both modes), and `rtl` is
+  open as in run 14; the other 27 groups pass, setup is +26.3 ps at SS,
+  +197.0 ps at TT and +264.4 ps at FF. It took about 5 hours 10 minutes
+  on a machine shared with other runs, against the 4 hours 30 minutes
+  aimed at.
 
 Open, and listed in `tb/pending`, the one list of open items that the
 `signoff` command and `flow/signoff.sh` read:
 
-- check-clocks: clk_core's skew on its worst setup paths, 96.5 ps at SS
-  against the plan's 65 ps (Known weaknesses).
-- check-views-gds: the GDS carries the notch's placement blockage on an
-  unmapped layer (26/0).
-- rtl (the row of run 12): run 14's comparison had not ended when this
-  was written, so the row stays.
+- rtl, a 'tool:' row: the RTL comparison passes alone on every stage's
+  database of run 14, the final one included, but inside whole sign-off
+  runs (runs 14 and 15, patience 8 and 32) it gives up its first reading
+  of the RTL after about 45 minutes and fails on its optimised reading.
+  No own check stands in for it yet; sign-off's equivalence (final
+  against synthesized netlist) and gate-level simulation pass in the same
+  runs.
+- slack (run 15): hold -7.2 ps at FF into `u_dline_1.u_bank_0`, whose
+  clock hangs from another branch of the tree than its write-data
+  registers.
+- check-clocks: clk_core's skew on its worst setup paths, 102.8 ps at SS
+  in run 15 (96.5 in run 14) against the plan's 65 ps (Known weaknesses).
 
-Run 14's sign-off configuration still ran the four failing detection runs
-among its extra benches, so its coverage and mutants checks stopped at the
-first of them. Commit 966c7a2 moved those runs to `make check-detection`,
-and the function sign-off of that commit on the same RTL passes coverage
-(lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the main
-bench alone). `runs/signoff.csv` still holds run 12's figures.
+Closed in run 15: the GDS has nothing in the notch (`make check-views-gds`
+passes; the stack script no longer lets the DEF reader write placement
+blockages), and the views are built three at a time.
+
+The detection runs with the correlation peak off the symbol end are listed
+misses in `tb/pending` with their figures (`make check-detection` passes
+while each failing run is listed). Coverage (lines 98.6%, branches 96.6%)
+and mutants (86.7% and 75.0% by the main bench alone) pass in both runs'
+sign-off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, sign-off setup slack +25.1 ps at SS, +177.0 ps at TT, +238.4 ps at FF on clk_core | 14 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.3 ps at SS, +197.0 ps at TT, +264.4 ps at FF (run 14: +25.1 ps at SS) | 15 |
 | Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 14 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +13.9 ps at SS, +10.0 ps at TT, +2.1 ps at FF in both modes | 14 |
-| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.5 ps of their mean; the views meet the budgets in a wrapper at every corner | 14 |
-| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 440.8 ps at SS; skew 96.5 ps at SS and 83.3 ps at FF before the ECO, **not met** | 14 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +10.6 ps at SS, +7.1 ps at TT, **-7.2 ps at FF** in both modes on four inputs of one SRAM (run 14: +2.1 ps at FF, met) | 15 |
+| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.4 ps of their mean; the views meet the budgets in a wrapper at every corner | 15 |
+| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 408.9 ps at SS; skew 102.8 ps at SS and 82.0 ps at FF, **not met** (run 14: 96.5 ps) | 15 |
 | Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 14 |
 | Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 766, none unchained | 14 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate`, each with its own reset flop | 14 |
 | SLVT share | at most 32% of cells | 8.1% of 121,767 cells at global placement (floorplan check) | 14 |
 | Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.85% over the L, 53.19% at legalized global placement | 14 |
 | Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check at global placement) | 14 |
-| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers`); not yet run on run 14's layout | 12 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14 and 15) | 15 |
 | Static IR drop | within 3% per rail | 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV); `signoff` ir passes, figures read from its voltage files | 14 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, d4edb67 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, d4edb67 |
@@ -124,13 +128,21 @@ rebuilds it from the committed files.
 ## Known weaknesses
 
 - clk_core's tree misses the plan's skew target of 65 ps on the worst
-  setup paths (run 14: 96.5 ps at SS and 83.3 ps at FF before the ECO). The register tree and the ten clock
-  gates' trees part at the port, so the 5% derates alone take 35 to 40 ps
-  of a path between them at about 380 ps of insertion, and the register
-  tree's own arrivals spread over about 95 ps. Delaying the early gated
-  branches to the register tree's mean, tried on run 14's placed database,
-  moved the skew only from 108.8 to 106.1 ps in the placement estimate and
-  raised the hold buffers from 4,801 to 6,977, so it was not kept.
+  setup paths (run 15: 102.8 ps at SS and 82.0 ps at FF; run 14: 96.5 and
+  83.3). Run 15 builds the tree without obstruction awareness, which
+  brought the arrivals' spread from 95.2 to 69.3 ps and the insertion from
+  440.8 to 408.9 ps, but the FFT's gated branch is now the early end, and
+  the register tree and the gates' trees part at the port, so the 5%
+  derates alone take about 35 ps of a path between them. One buffer in
+  front of the FFT's gate took the worst skew from 115.5 to 87.3 ps on the
+  tree stage's estimate; it is not in the flow (`runs/r15_clean_build.rst`).
+- Each SRAM's clock joins the leaf of its nearest flop, which can hang on
+  another branch than the SRAM's own registers; in run 15 that left four
+  write-data inputs of `u_dline_1.u_bank_0` 7.2 ps short of hold at FF in
+  sign-off, while the ECO's view read +4.0 ps.
+- The RTL comparison fails inside whole sign-off runs but passes alone on
+  the same database (the 'tool:' row in `tb/pending`); no own check stands
+  in for it yet.
 - Detection with the correlation peak off the symbol end misses the plan's
   detection conditions (`make check-detection`, each failing run a listed
   miss in `tb/pending` with its figure). In four of five runs one symbol's prefix length is
@@ -138,13 +150,13 @@ rebuilds it from the committed files.
   63 to 68 samples off against 16. Records and accumulators equal the
   model's, so the plan's prefix decision is what misses. The run at 20 dB
   with one path (`+test=detect +case=detect_snr`) passes.
-- One `make signoff` takes longer than 4 hours 30 minutes (run 14: the
-  make reached sign-off after 4 hours 7 minutes, and its sign-off run
-  had not ended 1 hour 40 minutes later, with the DRC deck on 150 of 224
-  windows). The ECO's router stopped once on a pin that had lost its
-  access point (DRT-1231, `u_fifo_0.memory[11][5]` SI), and the second try
-  took another 35 minutes for 106 changed cells. The base flow leaves
-  only hold misses of up to 7 ps at FF for the ECO.
+- One `make signoff` takes longer than 4 hours 30 minutes: run 15 took
+  about 5 hours 10 minutes on a shared machine (synthesis and placement
+  46 minutes, tree stage to the ECO's GDS 2 hours 38 minutes, views 5.5,
+  sign-off 62, own checks 38). The ECO's router stopped twice on
+  scan pins without access point (DRT-1231, 7.5 and 22.7 um from the
+  nearest changed cell), so its routing took 49 minutes in three tries
+  for 88 changed cells.
 - The main bench catches 26 of the 30 drawn mutants and 15 of the 20
   control mutants alone, and 27 and 15 with the extra benches. Survivor 20
   (the twiddle init's upper clamp on the sine) cannot be reached, because
