@@ -10,7 +10,7 @@ stream and is configured and read over AHB-Lite. What it computes is in the
 Damodar-IQA plan, and its ports, registers and record format are in the
 Damodar-IQA interface specification.
 
-The views described here were built from run 14, which is **not signed
+The views described here were built from run 15, which is **not signed
 off** (see Known limits). They will be built again from the run that
 closure signs off.
 
@@ -51,11 +51,9 @@ tool, define an ``OVERLAP`` layer in the technology LEF (the kit's has it
 commented out) and add an obstruction on it with the outline of the L
 above. The abstract carries that polygon as a comment in its header.
 
-Note that the block's GDS holds one box on GDS layer 26/0 that exactly
-covers the notch. It matches the placement blockage of the final DEF, which
-the flow's GDS merge carried into the layout, and the kit's layer map names
-no layer 26/0. Delete that layer from the block's GDS before you merge it
-into the chip.
+The block's GDS holds no shape over the notch. Run 14's GDS carried the
+final DEF's placement blockage there as one box on GDS layer 26/0; from run
+15 the stack script turns that part of the DEF reader off.
 
 Pins
 ----
@@ -68,7 +66,7 @@ interrupt, the fabric clock and reset and the scan ports are on the west
 edge.
 
 .. pin table from flow/views_doc.py
-.. Written by make views-doc from the abstract of run 14.
+.. Written by make views-doc from the abstract of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +372,7 @@ pin with the flow's extraction and no driver on the clock pin, is the
 following (ps).
 
 .. arrival table from flow/views_doc.py
-.. Written by make views-doc from the flat timing of run 14 (check-views-timing).
+.. Written by make views-doc from the flat timing of run 15 (check-views-timing).
 
 .. list-table::
    :header-rows: 1
@@ -384,17 +382,17 @@ following (ps).
      - TT
      - FF
    * - ``clk_core``
-     - 324.4
-     - 259.6
-     - 222.3
+     - 318.3
+     - 253.8
+     - 216.5
    * - ``clk_fabric``
      - 110.0
      - 88.0
      - 75.4
    * - ``clk_sample``
-     - 158.5
-     - 134.5
-     - 120.9
+     - 144.9
+     - 120.5
+     - 106.3
 
 .. end of arrival table
 
@@ -448,7 +446,7 @@ without lockup latches. You shift at 100 MHz on all three clock ports with
 
    * - Chains
      - Clock
-     - Flops per chain (run 14)
+     - Flops per chain (runs 14 and 15)
    * - ``scan_in[0]`` to ``scan_in[16]``
      - ``clk_core``
      - 766 in chain 16, 765 in the others
@@ -548,8 +546,8 @@ from the views.
        on the box-shaped stock abstract must fail
    * - ``check-views-gds``
      - no shape of the layout inside the notch, the die outline aside; it
-       fails on run 14 for the box on layer 26/0, and passed on a copy of
-       run 12's layout without that layer
+       passes on run 15's GDS (run 14's held the notch's placement blockage
+       on layer 26/0, which the stack script now keeps out)
    * - ``check-views-timing``
      - every arc of each model within 0.5 ps or 0.1% of the flat block's
        timing at its ports in the same corner (clock-to-output without an
@@ -571,10 +569,12 @@ or obstruct M8 and above there yourself.
 Known limits
 ------------
 
-* Run 14 is not signed off. Its setup and hold pass in both modes at
-  every corner, but clk_core's clock tree misses the plan's skew target,
-  four detection runs miss the prefix length on one symbol, and the GDS
-  still holds the notch's placement blockage on layer 26/0.
+* Run 15 is not signed off. Its setup passes in both modes at every
+  corner, but hold at FF misses by 7.2 ps on four inputs of one delay-line
+  SRAM inside the block, clk_core's clock tree misses the plan's skew
+  target, the sign-off's RTL comparison fails inside the whole run while
+  it passes alone on the same database, and four detection runs miss the
+  prefix length on one symbol.
 * The SRAMs have typical timing views only. The block's sign-off applies a
   10% derate on them at every corner in their stead. No port path passes
   through an SRAM, because every SRAM input comes from a register and every
@@ -594,8 +594,6 @@ Known limits
 * The mode constraints were resolved at SS, with the reference registers
   that the mean clock arrival picked there. Sign-off resolves them afresh
   at each corner.
-* The GDS holds the placement blockage over the notch on layer 26/0 (see
-  Outline and notch), so ``check-views-gds`` fails on run 14.
 * In the OpenROAD sessions that read the flow's SPEF, ``set_load`` on an
   output port did not move its arrival (0, 10 and 30 fF on
   ``ahb_hrdata[0]`` at SS all gave 334.9 ps). The models add your load
