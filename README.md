@@ -25,14 +25,16 @@ runs:
 
 - Run 14, a clean `make signoff` of commit d4edb67 at 12 threads, was
   judged again by a whole `flow/signoff.sh` at commit 6e0d597 (10 threads,
-  90 minutes with the own checks). Every sign-off group passed but two:
+  90 minutes with the own checks). Every sign-off group that applies passed
+  but two:
   `rtl` (listed) and `record` (`runs/signoff.csv` still held run 12's
   figures). Among the own checks only check-clocks and check-views-gds
   failed, both listed.
 - Run 15 rebuilt the design with the clock trees built without obstruction
-  awareness (commit 6991984) and was signed off at commit b096fe6 with
-  `--record` (`runs/r15_clean_build.rst`; synthesis and placement ran at
-  commit f836314 and are byte for byte those of run 14).
+  awareness (commit 6991984) and was judged by `flow/signoff.sh` with
+  `--record` at commit b096fe6 (`runs/r15_clean_build.rst`; synthesis
+  and placement ran at commit f836314, and the placed database is byte
+  for byte run 14's).
   Its sign-off reads SIGNOFF FAIL: hold at FF misses by 7.2 ps on four
   write-data inputs of one delay-line SRAM (both modes), and `rtl` is
   open as in run 14; the other 27 groups pass, setup is +26.3 ps at SS,
