@@ -53,7 +53,7 @@ passes when ``rtl`` runs alone.
 
 What differs is the load. Alone, the check's first reading of the RTL
 (``rtl/read_slang-written``) took about one minute; inside run 14's
-sign-off run (8 threads, nothing else on the machine) it took nine, and
+sign-off run (8 threads) it took nine, and
 the check then went on to its other readings of the RTL, of which the
 optimised one (``read_slang-optimised``) merges and narrows registers and
 names the record entries ``u_rec.entries``. The failures of run 14 are
