@@ -105,6 +105,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQA_ROOT)/flow/global_route_pre.tcl
 # ECO on the routed database (flow/eco.tcl)
 # Hold margin in ps over the extracted timing at the slow and fast corners
 export IQA_ECO_HOLD_MARGIN         = 4
+# Hold uncertainty in ps at the SRAM clock pins during the ECO's hold repair:
+# the clocks' 8 ps and 12 ps for run 15's gap at these pins (flow/eco.tcl)
+export IQA_ECO_SRAM_HOLD_UNCERTAINTY = 20
 # Setup margin in ps for the ECO's sizing repair
 export IQA_ECO_SETUP_MARGIN        = 5
 # A clock pin slower than this at the slow corner (ps) is reported. Sign-off's

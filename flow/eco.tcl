@@ -200,7 +200,29 @@ eco_report "after setup repair"
 # Hold, in mission timing (scan enable free, so scan hops are in) and from the
 # scan inputs. Setup keeps its margin.
 # ---------------------------------------------------------------------------
+# The SRAMs are clocked from the register tree through buffers of their own,
+# on other branches than some of the registers that write them, so a hold
+# path into an SRAM runs through clock buffers that the two ends do not
+# share. In run 15 sign-off read such a path 11.2 ps worse than this stage
+# (-7.2 against +4.0 ps at the fast corner, u_dline_1.u_bank_0 wd_in). A
+# larger uncertainty on the SRAM clock pins stands for that during this
+# repair only; the written SDC does not carry it. The pin's uncertainty
+# replaces the clock's 8 ps rather than adding to it.
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name=~fakeram*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+if {[llength $sram_clock_pins] != 16} {
+  error "eco: [llength $sram_clock_pins] SRAM clock pins found, 16 expected"
+}
+set_clock_uncertainty -hold $::env(IQA_ECO_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+eco_report "with $::env(IQA_ECO_SRAM_HOLD_UNCERTAINTY) ps of hold uncertainty at the SRAM clock pins"
 repair_timing -hold -hold_margin $::env(IQA_ECO_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 eco_report "after repair"
 
@@ -277,8 +299,25 @@ foreach inst [dict values $touched_cells] {
     }
   }
 }
+# A neighbour's clock net keeps its wires. Routed again, a leaf net changes
+# the clock arrival of every register on it after the hold repair has timed
+# them: in run 15, 2,455 nets were routed again, the neighbours' leaf nets
+# among them, and sign-off read hold at one SRAM's inputs 11 ps worse than
+# this stage had left it. A clock net on a new or resized cell is routed again.
+proc eco_is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set touched [dict create]
-foreach inst [concat [dict values $touched_cells] [dict values $neighbours]] {
+set kept_clock_nets [dict create]
+foreach inst [dict values $touched_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -286,6 +325,28 @@ foreach inst [concat [dict values $touched_cells] [dict values $neighbours]] {
     }
   }
 }
+foreach inst [dict values $neighbours] {
+  if {[dict exists $touched_cells [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[eco_is_clock_net $net]} {
+      dict set kept_clock_nets [$net getName] 1
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+foreach name [dict keys $kept_clock_nets] {
+  if {[dict exists $touched $name]} {
+    dict unset kept_clock_nets $name
+  }
+}
+puts "eco: [dict size $kept_clock_nets] clock nets of neighbouring cells keep their wires"
 proc eco_unroute {nets} {
   set count 0
   foreach net $nets {
