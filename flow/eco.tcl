@@ -208,16 +208,17 @@ eco_report "after setup repair"
 # larger uncertainty on the SRAM clock pins stands for that during this
 # repair only; the written SDC does not carry it. The pin's uncertainty
 # replaces the clock's 8 ps rather than adding to it.
+set sram_cells [get_cells -filter "ref_name=~fakeram*" *]
 set sram_clock_pins {}
-foreach cell [get_cells -filter "ref_name=~fakeram*" *] {
+foreach cell $sram_cells {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "clk"} {
       lappend sram_clock_pins $pin
     }
   }
 }
-if {[llength $sram_clock_pins] != 16} {
-  error "eco: [llength $sram_clock_pins] SRAM clock pins found, 16 expected"
+if {![llength $sram_cells] || [llength $sram_clock_pins] != [llength $sram_cells]} {
+  error "eco: [llength $sram_clock_pins] clock pins on [llength $sram_cells] SRAMs"
 }
 set_clock_uncertainty -hold $::env(IQA_ECO_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 eco_report "with $::env(IQA_ECO_SRAM_HOLD_UNCERTAINTY) ps of hold uncertainty at the SRAM clock pins"
