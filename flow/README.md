@@ -138,8 +138,8 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
 2. reports any register clock pin slower than `IQA_ECO_CLOCK_SLEW` at the slow corner, and changes no clock net;
 3. mends each data net that drives a pin over the slew limit in the extracted timing (clock nets are left as routed): a buffer is cloned, its loads split by position so that no copy drives more than `IQA_ECO_LOADS_PER_DRIVER`, and every copy fed from the buffer's input, so no stage is added; any other driver is upsized. `repair_design` runs after, but it estimates wires here and does not see the routed slews;
-4. repairs setup by threshold-voltage swaps and upsizing only, with `IQA_ECO_SETUP_MARGIN`, since a new buffer's wires would stay unextracted (added after run 12, whose routed database read -17.1 ps extracted where global routing had read -0.1 ps); then repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners;
+4. repairs setup by threshold-voltage swaps and upsizing only, with `IQA_ECO_SETUP_MARGIN`, since a new buffer's wires would stay unextracted (added after run 12, whose routed database read -17.1 ps extracted where global routing had read -0.1 ps); then repairs hold with `IQA_ECO_HOLD_MARGIN` over the slow and fast corners, with the SRAM clock pins' hold uncertainty raised from the clocks' 8 ps to `IQA_ECO_SRAM_HOLD_UNCERTAINTY` (20 ps) during this repair only, because run 15's sign-off read the hold paths into `u_dline_1.u_bank_0` 11.2 ps worse than this stage had left them;
 5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
-6. takes the wires off every net of a changed cell and of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
+6. takes the wires off every net of a changed cell and off the data nets of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. A neighbour's clock net keeps its wires, so that no register's clock arrival moves after the hold repair has timed it (run 15 routed the neighbours' leaf nets again). Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
 Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). Up to run 12 the stage also gave the SRAMs their clock buffers and split slow leaf nets, and timed those new clock wires without parasitics, with hold uncertainty standing for them. Run 12 still missed hold by 9.9 ps at FF on six SRAM inputs that the stage had seen at +4 ps with 25 ps of uncertainty, so the SRAM buffers moved to the clock tree stage.
