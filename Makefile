@@ -105,28 +105,48 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 # ECO on the routed database (flow/eco.tcl): slew, setup and hold repair on
 # data paths with the parasitics that the final report extracted, and routing
-# of what changed. It writes the flow variant "eco", whose final
-# database and GDS are what sign-off reads.
-ECO_RESULTS = $(WORK)/results/asap7/iqa/eco
-FINAL       = $(ECO_RESULTS)
-ECO_ENV     = IQA_ECO_OUT=$(abspath $(ECO_RESULTS))
-.PHONY: eco eco-final
+# of what changed, in two passes. The first works on the base flow's database
+# and writes the flow variant "eco1"; the second works on eco1's extracted
+# database and writes the variant "eco", whose final database and GDS are what
+# sign-off reads. A buffer that the first pass inserts splits a net whose
+# extracted wires the pass keeps timing whole, so its hold view of the paths
+# that it mends reads optimistic (run 16: +19.2 ps at an SRAM input that
+# extraction after routing put at -1.7 ps); the second pass sees those paths
+# extracted. Only the first raises the SRAMs' hold uncertainty.
+ECO1_RESULTS = $(WORK)/results/asap7/iqa/eco1
+ECO_RESULTS  = $(WORK)/results/asap7/iqa/eco
+FINAL        = $(ECO_RESULTS)
+.PHONY: eco eco-final eco1
 eco: $(ECO_RESULTS)/6_final.gds
 eco-final: $(ECO_RESULTS)/6_final.odb
-
-$(ECO_RESULTS)/6_2_eco_unrouted.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
-	rm -f $(ECO_RESULTS)/6_2_eco_stuck.txt
+eco1: $(ECO1_RESULTS)/6_final.odb
 
 # Routing stops on each pin that has lost its access point; flow/eco_route.tcl
 # lists the cell and the route runs again from the unrouted database
 ECO_ROUTE_TRIES ?= 6
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
-	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
-	  if $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQA_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route_$$try; then exit 0; fi; \
-	  test -f $(ECO_RESULTS)/6_2_eco_retry || exit 1; \
+ECO_ROUTE = for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	  if $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_3_eco_route_$$try; then exit 0; fi; \
+	  test -f $(WORK)/results/asap7/iqa/$(1)/6_2_eco_retry || exit 1; \
 	done; \
-	echo "eco: routing stopped $(ECO_ROUTE_TRIES) times"; exit 1
+	echo "eco: routing of $(1) stopped $(ECO_ROUTE_TRIES) times"; exit 1
+
+$(ECO1_RESULTS)/6_2_eco_unrouted.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	IQA_ECO_OUT=$(abspath $(ECO1_RESULTS)) $(ORFS) run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	rm -f $(ECO1_RESULTS)/6_2_eco_stuck.txt
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
+	$(call ECO_ROUTE,eco1)
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+
+$(ECO_RESULTS)/6_2_eco_unrouted.odb: $(ECO1_RESULTS)/6_final.odb flow/eco.tcl
+	IQA_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS) FLOW_VARIANT=eco1 IQA_ECO_SRAM_HOLD_UNCERTAINTY=8 \
+	  run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	rm -f $(ECO_RESULTS)/6_2_eco_stuck.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
+	$(call ECO_ROUTE,eco)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report

@@ -95,6 +95,37 @@ def limits_of(ports, libraries):
     return result
 
 
+def sort_timing_groups(text):
+    """Each pin's timing groups in the order of related pin and type."""
+    lines = text.split("\n")
+    out = []
+    index = 0
+    while index < len(lines):
+        if not lines[index].startswith("      timing() {"):
+            out.append(lines[index])
+            index += 1
+            continue
+        groups = []
+        while index < len(lines) and lines[index].startswith("      timing() {"):
+            end = index + 1
+            while end < len(lines) and lines[end] != "      }":
+                end += 1
+            if end == len(lines):
+                raise ValueError(f"timing group at line {index + 1} has no end")
+            groups.append(lines[index:end + 1])
+            index = end + 1
+
+        def key(group):
+            body = "\n".join(group)
+            related = re.search(r'related_pin : "([^"]+)"', body)
+            kind = re.search(r"timing_type : (\w+)", body)
+            return (related.group(1) if related else "", kind.group(1) if kind else "", body)
+
+        for group in sorted(groups, key=key):
+            out.extend(group)
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="write_timing_model output")
@@ -115,6 +146,13 @@ def main():
         print(f"views-lib: FAIL: {error}")
         return 1
     text = open(args.model).read()
+
+    # Order each pin's timing groups, which the model writer lists in no fixed order
+    try:
+        text = sort_timing_groups(text)
+    except ValueError as error:
+        print(f"views-lib: FAIL: {error}")
+        return 1
 
     # Check the model's units, which the limits below assume
     for unit in ('time_unit                      : "1ps"', "capacitive_load_unit (1,fF)", "leakage_power_unit             : 1pW"):
