@@ -17,7 +17,7 @@ You run every step from the project root. Each target rebuilds only what is olde
 | `make cts-probe` | the trees alone on `3_place.odb`, insertion by branch and slack before repair (`CTS_PROBE_ARGS`, `CTS_PROBE_DETACH`) | |
 | `make grt`, `make route` | global routing with incremental repair (`flow/global_route_pre.tcl` sets the layer adjustments), detailed routing and fill cells (`5_route.odb`) | |
 | `make final`, `make gds` | density fill, extraction, the final netlist and DEF (`6_final.*`), the merged GDS | |
-| `make eco` | the ECO stage on the routed database: a clock buffer for each SRAM, slew, setup and hold repair with the final report's parasitics, incremental routing, then the final report and GDS of the flow variant `eco`, which sign-off reads | `flow/eco.tcl` |
+| `make eco` | the ECO on the routed database in two passes (variants `eco1` and `eco`): slew, setup and hold repair with the last extraction's parasitics, incremental routing and a new extraction, then the GDS of the flow variant `eco`, which sign-off reads | `flow/eco.tcl` |
 | `make views` | `views/iqa.lef` and one Liberty file for each corner, each written in its own session | |
 | `make signoff` | every `signoff` group in both modes and all corners, then the own checks below | |
 | `make test-checks` | damaged copies of the results, each of which a check must reject | |
@@ -133,7 +133,7 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 
 ## ECO on the routed database
 
-`eco.tcl` reads `base/6_1_fill.odb` with the parasitics that the first final report extracted (the same extraction that sign-off reads at every corner) and writes `eco/6_2_eco_unrouted.odb`; `eco_route.tcl` routes it into `eco/6_1_fill.odb`, and `make eco` then runs the final report and the GDS merge as the flow variant `eco`, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. In order, the stage:
+The ECO runs in two passes. The first reads `base/6_1_fill.odb` with the parasitics that the first final report extracted and writes the flow variant `eco1`: `eco.tcl` writes `eco1/6_2_eco_unrouted.odb`, `eco_route.tcl` routes it into `eco1/6_1_fill.odb`, and the final report extracts it again. The second pass does the same from `eco1` into the variant `eco`, whose GDS merge follows, and `signoff/iqa.toml` judges `eco/6_final.odb` and `eco/6_final.gds`. A buffer that a pass inserts splits a net whose extracted wires the pass keeps timing whole, so the pass's hold view of the paths it mends is optimistic: in run 16 the first pass left `u_dline_1.u_bank_0` `wd_in[5]` at +19.2 ps, and extraction after routing read -1.7 ps. The second pass sees those paths extracted. Only the first raises the SRAMs' hold uncertainty (`make` passes `IQA_ECO_SRAM_HOLD_UNCERTAINTY=8`, the clocks' own, to the second). In order, each pass:
 
 1. takes the flow SDC's hold exception off the scan inputs, so that the repair sees the shift-mode hold relation from `scan_in` (minimum input delay 0);
 2. reports any register clock pin slower than `IQA_ECO_CLOCK_SLEW` at the slow corner, and changes no clock net;
@@ -142,4 +142,4 @@ The stack script also removes V9 and Pad. With M8 and M9 gone they stood above M
 5. legalizes only the new and resized cells (every other cell is LOCKED around `detailed_placement`);
 6. takes the wires off every net of a changed cell and off the data nets of every cell within `IQA_ECO_NEIGHBOUR_UM` of one, and routes incrementally. A neighbour's clock net keeps its wires, so that no register's clock arrival moves after the hold repair has timed it (run 15 routed the neighbours' leaf nets again). Should the router stop on a pin without access point (DRT-1231, a kept wire over a pin whose net must be routed again), the nets of every cell within `IQA_ECO_STUCK_UM` of that pin lose their wires too and the router runs again, at most `IQA_ECO_ROUTE_TRIES` times.
 
-Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from `eco/6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `eco/6_2_eco_stuck.txt`, leaves `eco/6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). Up to run 12 the stage also gave the SRAMs their clock buffers and split slow leaf nets, and timed those new clock wires without parasitics, with hold uncertainty standing for them. Run 12 still missed hold by 9.9 ps at FF on six SRAM inputs that the stage had seen at +4 ps with 25 ps of uncertainty, so the SRAM buffers moved to the clock tree stage.
+Routing in the same session as the changes did not serve: after DRT-1231, a second `detailed_route` call in that session stayed at 732 markers with passes that did no work (run 09). So the route is a script of its own that always starts from the pass's `6_2_eco_unrouted.odb`; on DRT-1231 it appends the cell to `6_2_eco_stuck.txt`, leaves `6_2_eco_retry` and stops, and the Makefile runs it again (`ECO_ROUTE_TRIES`, 6). Up to run 12 the stage also gave the SRAMs their clock buffers and split slow leaf nets, and timed those new clock wires without parasitics, with hold uncertainty standing for them. Run 12 still missed hold by 9.9 ps at FF on six SRAM inputs that the stage had seen at +4 ps with 25 ps of uncertainty, so the SRAM buffers moved to the clock tree stage.
