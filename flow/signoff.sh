@@ -20,7 +20,7 @@ case "$verdict" in
 esac
 
 # Run the own checks one by one
-for check in check-scan check-layers check-clocks check-clocks-negative check-floorplan-final check-loop-latency check-loop-latency-negative \
+for check in check-rtl-equiv check-rtl-equiv-negative check-scan check-layers check-clocks check-clocks-negative check-floorplan-final check-loop-latency check-loop-latency-negative \
              check-reset-x check-reset-x-negative check-detection check-detection-negative \
              check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative; do
   echo "signoff.sh: make $check"
