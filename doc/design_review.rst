@@ -363,7 +363,13 @@ that covers it.
        branch than its write-data registers (ECO view +4.0 ps); not met.
        Joining each SRAM to the leaf of its own registers instead, tried
        on run 15's placed database, made the hold miss before repair worse
-       (-170 ps against -102 ps) and was not kept
+       (-170 ps against -102 ps) and was not kept. Run 16 found the cause
+       of the gap: a buffer that the ECO inserts splits a net whose
+       extracted wire stays on the part that keeps the name, so the ECO
+       timed the paths it mended about 20 ps too slow (+19.2 ps in its
+       view, -1.7 ps in sign-off at FF). Run 17 runs the ECO again on the
+       first pass's extraction (4 hold buffers, one flop upsized): hold
+       +3.7 ps at FF in sign-off, met
    * - 31
      - RTL comparison on the final netlist. Run 12's final netlist failed
        the comparison (629 registers) while its synthesized netlist passed.
@@ -376,7 +382,11 @@ that covers it.
        alone (``--only rtl``), the final one included; inside whole runs
        at 8, 10 and 12 threads and patience 8 and 32 the check abandons
        its first reading of the RTL after about 45 minutes and fails on
-       its optimised reading. Listed as a 'tool:' row; not met
+       its optimised reading. Runs 16 and 17 (the same command version,
+       12 checks at a time on a faster machine): the check passes inside
+       the whole run, and the 'tool:' row is removed. ``make
+       check-rtl-equiv`` proves the synthesized netlist equal to the RTL
+       on its own (16,316 compare points)
    * - 32
      - Run time. Run 12 took 5 hours 36 minutes, 107 minutes of it in three
        tries of the ECO's routing.
@@ -388,7 +398,12 @@ that covers it.
        whole run took over 5 hours 40 minutes. Run 15: the views built
        three at a time in 5.5 minutes (24 in run 14), the ECO's routing
        took 49 minutes in three tries (DRT-1231 twice, on scan pins 7.5
-       and 22.7 um from the nearest changed cell); not met
+       and 22.7 um from the nearest changed cell); not met. Run 16, a
+       clean build on an idle machine: sign-off began after 2 hours 17
+       minutes, the ECO's routing took 65 minutes in six tries (five
+       DRT-1231 stops, two on the pins of run 15), and sign-off took 39
+       minutes. Run 17's second ECO pass took 35 minutes, 25 of them
+       routing in two tries
    * - 33
      - Clock tree figures. Insertion and skew were read from the estimate
        with the platform's mean resistance, against a bar of 75% of the

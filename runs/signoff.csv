@@ -1,16 +1,16 @@
 name,figure,value
 iqa,bench_butterfly_cycles,17534
 iqa,bench_transform_cycles,21697
-iqa,cell_area_um2,17879.2
+iqa,cell_area_um2,17929.5
 iqa,core_area_um2,106659
 iqa,die_area_um2,109541
 iqa,excepted_endpoints,1424
 iqa,exceptions,14
-iqa,hold_slack_ns,-0.007181
+iqa,hold_slack_ns,0.003733
 iqa,max_delays_ns,19.0124
 iqa,period_ns,0.9434
-iqa,power_mw,134.165
-iqa,setup_slack_ns,0.026331
+iqa,power_mw,134.177
+iqa,setup_slack_ns,0.026163
 iqa,synth_cells,125661
 iqa,timed_endpoints,60770
-iqa,wire_length_um,676612
+iqa,wire_length_um,677458
