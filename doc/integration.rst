@@ -10,9 +10,10 @@ stream and is configured and read over AHB-Lite. What it computes is in the
 Damodar-IQA plan, and its ports, registers and record format are in the
 Damodar-IQA interface specification.
 
-The views described here were built from run 15, which is **not signed
-off** (see Known limits). They will be built again from the run that
-closure signs off.
+The views described here were built from run 17, whose database passes
+the block's sign-off in both modes and at every corner. Run 17 is not one
+clean build of a single commit (see Known limits), so the views will be
+built again by the clean build that signs the design off.
 
 Outline and notch
 -----------------
@@ -66,7 +67,7 @@ interrupt, the fabric clock and reset and the scan ports are on the west
 edge.
 
 .. pin table from flow/views_doc.py
-.. Written by make views-doc from the abstract of run 15.
+.. Written by make views-doc from the abstract of run 17.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +373,7 @@ pin with the flow's extraction and no driver on the clock pin, is the
 following (ps).
 
 .. arrival table from flow/views_doc.py
-.. Written by make views-doc from the flat timing of run 15 (check-views-timing).
+.. Written by make views-doc from the flat timing of run 17 (check-views-timing).
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +383,17 @@ following (ps).
      - TT
      - FF
    * - ``clk_core``
-     - 318.3
-     - 253.8
-     - 216.5
+     - 318.4
+     - 253.9
+     - 216.6
    * - ``clk_fabric``
      - 110.0
      - 88.0
      - 75.4
    * - ``clk_sample``
-     - 144.9
-     - 120.5
-     - 106.3
+     - 145.5
+     - 121.1
+     - 107.0
 
 .. end of arrival table
 
@@ -468,8 +469,9 @@ Supply and static drop
 ----------------------
 
 The block has one supply, VDD at 0.7 V typical, with VSS as ground. The
-sign-off ``ir`` check of run 12 measured a static drop of 1.86% on VDD and
-2.34% on VSS (16.4 mV) inside the block at the workload's 134.5 mW at TT,
+sign-off ``ir`` check of run 17 measured a static drop of 1.86% on VDD
+(13.0 mV) and 2.34% on VSS (16.4 mV) inside the block at the workload's
+134.2 mW at TT,
 against the specification's 3% per rail. If the 3% is to hold from your
 supply to the block's cells, your grid may drop at most 8.0 mV on VDD and
 4.6 mV on VSS up to the block's M7 straps while the block draws about
@@ -546,8 +548,9 @@ from the views.
        on the box-shaped stock abstract must fail
    * - ``check-views-gds``
      - no shape of the layout inside the notch, the die outline aside; it
-       passes on run 15's GDS (run 14's held the notch's placement blockage
-       on layer 26/0, which the stack script now keeps out)
+       passes on the GDS of runs 15, 16 and 17 (run 14's held the notch's
+       placement blockage on layer 26/0, which the stack script now keeps
+       out)
    * - ``check-views-timing``
      - every arc of each model within 0.5 ps or 0.1% of the flat block's
        timing at its ports in the same corner (clock-to-output without an
@@ -569,12 +572,12 @@ or obstruct M8 and above there yourself.
 Known limits
 ------------
 
-* Run 15 is not signed off. Its setup passes in both modes at every
-  corner, but hold at FF misses by 7.2 ps on four inputs of one delay-line
-  SRAM inside the block, clk_core's clock tree misses the plan's skew
-  target, the sign-off's RTL comparison fails inside the whole run while
-  it passes alone on the same database, and four detection runs miss the
-  prefix length on one symbol.
+* Run 17's database passes the block's sign-off (SIGNOFF PASS, setup
+  +26.2 ps at SS, hold +3.7 ps at FF), but it is the ECO's second pass on
+  a copy of run 16's clean build rather than one clean build of a single
+  commit, so the design is not yet signed off. clk_core's clock tree
+  misses the plan's skew target (102.1 ps at SS against 65 ps), and four
+  detection runs miss the prefix length on one symbol.
 * The SRAMs have typical timing views only. The block's sign-off applies a
   10% derate on them at every corner in their stead. No port path passes
   through an SRAM, because every SRAM input comes from a register and every

@@ -169,11 +169,30 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - 17,879
      - r15_clean_build.rst
+   * - 16
+     - c414c0f, 0fcdfbd
+     - clean checkout through one ``make signoff`` with ``--record``, the ECO's neighbours keeping their clock nets and 20 ps of hold uncertainty at the SRAM clock pins
+     - +26.5 (sign-off, SS)
+     - 0
+     - -1.7 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,929
+     - r16_clean_build.rst
+   * - 17
+     - dd834a2, 2c5541b
+     - the ECO's second pass on a copy of run 16's build, views and sign-off with ``--record``: SIGNOFF PASS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,929
+     - r17_eco_second_pass.rst
 
-``runs/signoff.csv`` holds the main figures of run 15's sign-off run, as
-``signoff run signoff/iqa.toml --record`` wrote them (that run's verdict
-was SIGNOFF FAIL, on hold at FF); sign-off's record check holds later runs
-to them.
+``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
+``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
+sign-off's record check holds later runs to them.
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

@@ -11,83 +11,83 @@ AHB-Lite port sets the configuration and reads the accumulators. The block
 is implemented flat on ASAP7 at 1.06 GHz with the metal stack cut to M7,
 with 15 SRAM macros (NUM_CMUL = 2) on an L-shaped outline.
 
-![routed layout, run 15](runs/img/r15_routing_small.png)
+![routed layout, run 17](runs/img/r17_routing_small.png)
 
-The picture shows run 15 after its ECO: the six delay-line SRAMs along the
+The picture shows run 17 after its second ECO pass: the six delay-line SRAMs along the
 north-west, the working memory's four banks under the notch (top right,
 empty), the accumulators and one twiddle table on the south edge, and the
 wiring between them.
 
 ## Status
 
-The design is **not signed off**. The latest full results come from two
-runs:
+`signoff` passes on run 17's database. `flow/signoff.sh` with `--record`
+at commit 2c5541b reads
 
-- Run 14, a clean `make signoff` of commit d4edb67 at 12 threads, was
-  judged again by a whole `flow/signoff.sh` at commit 6e0d597 (10 threads,
-  90 minutes with the own checks). Every sign-off group that applies passed
-  but two:
-  `rtl` (listed) and `record` (`runs/signoff.csv` still held run 12's
-  figures). Among the own checks only check-clocks and check-views-gds
-  failed, both listed.
-- Run 15 rebuilt the design with the clock trees built without obstruction
-  awareness (commit 6991984) and was judged by `flow/signoff.sh` with
-  `--record` at commit b096fe6 (`runs/r15_clean_build.rst`; synthesis
-  and placement ran at commit f836314, and the placed database is byte
-  for byte run 14's).
-  Its sign-off reads SIGNOFF FAIL: hold at FF misses by 7.2 ps on four
-  write-data inputs of one delay-line SRAM (both modes), and `rtl` is
-  open as in run 14; the other 27 groups pass, setup is +26.3 ps at SS,
-  +197.0 ps at TT and +264.4 ps at FF. It took about 5 hours 10 minutes
-  on a machine shared with other runs, against the 4 hours 30 minutes
-  aimed at.
+```
+SIGNOFF PASS iqa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+in both modes and at every corner, with setup +26.2 ps at SS and hold
++3.7 ps at FF (`runs/r17_eco_second_pass.rst`).
+Every own check of `flow/signoff.sh` passes but check-clocks, which is
+listed.
+
+The design is **not yet signed off** as the requirements define it, which
+asks for one clean `make signoff`. Run 17 is the ECO's second pass
+(commit dd834a2) on a copy of run 16's build. Run 16 was a clean
+`make signoff` of commit c414c0f (0fcdfbd from global routing on) and
+took 2 hours 17 minutes to reach sign-off. Its sign-off failed on hold at
+FF (-1.7 ps on one SRAM input), on one scan pin's slew (322.8 ps against
+320 ps) and on the views' comparison (`runs/r16_clean_build.rst`). No
+clean `make signoff` of a commit with both ECO passes has run yet.
+
+Closed in runs 16 and 17:
+
+- Hold at FF. The ECO timed each net that its buffers split with the
+  net's whole extracted wire, so its hold view was optimistic where it
+  had just repaired (run 16: +19.2 ps in its view, -1.7 ps extracted).
+  The ECO now runs a second pass on the first pass's extraction.
+- The RTL comparison passes inside whole sign-off runs (runs 16 and 17,
+  12 checks at a time), and its 'tool:' row is gone. `make
+  check-rtl-equiv` also proves the synthesized netlist equal to the RTL
+  (16,316 compare points), and its negative fails on a netlist with one
+  gate changed.
+- The Liberty views list each pin's timing groups in a fixed order, so
+  that sign-off's comparison of rebuilt views does not depend on the
+  model writer's order.
 
 Open, and listed in `tb/pending`, the one list of open items that the
 `signoff` command and `flow/signoff.sh` read:
 
-- rtl, a 'tool:' row: the RTL comparison passes alone on every stage's
-  database of run 14, the final one included, but inside whole sign-off
-  runs (runs 14 and 15, patience 8 and 32) it gives up its first reading
-  of the RTL after about 45 minutes and fails on its optimised reading.
-  No own check stands in for it yet; sign-off's equivalence (final
-  against synthesized netlist) and gate-level simulation pass in the same
-  runs.
-- slack (run 15): hold -7.2 ps at FF into `u_dline_1.u_bank_0`, whose
-  clock hangs from another branch of the tree than its write-data
-  registers.
-- check-clocks: clk_core's skew on its worst setup paths, 102.8 ps at SS
-  in run 15 (96.5 in run 14) against the plan's 65 ps (Known weaknesses).
+- check-clocks: clk_core's skew on its worst setup paths, 102.1 ps at SS
+  and 81.3 ps at FF in run 17, against the plan's 65 ps (Known weaknesses).
+- The detection runs with the correlation peak off the symbol end, each a
+  listed miss with its figure (`make check-detection` passes while each
+  failing run is listed).
 
-Closed in run 15: the GDS has nothing in the notch (`make check-views-gds`
-passes; the stack script no longer lets the DEF reader write placement
-blockages), and the views are built three at a time.
-
-The detection runs with the correlation peak off the symbol end are listed
-misses in `tb/pending` with their figures (`make check-detection` passes
-while each failing run is listed). Coverage (lines 98.6%, branches 96.6%)
-and mutants (86.7% and 75.0% by the main bench alone) pass in both runs'
-sign-off.
+Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
+main bench alone) pass in run 17's sign-off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.3 ps at SS, +197.0 ps at TT, +264.4 ps at FF (run 14: +25.1 ps at SS) | 15 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.2 ps at SS, +196.3 ps at TT, +264.0 ps at FF, both modes | 17 |
 | Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 14 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +10.6 ps at SS, +7.1 ps at TT, **-7.2 ps at FF** in both modes on four inputs of one SRAM (run 14: +2.1 ps at FF, met) | 15 |
-| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.4 ps of their mean; the views meet the budgets in a wrapper at every corner | 15 |
-| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 408.9 ps at SS; skew 102.8 ps at SS and 82.0 ps at FF, **not met** (run 14: 96.5 ps) | 15 |
-| Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 14 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +9.7 ps at SS, +7.1 ps at TT and +3.7 ps at FF in both modes (run 16: -1.7 ps at FF) | 17 |
+| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.4 ps of their mean; the views meet the budgets in a wrapper at every corner | 17 |
+| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 408.0 ps at SS; skew 102.1 ps at SS and 81.3 ps at FF, **not met** (run 14: 96.5 ps) | 17 |
+| Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 17 |
 | Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 766, none unchained | 14 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate`, each with its own reset flop | 14 |
 | SLVT share | at most 32% of cells | 8.1% of 121,767 cells at global placement (floorplan check) | 14 |
 | Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.85% over the L, 53.19% at legalized global placement | 14 |
 | Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check at global placement) | 14 |
-| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14 and 15) | 15 |
-| Static IR drop | within 3% per rail | 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV); `signoff` ir passes, figures read from its voltage files | 14 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14, 15 and 17) | 17 |
+| Static IR drop | within 3% per rail | 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV); `signoff` ir passes, figures read from its logs | 17 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, d4edb67 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, d4edb67 |
 | Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles (`make check-loop-latency`) | d4edb67 |
 | SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
-| Size | about 50,000 cells, at most 150,000 synthesized | 125,676 cells synthesized | 14 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 125,661 cells synthesized and 131,792 placed (sign-off's counts) | 17 |
 | Detection | 20 dB SNR, one path or a 6 dB echo at 24 samples, timing within 16 samples | one run of five passes; four miss the prefix length on one symbol (END 63 to 68 samples off) | d4edb67 |
 
 ## Using the repository
@@ -98,12 +98,13 @@ sign-off.
 | `make stack` | derives the M7 platform from the installed ASAP7 into `build/platform/asap7_m7` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, stage by stage, into `build/iqa` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | clock trees, routing, fill, GDS and the hand-off views |
-| `make eco` | the ECO stage on the routed database: slew, setup and hold repair on data paths with its extracted parasitics (no clock net changes), routing of what changed, a new final report and GDS in the flow variant `eco`, which sign-off reads (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make eco` | the ECO on the routed database in two passes, the flow variants `eco1` and `eco`: slew, setup and hold repair on data paths with the last extraction's parasitics (no clock net changes), routing of what changed and a new extraction; the second pass repairs what the first one's extraction shows, and sign-off reads its database and GDS (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
-| `make signoff` | the flow to GDS with the ECO and the views, every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`: scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS with the ECO and the views, every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each failing run is a listed miss in `tb/pending` and fail on an unlisted failure or a listed run that passes (`make check-detection-negative` runs it with an empty list and must see it fail) |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion, skew on the worst setup paths and port-register spread against the plan's clock tree targets |
+| `make check-rtl-equiv` (and `-negative`) | proves the synthesized netlist equal to the RTL with Yosys and ABC, registers paired by name; the negative changes one gate and must see the check fail |
 | `make check-views-lef`, `make check-views-gds`, `make check-views-timing` (each `-negative` too) | the abstract leaves the notch free, the layout has nothing in it, and each corner's model matches the block's port timing and meets the budgets in a wrapper |
 | `make timing-report DB=3_5_place_dp.odb` | setup and hold summary, failing endpoints by unit, SLVT share |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
@@ -130,7 +131,7 @@ rebuilds it from the committed files.
 ## Known weaknesses
 
 - clk_core's tree misses the plan's skew target of 65 ps on the worst
-  setup paths (run 15: 102.8 ps at SS and 82.0 ps at FF; run 14: 96.5 and
+  setup paths (run 17: 102.1 ps at SS and 81.3 ps at FF; run 14: 96.5 and
   83.3). Run 15 builds the tree without obstruction awareness, which
   brought the arrivals' spread from 95.2 to 69.3 ps and the insertion from
   440.8 to 408.9 ps, but the FFT's gated branch is now the early end, and
@@ -139,12 +140,17 @@ rebuilds it from the committed files.
   front of the FFT's gate took the worst skew from 115.5 to 87.3 ps on the
   tree stage's estimate; it is not in the flow (`runs/r15_clean_build.rst`).
 - Each SRAM's clock joins the leaf of its nearest flop, which can hang on
-  another branch than the SRAM's own registers; in run 15 that left four
-  write-data inputs of `u_dline_1.u_bank_0` 7.2 ps short of hold at FF in
-  sign-off, while the ECO's view read +4.0 ps.
-- The RTL comparison fails inside whole sign-off runs but passes alone on
-  the same database (the 'tool:' row in `tb/pending`); no own check stands
-  in for it yet.
+  another branch than the registers that write it, so hold at the SRAM
+  inputs needs buffers. The ECO's first pass repairs those inputs with
+  20 ps of hold uncertainty, a margin set before the cause of run 15's
+  gap was known. In run 16 it inserted 774 buffers and routed 11,348 nets
+  again, for one path that the second pass then had to mend anyway.
+- The ECO's router stops on the same scan pins without access point in
+  every run (DRT-1231 on `u_fft.g_cmul[1].u_cmul.operand_re[12]` SE in
+  runs 15, 16 and 17, on `u_fft.u_twiddle_init.angle_step[18]` SI in
+  runs 15 and 16), because a neighbour's large scan-enable or chain net is
+  routed again with its surroundings kept. Each stop costs a routing try
+  of 7 to 17 minutes.
 - Detection with the correlation peak off the symbol end misses the plan's
   detection conditions (`make check-detection`, each failing run a listed
   miss in `tb/pending` with its figure). In four of five runs one symbol's prefix length is
@@ -152,13 +158,12 @@ rebuilds it from the committed files.
   63 to 68 samples off against 16. Records and accumulators equal the
   model's, so the plan's prefix decision is what misses. The run at 20 dB
   with one path (`+test=detect +case=detect_snr`) passes.
-- One `make signoff` takes longer than 4 hours 30 minutes: run 15 took
-  about 5 hours 10 minutes on a shared machine (synthesis and placement
-  46 minutes, tree stage to the ECO's GDS 2 hours 38 minutes, views 5.5,
-  sign-off 62, own checks 38). The ECO's router stopped twice on
-  scan pins without access point (DRT-1231, 7.5 and 22.7 um from the
-  nearest changed cell), so its routing took 49 minutes in three tries
-  for 88 changed cells.
+- No clean `make signoff` with both ECO passes has run yet. Run 16's
+  clean build reached sign-off after 2 hours 17 minutes with one pass, 65
+  minutes of it in the ECO's routing. Adding run 17's second pass (35
+  minutes), its sign-off (35) and the own checks, one clean run should
+  take about 4 hours on this machine, against the 4 hours 30 minutes
+  aimed at.
 - The main bench catches 26 of the 30 drawn mutants and 15 of the 20
   control mutants alone, and 27 and 15 with the extra benches. Survivor 20
   (the twiddle init's upper clamp on the sine) cannot be reached, because
