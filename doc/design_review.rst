@@ -369,7 +369,8 @@ that covers it.
        timed the paths it mended about 20 ps too slow (+19.2 ps in its
        view, -1.7 ps in sign-off at FF). Run 17 runs the ECO again on the
        first pass's extraction (4 hold buffers, one flop upsized): hold
-       +3.7 ps at FF in sign-off, met
+       +3.7 ps at FF in sign-off, met. Run 18, a clean build of the same
+       flow, repeats it (SIGNOFF PASS with ``--release``)
    * - 31
      - RTL comparison on the final netlist. Run 12's final netlist failed
        the comparison (629 registers) while its synthesized netlist passed.
@@ -403,7 +404,9 @@ that covers it.
        minutes, the ECO's routing took 65 minutes in six tries (five
        DRT-1231 stops, two on the pins of run 15), and sign-off took 39
        minutes. Run 17's second ECO pass took 35 minutes, 25 of them
-       routing in two tries
+       routing in two tries. Run 18, one clean ``make signoff`` with both
+       passes: 2 hours 50 minutes to the end of the own checks, and 29
+       minutes for ``signoff run --release``; met
    * - 33
      - Clock tree figures. Insertion and skew were read from the estimate
        with the platform's mean resistance, against a bar of 75% of the

@@ -10,10 +10,10 @@ stream and is configured and read over AHB-Lite. What it computes is in the
 Damodar-IQA plan, and its ports, registers and record format are in the
 Damodar-IQA interface specification.
 
-The views described here were built from run 17, whose database passes
-the block's sign-off in both modes and at every corner. Run 17 is not one
-clean build of a single commit (see Known limits), so the views will be
-built again by the clean build that signs the design off.
+The views described here were built from run 17. Run 18, the release run
+of release 1.0 (one clean build of commit 2d54391), built them again, and
+sign-off's ``rebuilt`` check found them equal; its database passes the
+block's sign-off with the release bars in both modes and at every corner.
 
 Outline and notch
 -----------------
@@ -572,10 +572,8 @@ or obstruct M8 and above there yourself.
 Known limits
 ------------
 
-* Run 17's database passes the block's sign-off (SIGNOFF PASS, setup
-  +26.2 ps at SS, hold +3.7 ps at FF), but it is the ECO's second pass on
-  a copy of run 16's clean build rather than one clean build of a single
-  commit, so the design is not yet signed off. clk_core's clock tree
+* Run 18's database passes the block's sign-off (SIGNOFF PASS with the
+  release bars, setup +26.2 ps at SS, hold +3.7 ps at FF). clk_core's clock tree
   misses the plan's skew target (102.1 ps at SS against 65 ps), and four
   detection runs miss the prefix length on one symbol.
 * The SRAMs have typical timing views only. The block's sign-off applies a

@@ -189,10 +189,21 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - 17,929
      - r17_eco_second_pass.rst
+   * - 18
+     - 2d54391
+     - release 1.0: clean checkout through one ``make signoff``, then ``signoff run --release`` on its build: SIGNOFF PASS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,929
+     - r18_release.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
-sign-off's record check holds later runs to them.
+sign-off's record check holds later runs to them, and run 18's release
+run passed it.
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

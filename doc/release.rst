@@ -1,0 +1,101 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Damodar-IQA is commit 2d54391, tagged ``v1.0``. Its
+release record is run 18 (``runs/r18_release.rst``): one ``make signoff``
+from a clean checkout of that commit into an empty ``build/``, with
+``signoff run signoff/iqa.toml --release`` on its build.
+
+The hand-off views of the release are the ones committed under ``views/``
+at that commit (the abstract ``iqa.lef`` and the SS, TT and FF models
+``iqa_ss.lib``, ``iqa_tt.lib`` and ``iqa_ff.lib``); sign-off's ``rebuilt``
+check holds them equal to the views that run 18 built. The GDS, the
+powered netlist, the SPEF of each corner and the SDC of each mode are
+build products of ``make views`` (``doc/integration.rst``).
+
+Changes since the first full pass
+---------------------------------
+
+The first full pass was run 08 (commit 92eae2e): routed, GDS and sign-off
+of the frozen netlist, with setup +2.3 ps at SS and hold -27.1 ps in shift
+mode. Since then:
+
+Function
+
+- The core's event toggles hold through a core reset alone, so that it
+  raises no ``IRQ_STATUS`` bit (70bd21f).
+- The AHB-Lite slave answers IDLE data phases and other slaves'
+  transfers with OKAY and no wait state, also in the first cycle after a
+  fabric reset, so it may stand alone on its bus; the interface
+  specification settles it (7a5871a) and the bench's fabric-reset runs
+  cover it (8aefb30).
+- Simulation assertions at the inputs of the correlator, CORDIC and delay
+  line check the four-cycle sample spacing, and the correlator keeps up
+  with samples four cycles apart (b532c57).
+- Each clock gate registers the core reset beside it, loaded from the
+  reset synchronizer's second stage (df8ab08).
+- Register copies for the selects that placement had buffered into slow
+  trees (16230e6); radix-4 Booth digits in the correlator's product trees,
+  six carry-save levels instead of eight (d470298); a third copy of each
+  CORDIC stage's sign for the angle select (5d5982d).
+- Directed bench runs for core resets after each interrupt event, fabric
+  resets on a single-slave bus, sample backlogs behind a stopped core
+  clock and a core reset, and an RB sum past 2^34 (8aefb30); detection
+  runs with the correlation peak off the symbol end against the plan's
+  detection conditions (6c5d780).
+
+Flow
+
+- Synthesis keeps register names, so that the RTL comparison pairs them
+  (6c78e26).
+- The outline is sized on run 12's frozen cell area, and the
+  specification's outline goal holds it (020f38a, c527075).
+- The clock tree stage gives each SRAM its own clock buffer before repair
+  and routing (c99c628), restitches the scan chains leaf by leaf (hold
+  buffers 10,966 to 6,698 on run 12's placement, f4f7ac2) and builds
+  without obstruction awareness (6991984).
+- Wire estimates from ``flow/layer_rc.tcl`` and a setup repair margin of
+  10 ps over the estimates (04741c2, d341f4a), from the correlation of
+  run 13.
+- The ECO on the routed database repairs data paths only, in two passes:
+  the second pass repairs on the first pass's extraction (b347e76,
+  88bda3b, c414c0f, dd834a2).
+- Hand-off views: the abstract with obstructions over the L only, a
+  Liberty model for each corner from its own session, the powered
+  netlist, the SPEF and the mode constraints, with their own checks
+  (4b30c70, e2dfb61, 2c5541b).
+- Own checks added: check-clocks against the plan's clock tree targets
+  (03d310b), check-rtl-equiv (8755d09), check-detection (966c7a2, 7c9844f), the
+  views' checks, each with a negative that must fail.
+
+Results
+-------
+
+Run 18 reaches ``SIGNOFF PASS`` with ``--release`` in both modes and at
+every corner: 30 groups passed, setup +26.2 ps at SS and hold +3.7 ps at FF.
+The run took about 3 hours 20 minutes. The README's table
+lists every target against its measured figure and the run that made it.
+
+Open at release
+---------------
+
+No row of ``signoff/pending`` is open, and none has a reason starting
+with 'tool:'. ``tb/pending`` lists the project's own misses, each with its
+figure:
+
+- check-clocks: clk_core's skew on its worst setup paths is 102.1 ps at SS
+  and 81.3 ps at FF (run 18, as run 17) against the plan's 65 ps. Insertion
+  (408.0 ps at SS) and the port registers' spread (2.4 ps) meet their
+  targets, and sign-off's timing passes with the skew as built.
+- detect_offset_a, detect_offset_b, detect_two_path and detect_slots: with
+  the correlation peak off the symbol end, one symbol's prefix length is
+  decided wrong by the run-length test in each run, and its END is 63 to
+  68 samples off against 16. The run at 20 dB with one path passes.
+  Records and accumulators equal the model's in every run, so the plan's
+  prefix decision is what misses, not the RTL against the plan.
+
+The README's Known weaknesses lists the rest, among them the SRAMs'
+typical-only timing views and the derate that stands for them.

@@ -11,47 +11,42 @@ AHB-Lite port sets the configuration and reads the accumulators. The block
 is implemented flat on ASAP7 at 1.06 GHz with the metal stack cut to M7,
 with 15 SRAM macros (NUM_CMUL = 2) on an L-shaped outline.
 
-![routed layout, run 17](runs/img/r17_routing_small.png)
+![routed layout, run 18](runs/img/r18_routing_small.png)
 
-The picture shows run 17 after its second ECO pass: the six delay-line SRAMs along the
-north-west, the working memory's four banks under the notch (top right,
-empty), the accumulators and one twiddle table on the south edge, and the
-wiring between them.
+The picture shows run 18, the release run: the six delay-line SRAMs along
+the north-west, the working memory's four banks under the notch (top
+right, empty), the accumulators and one twiddle table on the south edge,
+and the wiring between them.
 
 ## Status
 
-`signoff` passes on run 17's database. `flow/signoff.sh` with `--record`
-at commit 2c5541b reads
+**Release 1.0 is commit 2d54391** (tag `v1.0`, `doc/release.rst`). Run 18
+built it with one `make signoff` from a clean checkout into an empty
+`build/`, and `signoff run signoff/iqa.toml --release` on that build reads
 
 ```
-SIGNOFF PASS iqa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS iqa: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
 in both modes and at every corner, with setup +26.2 ps at SS and hold
-+3.7 ps at FF (`runs/r17_eco_second_pass.rst`).
-Every own check of `flow/signoff.sh` passes but check-clocks, which is
-listed.
++3.7 ps at FF (`runs/r18_release.rst`). The design is signed off. The
+whole run took about 3 hours 20 minutes. Its figures equal run 17's, which
+`runs/signoff.csv` records. `make signoff` cannot take `--release` and
+`--record` together (the command refuses the pair), so in run 18 the
+sign-off step ran on its own with `--release` after the make. Every own
+check of `flow/signoff.sh` passes but check-clocks, which is listed.
+The tables and figures below come from commit 2d54391 and the runs they name.
 
-The design is **not yet signed off** as the requirements define it, which
-asks for one clean `make signoff`. Run 17 is the ECO's second pass
-(commit dd834a2) on a copy of run 16's build. Run 16 was a clean
-`make signoff` of commit c414c0f (0fcdfbd from global routing on) and
-took 2 hours 17 minutes to reach sign-off. Its sign-off failed on hold at
-FF (-1.7 ps on one SRAM input), on one scan pin's slew (322.8 ps against
-320 ps) and on the views' comparison (`runs/r16_clean_build.rst`). No
-clean `make signoff` of a commit with both ECO passes has run yet.
-
-Closed in runs 16 and 17:
+Closed in runs 16 to 18:
 
 - Hold at FF. The ECO timed each net that its buffers split with the
   net's whole extracted wire, so its hold view was optimistic where it
   had just repaired (run 16: +19.2 ps in its view, -1.7 ps extracted).
   The ECO now runs a second pass on the first pass's extraction.
-- The RTL comparison passes inside whole sign-off runs (runs 16 and 17,
-  12 checks at a time), and its 'tool:' row is gone. `make
-  check-rtl-equiv` also proves the synthesized netlist equal to the RTL
-  (16,316 compare points), and its negative fails on a netlist with one
-  gate changed.
+- The RTL comparison passes inside whole sign-off runs (runs 16, 17 and
+  18), and no 'tool:' row is left. `make check-rtl-equiv` also proves the
+  synthesized netlist equal to the RTL (16,316 compare points), and its
+  negative fails on a netlist with one gate changed.
 - The Liberty views list each pin's timing groups in a fixed order, so
   that sign-off's comparison of rebuilt views does not depend on the
   model writer's order.
@@ -66,29 +61,35 @@ Open, and listed in `tb/pending`, the one list of open items that the
   failing run is listed).
 
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
-main bench alone) pass in run 17's sign-off.
+main bench alone) pass in run 18's sign-off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.2 ps at SS, +196.3 ps at TT, +264.0 ps at FF, both modes | 17 |
+| Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.2 ps at SS, +196.3 ps at TT, +264.0 ps at FF, both modes | 17, 18 |
 | Sample and fabric clocks | 245.76 MHz and 250 MHz, asynchronous | met at every corner; crossings check passes with every crossing listed | 14 |
-| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +9.7 ps at SS, +7.1 ps at TT and +3.7 ps at FF in both modes (run 16: -1.7 ps at FF) | 17 |
-| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.4 ps of their mean; the views meet the budgets in a wrapper at every corner | 17 |
-| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 408.0 ps at SS; skew 102.1 ps at SS and 81.3 ps at FF, **not met** (run 14: 96.5 ps) | 17 |
-| Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 17 |
+| Setup and hold uncertainty | 3% of each period, 8 ps | in the SDC of both modes; hold +9.7 ps at SS, +7.1 ps at TT and +3.7 ps at FF in both modes (run 16: -1.7 ps at FF) | 17, 18 |
+| Port budgets | 1.42 ns samples, 0.425 ns records, 2.2 ns AHB-Lite and irq | in the SDC from the mean clock arrival; clk_core's 72 port registers within 2.4 ps of their mean; the views meet the budgets in a wrapper at every corner | 17, 18 |
+| Clock trees | the plan's targets: clk_core skew 65 ps on the worst setup paths, insertion 650 ps | insertion 408.0 ps at SS; skew 102.1 ps at SS and 81.3 ps at FF, **not met** (run 14: 96.5 ps) | 17, 18 |
+| Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 17, 18 |
 | Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 766, none unchained | 14 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate`, each with its own reset flop | 14 |
 | SLVT share | at most 32% of cells | 8.1% of 121,767 cells at global placement (floorplan check) | 14 |
 | Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.85% over the L, 53.19% at legalized global placement | 14 |
 | Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check at global placement) | 14 |
-| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14, 15 and 17) | 17 |
-| Static IR drop | within 3% per rail | 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV); `signoff` ir passes, figures read from its logs | 17 |
+| Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14, 15 and 17) | 17, 18 |
+| Static IR drop | within 3% per rail | 1.86% on VDD (13.0 mV) and 2.34% on VSS (16.4 mV); `signoff` ir passes, figures read from its logs | 17, 18 |
 | Transform time | both streams' symbols in 37,800 cycles | 21,697 cycles (`FIGURE transform_cycles`) | bench, d4edb67 |
 | Stages alone | about 12,300 cycles at NUM_CMUL = 3 | 17,534 at NUM_CMUL = 2 | bench, d4edb67 |
 | Loop latency | frequency word within 18 core cycles, both streams | 17 and 18 cycles (`make check-loop-latency`) | d4edb67 |
 | SRAM area | at least 29,450 um2 | 29,451 um2 | 05 |
-| Size | about 50,000 cells, at most 150,000 synthesized | 125,661 cells synthesized and 131,792 placed (sign-off's counts) | 17 |
+| Size | about 50,000 cells, at most 150,000 synthesized | 125,661 cells synthesized and 131,792 placed (sign-off's counts) | 17, 18 |
 | Detection | 20 dB SNR, one path or a 6 dB echo at 24 samples, timing within 16 samples | one run of five passes; four miss the prefix length on one symbol (END 63 to 68 samples off) | d4edb67 |
+
+Where a row names runs 17 and 18, run 17 measured the figure. Run 18 (the
+release run) rebuilt the same database: its views, its pictures, its
+recorded figures (setup at SS, hold at FF, wire, cell area, power) and its
+static drop equal run 17's. Run 18's slacks at the other corners were not
+read apart from the passing checks.
 
 ## Using the repository
 
@@ -123,6 +124,8 @@ rebuilds it from the committed files.
   outcome wherever requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review's findings and
   the tests and runs that cover them.
+- [doc/release.rst](doc/release.rst): release 1.0, what changed since the
+  first full pass, and what is open at release.
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each
   run that decided something.
 - [flow/README.md](flow/README.md): the flow, the stack script, the
@@ -158,12 +161,9 @@ rebuilds it from the committed files.
   63 to 68 samples off against 16. Records and accumulators equal the
   model's, so the plan's prefix decision is what misses. The run at 20 dB
   with one path (`+test=detect +case=detect_snr`) passes.
-- No clean `make signoff` with both ECO passes has run yet. Run 16's
-  clean build reached sign-off after 2 hours 17 minutes with one pass, 65
-  minutes of it in the ECO's routing. Adding run 17's second pass (35
-  minutes), its sign-off (35) and the own checks, one clean run should
-  take about 4 hours on this machine, against the 4 hours 30 minutes
-  aimed at.
+- `make signoff SIGNOFF_ARGS="--release --record"` stops at its sign-off
+  step, because the command refuses the two options together; run
+  `--release` and `--record` in runs of their own (run 18).
 - The main bench catches 26 of the 30 drawn mutants and 15 of the 20
   control mutants alone, and 27 and 15 with the extra benches. Survivor 20
   (the twiddle init's upper clamp on the sine) cannot be reached, because
