@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+"""Damodar-IQA prefix decision study"""
+
+import argparse
+import collections
+import importlib.util
+import math
+import multiprocessing
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+# Keep the model folder free of bytecode caches
+sys.dont_write_bytecode = True
+
+SAMPLE_RATE = 122.88e6
+CARRIER_RMS = 4000.0
+SNR_DB = 20.0
+ECHO_DELAY = 24
+ECHO_GAIN_DB = -6.0
+OFFSETS_HZ = (3000.0, -5000.0, 2000.0, -4000.0, -3000.0, 0.0)
+SLOT_SYMBOLS = 14
+STREAM_SYMBOLS = 42
+LONG_SHARE = 0.5
+TIMING_LIMIT = 16
+LOCK_CFG = 0x2131
+
+# Flat-top test settings when the model has none of its own
+FLAT_AT = 48
+FLAT_THR = 236
+
+CHANNELS = ("A", "B")
+RULES = ("release 1.0", "flat top")
+
+Row = collections.namedtuple("Row", "rule channel true_long long hit offset error flat count")
+
+model = None
+
+
+def load_model(folder):
+    global model
+    path = pathlib.Path(folder) / "iqa_model.py"
+    spec = importlib.util.spec_from_file_location("iqa_model", path)
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
+
+
+def model_rule():
+    return RULES[1] if hasattr(model.Config(), "long_thr") else RULES[0]
+
+
+def flat_settings(config):
+    if model_rule() == RULES[1]:
+        return model.FLAT_TOP_AT, config.long_threshold
+    return FLAT_AT, FLAT_THR
+
+
+# Signal
+
+def symbol_body(rng, scale):
+    spectrum = np.zeros(model.FFT_SIZE, dtype=complex)
+    used = np.flatnonzero(rng.random(model.NUM_RB) < 0.5)
+    bits = rng.integers(0, 2, (len(used), 2, 12)) * 2 - 1
+    spectrum[model.RB_BINS[used]] = (bits[:, 0] + 1j * bits[:, 1]) / np.sqrt(2)
+    return np.fft.ifft(spectrum) * scale
+
+
+def prefix_plan(rng, kind):
+    if kind == "slots":
+        first = int(rng.integers(0, SLOT_SYMBOLS))
+        return [(k - first) % SLOT_SYMBOLS == 0 for k in range(STREAM_SYMBOLS)]
+    return list(rng.random(STREAM_SYMBOLS) < LONG_SHARE)
+
+
+def draw_stream(seed, channel, number, snr_db):
+    """One stream through its channel, cut at a random point of the first
+    symbol. Returns the samples and each symbol's last index and prefix."""
+    rng = np.random.default_rng([seed, channel, number])
+    kind = "slots" if number % 2 == 0 else "mixed"
+    longs = prefix_plan(rng, kind)
+    start = int(rng.integers(0, model.SYMBOL_STEP))
+    hertz = OFFSETS_HZ[(number // 2) % len(OFFSETS_HZ)]
+    scale = CARRIER_RMS * model.FFT_SIZE / np.sqrt(0.5 * 12 * model.NUM_RB / 2)
+
+    # Draw every symbol with its prefix
+    pieces = []
+    for long in longs:
+        body = symbol_body(rng, scale)
+        prefix = model.LONG_PREFIX if long else model.SHORT_PREFIX
+        pieces.append(np.concatenate((body[-prefix:], body)))
+    clean = np.concatenate(pieces)
+    ends = np.cumsum([len(piece) for piece in pieces]) - 1
+    total = len(clean)
+
+    # Add the echo, the offset and the noise
+    if channel == 1:
+        echo = np.zeros(total, dtype=complex)
+        echo[ECHO_DELAY:] = clean[:-ECHO_DELAY]
+        clean = clean + echo * 10 ** (ECHO_GAIN_DB / 20) * np.exp(2j * np.pi * rng.random())
+    noise_rms = CARRIER_RMS / 10 ** (snr_db / 20)
+    noise = rng.normal(0.0, noise_rms, total) + 1j * rng.normal(0.0, noise_rms, total)
+    phase = rng.random() + np.arange(total) * hertz / SAMPLE_RATE
+    signal = (clean * np.exp(2j * np.pi * phase) + noise)[start:]
+
+    samples_i = np.clip(np.rint(signal.real), -32768, 32767).astype(np.int64)
+    samples_q = np.clip(np.rint(signal.imag), -32768, 32767).astype(np.int64)
+    return samples_i, samples_q, ends - start, np.array(longs)
+
+
+# Decisions
+
+def run_length_long(correlation, end, count, config):
+    return count >= config.minimum_long
+
+
+def flat_top_test(correlation, index, config):
+    """Flat-top quantity 256*mag/e^2 at one sample, and whether it passes."""
+    threshold = flat_settings(config)[1]
+    e = int(correlation.energy[index]) >> 10
+    magnitude = int(correlation.magnitude[index])
+    ratio = 256 * magnitude / (e * e) if e else 0.0
+    return ratio, bool(correlation.passing[index]) and 256 * magnitude >= threshold * e * e
+
+
+def flat_top_long(correlation, end, count, config):
+    return flat_top_test(correlation, end + flat_settings(config)[0], config)[1]
+
+
+DECIDE = {RULES[0]: run_length_long, RULES[1]: flat_top_long}
+
+
+# Loop
+
+def loop_records(correlation, config, decide):
+    """Acquisition and tracking as the model runs them, without the
+    frequency words. Gives (end, count, hit, long, err, lock, requested) of
+    every closed window."""
+    passing = correlation.passing
+    magnitude = correlation.magnitude
+    total = len(passing)
+    edges = np.diff(np.concatenate(([0], passing.astype(np.int8), [0])))
+    run_starts = np.flatnonzero(edges == 1)
+    run_stops = np.flatnonzero(edges == -1)
+    records = []
+    first = 0
+    while True:
+
+        # Acquire on the first short run from this sample on
+        peak = None
+        for start, stop in zip(run_starts[np.searchsorted(run_stops, first):],
+                               run_stops[np.searchsorted(run_stops, first):]):
+            if stop >= total:
+                break
+            start = max(start, first)
+            if 0 < stop - start < config.minimum_long:
+                peak = start + int(np.argmax(magnitude[start:stop]))
+                break
+        if peak is None:
+            return records
+
+        # Track until the misses drop the lock
+        end = peak + model.SYMBOL_STEP
+        hits = misses = 0
+        lock = False
+        while end + model.SEARCH_AFTER < total:
+            low = end - model.SEARCH_BEFORE
+            window = passing[low:end + model.SEARCH_AFTER + 1]
+            count = min(int(window.sum()), 255)
+            requested = lock
+            hit = count >= 1
+            long = False
+            err = 0
+            if hit:
+                candidates = np.flatnonzero(window)
+                best = low + int(candidates[np.argmax(magnitude[low + candidates])])
+                long = bool(decide(correlation, end, count, config))
+                err = 0 if long else best - end
+                step = model.SYMBOL_STEP + (model.LONG_SHIFT if long else 0) + (err >> config.tshift)
+                misses = 0
+                hits = min(hits + 1, 15)
+                lock = lock or hits >= config.lock_count
+            else:
+                step = model.SYMBOL_STEP
+                hits = 0
+                misses = min(misses + 1, 15)
+                if misses >= config.miss_count:
+                    lock = False
+            records.append((end, count, hit, long, err, lock, requested))
+            if not hit and misses >= config.miss_count:
+                first = end + model.SEARCH_AFTER + 1
+                break
+            end += step
+        else:
+            return records
+
+
+# One stream
+
+def study_stream(task):
+    seed, channel, number, lock_cfg, snr_db = task
+    config = model.Config(lock_cfg=lock_cfg)
+    samples_i, samples_q, ends, longs = draw_stream(seed, channel, number, snr_db)
+    correlation = model.correlate(samples_i, samples_q, config)
+    predicted = ends - np.where(longs, model.LONG_SHIFT, 0)
+
+    # Hold the script's loop to the model's own
+    own = [(s.end, s.count, s.hit, s.long, s.err, s.lock, s.requested)
+           for s in model.track(correlation, config, 0).symbols if s.closed]
+    if own != loop_records(correlation, config, DECIDE[model_rule()]):
+        return channel, number, None
+
+    at = flat_settings(config)[0]
+    rows = []
+    for rule in RULES:
+        for end, count, hit, long, err, lock, requested in loop_records(correlation, config, DECIDE[rule]):
+            if not (lock or requested):
+                continue
+            k = int(np.argmin(np.abs(predicted - end)))
+            reported = end + (model.LONG_SHIFT if long else 0)
+            flat = flat_top_test(correlation, end + at, config)[0]
+            rows.append(Row(rule, channel, bool(longs[k]), long, hit, int(predicted[k]) - end,
+                            reported - int(ends[k]), flat, count))
+    return channel, number, rows
+
+
+# Table
+
+def summary(rows, rule, channel, long):
+    chosen = [row for row in rows if row.rule == rule and row.channel == channel and row.true_long == long]
+    if not chosen:
+        return None
+    offset = np.array([row.offset for row in chosen])
+    wrong = np.array([row.long != long for row in chosen])
+    error = np.array([row.error for row in chosen])
+    near = np.abs(offset) <= TIMING_LIMIT
+    return {
+        "locked": len(chosen),
+        "wrong": int(wrong.sum()),
+        "wrong_near": int((wrong & near).sum()),
+        "miss": sum(not row.hit for row in chosen),
+        "far": int((~near).sum()),
+        "min": int(error.min()),
+        "max": int(error.max()),
+        "p99": float(np.percentile(np.abs(error), 99)),
+        "over": int((np.abs(error) > TIMING_LIMIT).sum()),
+        "flat_near": np.array([row.flat for row in chosen])[near],
+        "count_near": np.array([row.count for row in chosen])[near],
+    }
+
+
+def print_table(rows):
+    print()
+    print(f"{'rule':12s} {'ch':2s} {'prefix':>6s} {'locked':>6s} {'wrong':>5s} {'near':>5s} {'miss':>4s} "
+          f"{'far':>4s} {'END min':>7s} {'END max':>7s} {'p99':>5s} {'>16':>5s}")
+    for rule in RULES:
+        for channel, name in enumerate(CHANNELS):
+            for long in (False, True):
+                figures = summary(rows, rule, channel, long)
+                if figures is None:
+                    continue
+                prefix = model.LONG_PREFIX if long else model.SHORT_PREFIX
+                print(f"{rule:12s} {name:2s} {prefix:6d} {figures['locked']:6d} {figures['wrong']:5d} "
+                      f"{figures['wrong_near']:5d} {figures['miss']:4d} {figures['far']:4d} "
+                      f"{figures['min']:7d} {figures['max']:7d} {figures['p99']:5.1f} {figures['over']:5d}")
+
+    # Show both tests' spread on the flat-top loop's settled symbols
+    print()
+    print("locked symbols of the flat-top loop whose end was predicted within 16:")
+    print(f"  {'ch':2s} {'prefix':>6s} {'count p1':>8s} {'median':>6s} {'p99':>4s} {'min':>4s} {'max':>4s}"
+          f" {'flat p1':>7s} {'median':>6s} {'p99':>6s} {'min':>6s} {'max':>6s}")
+    for channel, name in enumerate(CHANNELS):
+        for long in (False, True):
+            figures = summary(rows, RULES[1], channel, long)
+            if figures is None or not len(figures["count_near"]):
+                continue
+            count = figures["count_near"]
+            flat = figures["flat_near"]
+            print(f"  {name:2s} {model.LONG_PREFIX if long else model.SHORT_PREFIX:6d} "
+                  f"{np.percentile(count, 1):8.0f} {np.median(count):6.0f} {np.percentile(count, 99):4.0f} "
+                  f"{count.min():4d} {count.max():4d} {np.percentile(flat, 1):7.1f} {np.median(flat):6.1f} "
+                  f"{np.percentile(flat, 99):6.1f} {flat.min():6.1f} {flat.max():6.1f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--model-dir", default=str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+    parser.add_argument("--seed", type=int, default=301)
+    parser.add_argument("--symbols", type=int, default=2000,
+                        help="locked symbols to reach for each prefix length and channel")
+    parser.add_argument("--lock-cfg", type=lambda text: int(text, 0), default=LOCK_CFG)
+    parser.add_argument("--snr", type=float, default=SNR_DB, help="dB, noise over the whole band")
+    parser.add_argument("--processes", type=int, default=3, choices=(1, 2, 3))
+    args = parser.parse_args()
+
+    load_model(args.model_dir)
+    config = model.Config(lock_cfg=args.lock_cfg)
+    at, threshold = flat_settings(config)
+    print(f"model {pathlib.Path(args.model_dir).resolve() / 'iqa_model.py'} decides by the {model_rule()} rule, "
+          f"checked against the script's loop on every stream")
+    print(f"flat-top test at e_k + {at}, 256*mag >= {threshold}*e^2; run-length test at LONG_MIN "
+          f"{config.minimum_long}; LOCK_CFG 0x{args.lock_cfg:04x}")
+
+    # Size the draw from the long prefixes, the scarcer of the two
+    longs_per_pair = STREAM_SYMBOLS / SLOT_SYMBOLS + STREAM_SYMBOLS * LONG_SHARE
+    pairs = math.ceil(1.25 * args.symbols / longs_per_pair)
+    streams = 2 * pairs
+    tasks = [(args.seed, channel, number, args.lock_cfg, args.snr)
+             for number in range(streams) for channel in (0, 1)]
+    print(f"seed {args.seed}: {streams} streams of {STREAM_SYMBOLS} symbols per channel, "
+          f"{args.snr:g} dB SNR, channel B with a {ECHO_GAIN_DB:.0f} dB echo {ECHO_DELAY} samples late", flush=True)
+
+    # Run the streams
+    began = time.time()
+    rows = []
+    failed = []
+    with multiprocessing.Pool(args.processes, initializer=load_model, initargs=(args.model_dir,)) as pool:
+        for done, (channel, number, result) in enumerate(pool.imap_unordered(study_stream, tasks, chunksize=4), 1):
+            if result is None:
+                failed.append((CHANNELS[channel], number))
+            else:
+                rows += result
+            if done % max(1, len(tasks) // 10) == 0 or done == len(tasks):
+                print(f"  {done}/{len(tasks)} streams, {time.time() - began:.0f} s", flush=True)
+
+    print_table(rows)
+    print()
+    print("wrong: prefix decided wrong; near: of those, with the predicted end within 16 samples of the truth;")
+    print("far: locked symbols whose predicted end was more than 16 off; END min, max and p99 of |END error|;")
+    print("count: passing samples in the search window; flat: 256*mag/e^2 at the flat-top test sample")
+    print(f"run time {time.time() - began:.0f} s with {args.processes} processes")
+
+    # Report the shortfall and any loop mismatch
+    status = 0
+    for rule in RULES:
+        for channel, name in enumerate(CHANNELS):
+            for long in (False, True):
+                figures = summary(rows, rule, channel, long)
+                locked = figures["locked"] if figures else 0
+                if locked < args.symbols:
+                    print(f"WARNING {rule} channel {name}: {locked} locked symbols with "
+                          f"{model.LONG_PREFIX if long else model.SHORT_PREFIX}-sample prefix, "
+                          f"fewer than {args.symbols}")
+    if failed:
+        print(f"FAIL the model's loop and the script's differ on {len(failed)} streams, first {failed[0]}")
+        status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
