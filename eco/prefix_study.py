@@ -27,14 +27,18 @@ LONG_SHARE = 0.5
 TIMING_LIMIT = 16
 LOCK_CFG = 0x2131
 
-# Flat-top test settings when the model has none of its own
+# ECO settings when the model has none of its own
 FLAT_AT = 48
 FLAT_THR = 236
+LOCK_AT = 32
+ACQ_MIN = 64
+LOCK_ERR = 8
+UNLOCK_ERR = 14
 
 CHANNELS = ("A", "B")
-RULES = ("release 1.0", "flat top")
+RULES = ("release 1.0", "flat top", "ECO")
 
-Row = collections.namedtuple("Row", "rule channel true_long long hit offset error flat count")
+Row = collections.namedtuple("Row", "rule channel true_long long hit offset error flat count after")
 
 model = None
 
@@ -48,13 +52,24 @@ def load_model(folder):
 
 
 def model_rule():
-    return RULES[1] if hasattr(model.Config(), "long_thr") else RULES[0]
+    config = model.Config()
+    if hasattr(config, "lock_err"):
+        return RULES[2]
+    return RULES[1] if hasattr(config, "long_thr") else RULES[0]
 
 
 def flat_settings(config):
-    if model_rule() == RULES[1]:
+    if model_rule() != RULES[0]:
         return model.FLAT_TOP_AT, config.long_threshold
     return FLAT_AT, FLAT_THR
+
+
+def guard_settings(config):
+    """Shortest acquisition run, the |err| bounds for lock and unlock, and
+    the sample of the lock's flat-top test"""
+    if model_rule() == RULES[2]:
+        return config.minimum_run, config.lock_error, config.unlock_error, model.LOCK_PROBE_AT
+    return ACQ_MIN, LOCK_ERR, UNLOCK_ERR, LOCK_AT
 
 
 # Signal
@@ -128,15 +143,18 @@ def flat_top_long(correlation, end, count, config):
     return flat_top_test(correlation, end + flat_settings(config)[0], config)[1]
 
 
-DECIDE = {RULES[0]: run_length_long, RULES[1]: flat_top_long}
+DECIDE = {RULES[0]: run_length_long, RULES[1]: flat_top_long, RULES[2]: flat_top_long}
 
 
 # Loop
 
-def loop_records(correlation, config, decide):
+def loop_records(correlation, config, rule):
     """Acquisition and tracking as the model runs them, without the
     frequency words. Gives (end, count, hit, long, err, lock, requested) of
     every closed window."""
+    decide = DECIDE[rule]
+    guarded = rule == RULES[2]
+    shortest, lock_error, unlock_error, lock_at = guard_settings(config) if guarded else (1, 0, 0, 0)
     passing = correlation.passing
     magnitude = correlation.magnitude
     total = len(passing)
@@ -154,7 +172,7 @@ def loop_records(correlation, config, decide):
             if stop >= total:
                 break
             start = max(start, first)
-            if 0 < stop - start < config.minimum_long:
+            if max(shortest, 1) <= stop - start < config.minimum_long:
                 peak = start + int(np.argmax(magnitude[start:stop]))
                 break
         if peak is None:
@@ -164,6 +182,7 @@ def loop_records(correlation, config, decide):
         end = peak + model.SYMBOL_STEP
         hits = misses = 0
         lock = False
+        settled = False
         while end + model.SEARCH_AFTER < total:
             low = end - model.SEARCH_BEFORE
             window = passing[low:end + model.SEARCH_AFTER + 1]
@@ -177,10 +196,23 @@ def loop_records(correlation, config, decide):
                 best = low + int(candidates[np.argmax(magnitude[low + candidates])])
                 long = bool(decide(correlation, end, count, config))
                 err = 0 if long else best - end
-                step = model.SYMBOL_STEP + (model.LONG_SHIFT if long else 0) + (err >> config.tshift)
+                correction = err
                 misses = 0
-                hits = min(hits + 1, 15)
+                if not guarded:
+                    hits = min(hits + 1, 15)
+                elif not long and abs(err) > unlock_error:
+                    correction = 0 if lock else err
+                    lock = False
+                    hits = 0
+                    settled = False
+                elif not long and abs(err) <= lock_error and settled \
+                        and not flat_top_test(correlation, end + lock_at, config)[1]:
+                    hits = min(hits + 1, 15)
+                elif not long:
+                    hits = 0
+                    settled = True
                 lock = lock or hits >= config.lock_count
+                step = model.SYMBOL_STEP + (model.LONG_SHIFT if long else 0) + (correction >> config.tshift)
             else:
                 step = model.SYMBOL_STEP
                 hits = 0
@@ -208,27 +240,37 @@ def study_stream(task):
     # Hold the script's loop to the model's own
     own = [(s.end, s.count, s.hit, s.long, s.err, s.lock, s.requested)
            for s in model.track(correlation, config, 0).symbols if s.closed]
-    if own != loop_records(correlation, config, DECIDE[model_rule()]):
+    if own != loop_records(correlation, config, model_rule()):
         return channel, number, None
 
+    # Keep every record from the stream's first lock on
     at = flat_settings(config)[0]
     rows = []
     for rule in RULES:
-        for end, count, hit, long, err, lock, requested in loop_records(correlation, config, DECIDE[rule]):
-            if not (lock or requested):
+        seen = False
+        for end, count, hit, long, err, lock, requested in loop_records(correlation, config, rule):
+            locked = lock or requested
+            seen = seen or locked
+            if not seen:
                 continue
             k = int(np.argmin(np.abs(predicted - end)))
             reported = end + (model.LONG_SHIFT if long else 0)
             flat = flat_top_test(correlation, end + at, config)[0]
             rows.append(Row(rule, channel, bool(longs[k]), long, hit, int(predicted[k]) - end,
-                            reported - int(ends[k]), flat, count))
+                            reported - int(ends[k]), flat, count, not locked))
     return channel, number, rows
 
 
 # Table
 
+def failing(row):
+    return not row.hit or row.long != row.true_long or abs(row.offset) > TIMING_LIMIT \
+        or abs(row.error) > TIMING_LIMIT
+
+
 def summary(rows, rule, channel, long):
-    chosen = [row for row in rows if row.rule == rule and row.channel == channel and row.true_long == long]
+    chosen = [row for row in rows if row.rule == rule and row.channel == channel and row.true_long == long
+              and not row.after]
     if not chosen:
         return None
     offset = np.array([row.offset for row in chosen])
@@ -265,14 +307,23 @@ def print_table(rows):
                       f"{figures['wrong_near']:5d} {figures['miss']:4d} {figures['far']:4d} "
                       f"{figures['min']:7d} {figures['max']:7d} {figures['p99']:5.1f} {figures['over']:5d}")
 
-    # Show both tests' spread on the flat-top loop's settled symbols
+    # Count the records that lost lock after the stream's first lock
     print()
-    print("locked symbols of the flat-top loop whose end was predicted within 16:")
+    print("records after a stream's first lock whose own lock was clear:")
+    for rule in RULES:
+        for channel, name in enumerate(CHANNELS):
+            later = [row for row in rows if row.rule == rule and row.channel == channel and row.after]
+            bad = [row for row in later if failing(row)]
+            print(f"  {rule:12s} {name}: {len(later)} records, {len(bad)} far, wrong or missed")
+
+    # Show both tests' spread on the ECO loop's settled symbols
+    print()
+    print("locked symbols of the ECO loop whose end was predicted within 16:")
     print(f"  {'ch':2s} {'prefix':>6s} {'count p1':>8s} {'median':>6s} {'p99':>4s} {'min':>4s} {'max':>4s}"
           f" {'flat p1':>7s} {'median':>6s} {'p99':>6s} {'min':>6s} {'max':>6s}")
     for channel, name in enumerate(CHANNELS):
         for long in (False, True):
-            figures = summary(rows, RULES[1], channel, long)
+            figures = summary(rows, RULES[2], channel, long)
             if figures is None or not len(figures["count_near"]):
                 continue
             count = figures["count_near"]
@@ -297,14 +348,19 @@ def main():
     load_model(args.model_dir)
     config = model.Config(lock_cfg=args.lock_cfg)
     at, threshold = flat_settings(config)
-    print(f"model {pathlib.Path(args.model_dir).resolve() / 'iqa_model.py'} decides by the {model_rule()} rule, "
+    shortest, lock_error, unlock_error, lock_at = guard_settings(config)
+    print(f"model {pathlib.Path(args.model_dir).resolve() / 'iqa_model.py'} runs the {model_rule()} loop, "
           f"checked against the script's loop on every stream")
     print(f"flat-top test at e_k + {at}, 256*mag >= {threshold}*e^2; run-length test at LONG_MIN "
           f"{config.minimum_long}; LOCK_CFG 0x{args.lock_cfg:04x}")
+    print(f"ECO loop: acquisition runs of {shortest} to {config.minimum_long - 1} samples, lock on short "
+          f"symbols with |err| <= {lock_error}, no flat top at e_k + {lock_at} and a settled one before, "
+          f"unlock above {unlock_error}")
 
     # Size the draw from the long prefixes, the scarcer of the two
+    # The margin of 1.5 leaves room for the long prefixes that the ECO loop passes before its lock.
     longs_per_pair = STREAM_SYMBOLS / SLOT_SYMBOLS + STREAM_SYMBOLS * LONG_SHARE
-    pairs = math.ceil(1.25 * args.symbols / longs_per_pair)
+    pairs = math.ceil(1.5 * args.symbols / longs_per_pair)
     streams = 2 * pairs
     tasks = [(args.seed, channel, number, args.lock_cfg, args.snr)
              for number in range(streams) for channel in (0, 1)]
@@ -326,7 +382,8 @@ def main():
 
     print_table(rows)
     print()
-    print("wrong: prefix decided wrong; near: of those, with the predicted end within 16 samples of the truth;")
+    print("locked: LOCK set at e_k or after the window; wrong: prefix decided wrong; near: of those, with the")
+    print("predicted end within 16 samples of the truth;")
     print("far: locked symbols whose predicted end was more than 16 off; END min, max and p99 of |END error|;")
     print("count: passing samples in the search window; flat: 256*mag/e^2 at the flat-top test sample")
     print(f"run time {time.time() - began:.0f} s with {args.processes} processes")
