@@ -496,3 +496,147 @@ run 08's database, and in run 12 (24 of 24 items), a clean build of commit
 to run 08's records. Run 09 routed again with no router marker and gave
 the same static drop (1.86% on VDD, 2.34% on VSS, at 134.9 mW), and run
 12 read 1.86% and 2.34% again.
+
+Prefix-decision ECO
+-------------------
+
+The plan with the ECO's loop rule (``eco/plan.patch``: the flat-top test at
+``e_k + 48``, acquisition from runs of at least ACQ_MIN samples, lock from
+settled short hits within LOCK_ERR that are not flat at ``e_k + 32``, and
+unlock on a short hit more than UNLOCK_ERR off with its correction held)
+was reviewed against the requirements in the same way, with the patched
+reference model in a scratch copy. Cases worked: acquisition from 32 cuts
+of a symbol period, long prefixes first after lock and after acquisition,
+misses and reacquisition, both streams closing in one cycle, frequency and
+timing steps, correlator restarts at eight points of a locked symbol, and
+register, WINDOW and THR values away from their defaults. No RTL of the
+ECO existed yet, so the last column names the run or test that must cover
+each finding. None of them has run on the ECO's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - E1
+     - The interface specification has no field or reset value for
+       LONG_THR, ACQ_MIN, LOCK_ERR and UNLOCK_ERR. With LONG_THR in bits
+       15:8 of LONG_MIN, the cases' write of LONG_MIN = 190 sets it to 0,
+       and in the model 16 streams then never lock.
+     - serious
+     - Make the four values constants, since no measurement needs them
+       programmable, or give them one new register inside the present
+       decode (0x0014 to 0x001C). The interface gives LONG_MIN as the
+       acquisition bound only, LOCK_COUNT as a count of settled short
+       hits, and the held correction in the step rule.
+     - register reset and read-back in the testbench; ``check_slot``
+       against the new step rule
+   * - E2
+     - A 288-sample prefix followed by a weaker symbol is called long,
+       because the next symbol's 48 samples add little to E. Open loop at
+       the true end: 5 and 15 of 66 called long (one and two paths) with
+       the next symbol 6 dB weaker, 66 of 66 when it is silent. Release
+       1.0's count test is worse.
+     - moderate
+     - Normalize the flat-top test by the larger of the two power sums of
+       the window (a second power sum in the correlator), or state in the
+       detection conditions that LONG is not specified for a symbol
+       followed by one 6 dB or more weaker.
+     - a directed case with a silent symbol after a short one, against
+       the model
+   * - E3
+     - At WINDOW other than 288 the short prefix's peak has a plateau of
+       ``|WINDOW - 288| + 1`` samples, so settled hits rarely fall within
+       LOCK_ERR: 25 and 38 transforms at 256, 28 and 76 at 320, against
+       182 and 170 at 288 (8 streams a channel).
+     - moderate
+     - Specify lock, the prefix decision and the detection conditions at
+       WINDOW 288, or give the reason for accepting the loss.
+     - a bench run at WINDOW 320 with data drawn once
+   * - E4
+     - The study's compares of ``window_err`` against sign-extended
+       LOCK_ERR and UNLOCK_ERR unlock on every short hit for fields of 128
+       to 255.
+     - moderate
+     - Zero-extend both fields.
+     - a bench run with LOCK_ERR 200 and UNLOCK_ERR 255 against the model
+   * - E5
+     - The rule does not sit in the loop alone: the flat-top test needs
+       ``e^2`` from the correlator, registered with ``test_mag``, and
+       programmable values need the register file, the configuration
+       vector, apply and the core-reset load.
+     - moderate
+     - List every touched unit in the plan, clear ``settled`` on
+       ``rst || drop``, and set the new fields away from reset in the
+       ``resets`` case.
+     - ``+test=reset_core +case=resets``; the four-state reset check
+   * - E6
+     - The patched model fails its own test (``no_slot_overlap_in_workload``
+       expects 12 transforms and gets 10, since each stream locks one
+       record later), ``rb_full`` never locks, and the bench's
+       ``check_lock_count`` and ``check_slot`` follow release 1.0's rule.
+     - moderate
+     - Change the expectation with its reason, rebuild ``rb_full`` from
+       symbols with their own prefixes, rewrite both bench checks, and
+       carry the new values in ``case.txt``.
+     - ``model/test_model.py`` and the bench on the regenerated cases
+   * - E7
+     - LONG_MIN now bounds acquisition only, and a short prefix's run
+       grows as THR falls: at THR 90, 7 and 4 of 8 streams never lock.
+     - minor
+     - State that LONG_MIN must exceed the short-prefix run at the THR in
+       use, and that a THR above LONG_THR makes every pass flat.
+     - model runs over THR
+   * - E8
+     - The new values at 0 or crossed: LONG_THR 0 never locks, UNLOCK_ERR
+       0 gives 14 and 6 transforms, ACQ_MIN at or above LONG_MIN gives no
+       record.
+     - minor
+     - If programmable, let 0 act as the reset value, as a count of 0
+       acts as 1 in LOCK_CFG, and state that ACQ_MIN must be below
+       LONG_MIN.
+     - a register test that writes 0
+   * - E9
+     - A locked loop misses a long prefix. The miss steps 4,384, the next
+       symbol is 64 samples early, its error clears lock and holds the
+       correction, so the symbol after it is 64 early too. Lock returns
+       seven symbols later.
+     - minor
+     - State it in the plan, or apply the correction on the first short
+       hit after a miss.
+     - a model run with one long prefix replaced at equal power
+   * - E10
+     - The plan does not say that a miss leaves the settled flag, and the
+       two test samples are 64 core cycles apart with a sample backlog,
+       not 138.
+     - minor
+     - Add both to the tracking loop's description.
+     - a property that a miss leaves ``settled`` unchanged
+   * - E11
+     - With the echo at -3 dB (outside the conditions), 31 of 24,916
+       locked records fail by 17 to 22 samples. At -6 dB none fail.
+     - minor
+     - None inside the conditions. Record the -3 dB figure as the margin.
+     - model runs at -3 and -6 dB
+   * - E12
+     - The study's RTL form needs about 157 flops a stream, which the
+       routed database's chains must take within 800 flops each.
+     - minor
+     - Give the count in the plan and the chains that take the new flops;
+       fixed values save about 90.
+     - the scan shift check on the ECO's netlist
+   * - E13 to E21
+     - Acquisition from pieces of a run, long prefixes after lock and
+       acquisition, misses with MISS_COUNT 3, both streams in one cycle,
+       frequency and timing steps, correlator restarts at eight points,
+       the index matches of ``e_k + 32`` and ``e_k + 48`` near the 32-bit
+       wrap (2,149,560 pairs), the loop latency and the record fields were
+       worked and hold in the model.
+     - none
+     - None.
+     - the bench's four stimulus starts, ``freq_step``, ``reset_core``,
+       ``ecc`` and ``make check-loop-latency`` on the ECO's RTL
