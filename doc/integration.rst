@@ -11,9 +11,11 @@ Damodar-IQA plan, and its ports, registers and record format are in the
 Damodar-IQA interface specification.
 
 The views described here were built from run 17. Run 18, the release run
-of release 1.0 (one clean build of commit 2d54391), built them again, and
-sign-off's ``rebuilt`` check found them equal; its database passes the
-block's sign-off with the release bars in both modes and at every corner.
+of release 1.0 (one clean build of commit 2d54391), and run 19 built them
+again, and sign-off's ``rebuilt`` check found them equal each time. The
+block is not signed off: two of its own checks miss (Known limits), and a
+clean build of the same commit on another machine failed sign-off's RTL
+comparison.
 
 Outline and notch
 -----------------
@@ -572,10 +574,14 @@ or obstruct M8 and above there yourself.
 Known limits
 ------------
 
-* Run 18's database passes the block's sign-off (SIGNOFF PASS with the
-  release bars, setup +26.2 ps at SS, hold +3.7 ps at FF). clk_core's clock tree
-  misses the plan's skew target (102.1 ps at SS against 65 ps), and four
-  detection runs miss the prefix length on one symbol.
+* The block is not signed off. Run 18's database passed the block's
+  sign-off (SIGNOFF PASS with the release bars, setup +26.2 ps at SS,
+  hold +3.7 ps at FF), and run 19's whole sign-off runs of the same
+  database passed too. A clean build of the same commit on another
+  machine, twice as slow, failed the RTL comparison alone, and its cause
+  is not known. clk_core's clock tree misses the plan's skew target
+  (102.1 ps at SS against 65 ps), and four detection runs miss the prefix
+  length on one symbol, each listed in ``tb/pending``.
 * The SRAMs have typical timing views only. The block's sign-off applies a
   10% derate on them at every corner in their stead. No port path passes
   through an SRAM, because every SRAM input comes from a register and every

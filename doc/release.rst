@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Damodar-IQA is commit 2d54391, tagged ``v1.0``. Its
+Release 1.0 of Damodar-IQA is commit 2d54391. Its
 release record is run 18 (``runs/r18_release.rst``): one ``make signoff``
 from a clean checkout of that commit into an empty ``build/``, with
 ``signoff run signoff/iqa.toml --release`` on its build.
@@ -74,17 +74,30 @@ Flow
 Results
 -------
 
-Run 18 reaches ``SIGNOFF PASS`` with ``--release`` in both modes and at
+Run 18 reached ``SIGNOFF PASS`` with ``--release`` in both modes and at
 every corner: 30 groups passed, setup +26.2 ps at SS and hold +3.7 ps at FF.
 The run took about 3 hours 20 minutes. The README's table
 lists every target against its measured figure and the run that made it.
+
+The release is not signed off. Its own checks miss in the rows below, and
+a design counts as signed off only when one run gives ``SIGNOFF PASS`` and
+the project's own scripts pass. A clean ``make signoff`` of the same
+commit on another machine of this kind, where every stage took about
+twice run 18's time, read ``SIGNOFF FAIL`` on ``rtl`` alone (564
+registers' next states differ in the check's optimised reading, which it
+took after about 44 minutes of its reading as written). Run 19 rebuilt
+the database here and passed two whole sign-off runs of it, one with the
+own checks beside it, and found no cause for the change of reading
+(``runs/r19_rtl_timing.rst``). Until that cause is found, the ``rtl``
+verdict of a run on a slower machine is not known in advance.
 
 Open at release
 ---------------
 
 No row of ``signoff/pending`` is open, and none has a reason starting
-with 'tool:'. ``tb/pending`` lists the project's own misses, each with its
-figure:
+with 'tool:'. The ``rtl`` verdict of the other machine's clean run is open
+(above). ``tb/pending`` lists the project's own misses, each with its
+figure, and these hold the release from sign-off:
 
 - check-clocks: clk_core's skew on its worst setup paths is 102.1 ps at SS
   and 81.3 ps at FF (run 18, as run 17) against the plan's 65 ps. Insertion

@@ -1,9 +1,8 @@
 Run 18: release 1.0, one clean ``make signoff``
 ===============================================
 
-Run 18 is the release run of commit 2d54391, release 1.0 (tag ``v1.0``):
-a fresh clone of that commit, with ``build/`` a link to an empty folder,
-and one command::
+Run 18 is the release run of commit 2d54391, release 1.0: a fresh clone of
+that commit, with ``build/`` a link to an empty folder, and one command::
 
    make signoff NUM_CORES=12 SIGNOFF_ARGS="--release --record"
 
@@ -126,6 +125,13 @@ run 17's figures::
 
 What this run does not show
 ---------------------------
+
+- That the sign-off verdict repeats on another machine. A clean
+  ``make signoff`` of the same commit on another machine of this kind,
+  every stage about twice as slow, failed ``rtl`` (564 registers in the
+  check's optimised reading), and run 19 did not find why
+  (``runs/r19_rtl_timing.rst``). The block is not signed off, because
+  check-clocks and four detection runs are listed misses.
 
 - The sign-off step inside ``make signoff`` did not run, because of the
   refused pair of options; the separate ``signoff run --release`` on the

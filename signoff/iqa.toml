@@ -2,11 +2,7 @@ include = "signoff/iqa.limits.toml"
 design = "design.json"
 
 # 140,000 placed cells: give every tool eight times its usual time. The RTL
-# comparison of run 14's final database passes alone in 18 minutes (run 15),
-# but inside the whole run its first reading of the RTL is given up after
-# about 45 minutes for an optimised reading that cannot pair the registers,
-# at patience 4, 8 and 32 alike (runs 12, 14 and 15); see the rtl row in
-# tb/pending
+# comparison alone gave the same run at patience 8 and 32 (run 19)
 patience = 8
 
 # The flow folder; another run is judged with -D work=build/NAME

@@ -20,22 +20,37 @@ and the wiring between them.
 
 ## Status
 
-**Release 1.0 is commit 2d54391** (tag `v1.0`, `doc/release.rst`). Run 18
-built it with one `make signoff` from a clean checkout into an empty
-`build/`, and `signoff run signoff/iqa.toml --release` on that build reads
+**The block is not signed off.** Release 1.0 is commit 2d54391
+(`doc/release.rst`). Sign-off itself passes on its database, but two of
+the project's own checks miss and are listed in `tb/pending`
+(check-clocks, and four detection runs under their own keys), and a
+design counts as signed off only when one run gives SIGNOFF PASS and the
+project's own scripts pass. The rows that hold it are listed below.
+
+Run 18 built release 1.0 with one `make signoff` from a clean checkout
+into an empty `build/`, and `signoff run signoff/iqa.toml --release` on
+that build read
 
 ```
 SIGNOFF PASS iqa: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
 in both modes and at every corner, with setup +26.2 ps at SS and hold
-+3.7 ps at FF (`runs/r18_release.rst`). The design is signed off. The
-whole run took about 3 hours 20 minutes. Its figures equal run 17's, which
-`runs/signoff.csv` records. `make signoff` cannot take `--release` and
-`--record` together (the command refuses the pair), so in run 18 the
-sign-off step ran on its own with `--release` after the make. Every own
-check of `flow/signoff.sh` passes but check-clocks, which is listed.
-The tables and figures below come from commit 2d54391 and the runs they name.
++3.7 ps at FF (`runs/r18_release.rst`). The whole run took about 3 hours
+20 minutes. Its figures equal run 17's, which `runs/signoff.csv` records.
+
+The same `make signoff` of commit 2d54391 on another machine of this kind,
+where every stage took about twice run 18's time, gave `SIGNOFF FAIL` on
+`rtl` alone: the check changed from its reading of the RTL as written to
+its optimised reading about 44 minutes in, and that reading pairs 564
+registers wrongly. Run 19 rebuilt the database on this machine and timed
+the check (`runs/r19_rtl_timing.rst`). Alone it needs about 8 minutes of
+one core, and at an eighth of a core it still passed, at patience 8 and
+32 alike. Inside whole runs it waits for the command's job slots. Two
+whole runs of run 19's database passed it, one of them with every own
+check running beside it (SIGNOFF PASS, 30 passed), but the cause of the
+other machine's change of reading was not found, so the `rtl` verdict may
+still depend on the machine.
 
 Closed in runs 16 to 18:
 
@@ -43,10 +58,11 @@ Closed in runs 16 to 18:
   net's whole extracted wire, so its hold view was optimistic where it
   had just repaired (run 16: +19.2 ps in its view, -1.7 ps extracted).
   The ECO now runs a second pass on the first pass's extraction.
-- The RTL comparison passes inside whole sign-off runs (runs 16, 17 and
-  18), and no 'tool:' row is left. `make check-rtl-equiv` also proves the
-  synthesized netlist equal to the RTL (16,316 compare points), and its
-  negative fails on a netlist with one gate changed.
+- The RTL comparison passed inside every whole sign-off run on this
+  machine from run 16 on, but not on the other machine (above).
+  `make check-rtl-equiv` also proves the synthesized netlist equal to the
+  RTL (16,316 compare points), and its negative fails on a netlist with
+  one gate changed.
 - The Liberty views list each pin's timing groups in a fixed order, so
   that sign-off's comparison of rebuilt views does not depend on the
   model writer's order.
@@ -63,6 +79,14 @@ Open, and listed in `tb/pending`, the one list of open items that the
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
 main bench alone) pass in run 18's sign-off.
 
+A functional ECO of the prefix decision is being prepared in `eco/`,
+as patches that leave release 1.0's sources as they are: the new decision,
+acquisition and lock in the reference model (`eco/model.patch`), their
+description in the plan (`eco/plan.patch`), and the script that measures
+both loops on the same symbols (`eco/prefix_study.py`). Its design review
+is the last section of `doc/design_review.rst`. It has no RTL, bench or
+layout yet.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, 5% OCV | routed, worst setup slack in sign-off +26.2 ps at SS, +196.3 ps at TT, +264.0 ps at FF, both modes | 17, 18 |
@@ -73,7 +97,7 @@ main bench alone) pass in run 18's sign-off.
 | Modes | func and 100 MHz shift | both SDC files, both signed in every corner | 17, 18 |
 | Full scan | every functional flop in a chain of at most 800, one domain a chain | 20 chains, longest 766, none unchained | 14 |
 | Clock gating | idle units gated | 10 ICG cells behind `iqa_clock_gate`, each with its own reset flop | 14 |
-| SLVT share | at most 32% of cells | 8.1% of 121,767 cells at global placement (floorplan check) | 14 |
+| SLVT share | at most 32% of cells | 8.1% of 131,792 cells in the final database (`make check-floorplan-final`) | 19 |
 | Outline | 1.4:1 box, NE notch of 40% x 45%, 52% starting utilization | 391.6 x 279.7 um, 51.85% over the L, 53.19% at legalized global placement | 14 |
 | Pin sides | samples on the notch, records south, AHB-Lite west | all pins on their sides (floorplan check at global placement) | 14 |
 | Geometry | nothing above M7 | no shape above M7 in GDS, DEF or abstract (`make check-layers` passes on runs 14, 15 and 17) | 17, 18 |
