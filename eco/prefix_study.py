@@ -27,13 +27,9 @@ LONG_SHARE = 0.5
 TIMING_LIMIT = 16
 LOCK_CFG = 0x2131
 
-# ECO settings when the model has none of its own
-FLAT_AT = 48
-FLAT_THR = 236
-LOCK_AT = 32
-ACQ_MIN = 64
-LOCK_ERR = 8
-UNLOCK_ERR = 14
+# ECO constants when the model has none of its own
+ECO_CONSTANTS = {"FLAT_TOP_AT": 48, "LOCK_PROBE_AT": 32, "LONG_THR": 236, "ACQ_MIN": 64,
+                 "LOCK_ERR": 8, "UNLOCK_ERR": 14}
 
 CHANNELS = ("A", "B")
 RULES = ("release 1.0", "flat top", "ECO")
@@ -52,24 +48,11 @@ def load_model(folder):
 
 
 def model_rule():
-    config = model.Config()
-    if hasattr(config, "lock_err"):
-        return RULES[2]
-    return RULES[1] if hasattr(config, "long_thr") else RULES[0]
+    return RULES[2] if hasattr(model, "UNLOCK_ERR") else RULES[0]
 
 
-def flat_settings(config):
-    if model_rule() != RULES[0]:
-        return model.FLAT_TOP_AT, config.long_threshold
-    return FLAT_AT, FLAT_THR
-
-
-def guard_settings(config):
-    """Shortest acquisition run, the |err| bounds for lock and unlock, and
-    the sample of the lock's flat-top test"""
-    if model_rule() == RULES[2]:
-        return config.minimum_run, config.lock_error, config.unlock_error, model.LOCK_PROBE_AT
-    return ACQ_MIN, LOCK_ERR, UNLOCK_ERR, LOCK_AT
+def constant(name):
+    return getattr(model, name) if model_rule() == RULES[2] else ECO_CONSTANTS[name]
 
 
 # Signal
@@ -89,7 +72,7 @@ def prefix_plan(rng, kind):
     return list(rng.random(STREAM_SYMBOLS) < LONG_SHARE)
 
 
-def draw_stream(seed, channel, number, snr_db):
+def draw_stream(seed, channel, number, snr_db, spread_db=0.0):
     """One stream through its channel, cut at a random point of the first
     symbol. Returns the samples and each symbol's last index and prefix."""
     rng = np.random.default_rng([seed, channel, number])
@@ -100,9 +83,14 @@ def draw_stream(seed, channel, number, snr_db):
     scale = CARRIER_RMS * model.FFT_SIZE / np.sqrt(0.5 * 12 * model.NUM_RB / 2)
 
     # Draw every symbol with its prefix
+    # The levels come from a generator of their own, so that a spread of 0 keeps the recorded draw.
+    levels = np.ones(STREAM_SYMBOLS)
+    if spread_db:
+        level_rng = np.random.default_rng([seed, channel, number, 1])
+        levels = 10 ** (level_rng.uniform(-spread_db, 0.0, STREAM_SYMBOLS) / 20)
     pieces = []
-    for long in longs:
-        body = symbol_body(rng, scale)
+    for long, level in zip(longs, levels):
+        body = symbol_body(rng, scale) * level
         prefix = model.LONG_PREFIX if long else model.SHORT_PREFIX
         pieces.append(np.concatenate((body[-prefix:], body)))
     clean = np.concatenate(pieces)
@@ -126,21 +114,30 @@ def draw_stream(seed, channel, number, snr_db):
 
 # Decisions
 
-def run_length_long(correlation, end, count, config):
+def delayed_energy(samples_i, samples_q, config):
+    """Power sum of r(n-4096) over the window, for a correlator that starts
+    at sample 0."""
+    power = model.entering_terms(samples_i, samples_q)[0]
+    delayed = np.zeros_like(power)
+    delayed[model.FFT_SIZE:] = power[:-model.FFT_SIZE]
+    return model.window_sum(delayed, config.length) & ((1 << 27) - 1)
+
+
+def run_length_long(correlation, delayed, end, count, config):
     return count >= config.minimum_long
 
 
-def flat_top_test(correlation, index, config):
-    """Flat-top quantity 256*mag/e^2 at one sample, and whether it passes."""
-    threshold = flat_settings(config)[1]
-    e = int(correlation.energy[index]) >> 10
+def flat_top_test(correlation, delayed, index):
+    """Flat-top quantity 256*mag/x^2 at one sample, x the larger power sum
+    >> 10, and whether the test passes."""
+    x = max(int(correlation.energy[index]), int(delayed[index])) >> 10
     magnitude = int(correlation.magnitude[index])
-    ratio = 256 * magnitude / (e * e) if e else 0.0
-    return ratio, bool(correlation.passing[index]) and 256 * magnitude >= threshold * e * e
+    ratio = 256 * magnitude / (x * x) if x else 0.0
+    return ratio, bool(correlation.passing[index]) and 256 * magnitude >= constant("LONG_THR") * x * x
 
 
-def flat_top_long(correlation, end, count, config):
-    return flat_top_test(correlation, end + flat_settings(config)[0], config)[1]
+def flat_top_long(correlation, delayed, end, count, config):
+    return flat_top_test(correlation, delayed, end + constant("FLAT_TOP_AT"))[1]
 
 
 DECIDE = {RULES[0]: run_length_long, RULES[1]: flat_top_long, RULES[2]: flat_top_long}
@@ -148,13 +145,14 @@ DECIDE = {RULES[0]: run_length_long, RULES[1]: flat_top_long, RULES[2]: flat_top
 
 # Loop
 
-def loop_records(correlation, config, rule):
+def loop_records(correlation, delayed, config, rule):
     """Acquisition and tracking as the model runs them, without the
     frequency words. Gives (end, count, hit, long, err, lock, requested) of
     every closed window."""
     decide = DECIDE[rule]
     guarded = rule == RULES[2]
-    shortest, lock_error, unlock_error, lock_at = guard_settings(config) if guarded else (1, 0, 0, 0)
+    shortest = constant("ACQ_MIN") if guarded else 1
+    lock_error, unlock_error, lock_at = (constant(name) for name in ("LOCK_ERR", "UNLOCK_ERR", "LOCK_PROBE_AT"))
     passing = correlation.passing
     magnitude = correlation.magnitude
     total = len(passing)
@@ -194,7 +192,7 @@ def loop_records(correlation, config, rule):
             if hit:
                 candidates = np.flatnonzero(window)
                 best = low + int(candidates[np.argmax(magnitude[low + candidates])])
-                long = bool(decide(correlation, end, count, config))
+                long = bool(decide(correlation, delayed, end, count, config))
                 err = 0 if long else best - end
                 correction = err
                 misses = 0
@@ -206,7 +204,7 @@ def loop_records(correlation, config, rule):
                     hits = 0
                     settled = False
                 elif not long and abs(err) <= lock_error and settled \
-                        and not flat_top_test(correlation, end + lock_at, config)[1]:
+                        and not flat_top_test(correlation, delayed, end + lock_at)[1]:
                     hits = min(hits + 1, 15)
                 elif not long:
                     hits = 0
@@ -231,31 +229,34 @@ def loop_records(correlation, config, rule):
 # One stream
 
 def study_stream(task):
-    seed, channel, number, lock_cfg, snr_db = task
+    seed, channel, number, lock_cfg, snr_db, spread_db = task
     config = model.Config(lock_cfg=lock_cfg)
-    samples_i, samples_q, ends, longs = draw_stream(seed, channel, number, snr_db)
+    samples_i, samples_q, ends, longs = draw_stream(seed, channel, number, snr_db, spread_db)
     correlation = model.correlate(samples_i, samples_q, config)
+    delayed = delayed_energy(samples_i, samples_q, config)
     predicted = ends - np.where(longs, model.LONG_SHIFT, 0)
 
-    # Hold the script's loop to the model's own
+    # Hold the script's loop and second power sum to the model's own
     own = [(s.end, s.count, s.hit, s.long, s.err, s.lock, s.requested)
            for s in model.track(correlation, config, 0).symbols if s.closed]
-    if own != loop_records(correlation, config, model_rule()):
+    if own != loop_records(correlation, delayed, config, model_rule()):
+        return channel, number, None
+    if hasattr(correlation, "energy_delayed") and not np.array_equal(correlation.energy_delayed, delayed):
         return channel, number, None
 
     # Keep every record from the stream's first lock on
-    at = flat_settings(config)[0]
+    at = constant("FLAT_TOP_AT")
     rows = []
     for rule in RULES:
         seen = False
-        for end, count, hit, long, err, lock, requested in loop_records(correlation, config, rule):
+        for end, count, hit, long, err, lock, requested in loop_records(correlation, delayed, config, rule):
             locked = lock or requested
             seen = seen or locked
             if not seen:
                 continue
             k = int(np.argmin(np.abs(predicted - end)))
             reported = end + (model.LONG_SHIFT if long else 0)
-            flat = flat_top_test(correlation, end + at, config)[0]
+            flat = flat_top_test(correlation, delayed, end + at)[0]
             rows.append(Row(rule, channel, bool(longs[k]), long, hit, int(predicted[k]) - end,
                             reported - int(ends[k]), flat, count, not locked))
     return channel, number, rows
@@ -342,30 +343,33 @@ def main():
                         help="locked symbols to reach for each prefix length and channel")
     parser.add_argument("--lock-cfg", type=lambda text: int(text, 0), default=LOCK_CFG)
     parser.add_argument("--snr", type=float, default=SNR_DB, help="dB, noise over the whole band")
+    parser.add_argument("--spread", type=float, default=0.0,
+                        help="dB, each symbol's power drawn from this far below the carrier's up to it")
     parser.add_argument("--processes", type=int, default=3, choices=(1, 2, 3))
     args = parser.parse_args()
 
     load_model(args.model_dir)
     config = model.Config(lock_cfg=args.lock_cfg)
-    at, threshold = flat_settings(config)
-    shortest, lock_error, unlock_error, lock_at = guard_settings(config)
     print(f"model {pathlib.Path(args.model_dir).resolve() / 'iqa_model.py'} runs the {model_rule()} loop, "
           f"checked against the script's loop on every stream")
-    print(f"flat-top test at e_k + {at}, 256*mag >= {threshold}*e^2; run-length test at LONG_MIN "
-          f"{config.minimum_long}; LOCK_CFG 0x{args.lock_cfg:04x}")
-    print(f"ECO loop: acquisition runs of {shortest} to {config.minimum_long - 1} samples, lock on short "
-          f"symbols with |err| <= {lock_error}, no flat top at e_k + {lock_at} and a settled one before, "
-          f"unlock above {unlock_error}")
+    print(f"flat-top test at e_k + {constant('FLAT_TOP_AT')}, 256*mag >= {constant('LONG_THR')}*x^2 with "
+          f"x = max(E, E of r(n-4096)) >> 10; run-length test at LONG_MIN {config.minimum_long}; "
+          f"LOCK_CFG 0x{args.lock_cfg:04x}")
+    print(f"ECO loop: acquisition runs of {constant('ACQ_MIN')} to {config.minimum_long - 1} samples, lock on "
+          f"short symbols with |err| <= {constant('LOCK_ERR')}, no flat top at e_k + {constant('LOCK_PROBE_AT')} "
+          f"and a settled one before, unlock above {constant('UNLOCK_ERR')}")
 
     # Size the draw from the long prefixes, the scarcer of the two
     # The margin of 1.5 leaves room for the long prefixes that the ECO loop passes before its lock.
     longs_per_pair = STREAM_SYMBOLS / SLOT_SYMBOLS + STREAM_SYMBOLS * LONG_SHARE
     pairs = math.ceil(1.5 * args.symbols / longs_per_pair)
     streams = 2 * pairs
-    tasks = [(args.seed, channel, number, args.lock_cfg, args.snr)
+    tasks = [(args.seed, channel, number, args.lock_cfg, args.snr, args.spread)
              for number in range(streams) for channel in (0, 1)]
+    spread = f", symbol power spread over {args.spread:g} dB" if args.spread else ""
     print(f"seed {args.seed}: {streams} streams of {STREAM_SYMBOLS} symbols per channel, "
-          f"{args.snr:g} dB SNR, channel B with a {ECHO_GAIN_DB:.0f} dB echo {ECHO_DELAY} samples late", flush=True)
+          f"{args.snr:g} dB SNR{spread}, channel B with a {ECHO_GAIN_DB:.0f} dB echo {ECHO_DELAY} samples late",
+          flush=True)
 
     # Run the streams
     began = time.time()
@@ -385,7 +389,7 @@ def main():
     print("locked: LOCK set at e_k or after the window; wrong: prefix decided wrong; near: of those, with the")
     print("predicted end within 16 samples of the truth;")
     print("far: locked symbols whose predicted end was more than 16 off; END min, max and p99 of |END error|;")
-    print("count: passing samples in the search window; flat: 256*mag/e^2 at the flat-top test sample")
+    print("count: passing samples in the search window; flat: 256*mag/x^2 at the flat-top test sample")
     print(f"run time {time.time() - began:.0f} s with {args.processes} processes")
 
     # Report the shortfall and any loop mismatch
@@ -400,7 +404,8 @@ def main():
                           f"{model.LONG_PREFIX if long else model.SHORT_PREFIX}-sample prefix, "
                           f"fewer than {args.symbols}")
     if failed:
-        print(f"FAIL the model's loop and the script's differ on {len(failed)} streams, first {failed[0]}")
+        print(f"FAIL the model's loop or power sums and the script's differ on {len(failed)} streams, "
+              f"first {failed[0]}")
         status = 1
     return status
 
