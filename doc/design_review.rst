@@ -640,3 +640,11 @@ each finding. None of them has run on the ECO's RTL.
      - None.
      - the bench's four stimulus starts, ``freq_step``, ``reset_core``,
        ``ecc`` and ``make check-loop-latency`` on the ECO's RTL
+
+The model and plan patches now carry the fixes of E1 (the four values
+and both test samples are constants, with no register), E2 (the flat-top
+test divides by the larger of the two power sums), E3 (the rule is
+specified at WINDOW 288), E6 (``eco/model_test.patch``), E7, E9 and E10.
+``python3 eco/prefix_study.py --seed 301`` on the patched model gives no
+wrong and no far locked symbol. E4, E5, E8 and E12 concern the RTL, the
+bench and the layout, which the ECO does not have yet.
