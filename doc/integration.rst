@@ -578,8 +578,8 @@ Known limits
   sign-off (SIGNOFF PASS with the release bars, setup +26.2 ps at SS,
   hold +3.7 ps at FF), and run 19's whole sign-off runs of the same
   database passed too. A clean build of the same commit on another
-  machine, twice as slow, failed the RTL comparison alone, and its cause
-  is not known. clk_core's clock tree misses the plan's skew target
+  machine, twice as slow, failed the RTL comparison alone, and run 19
+  reproduced that failure with every sign-off job at half speed. clk_core's clock tree misses the plan's skew target
   (102.1 ps at SS against 65 ps), and four detection runs miss the prefix
   length on one symbol, each listed in ``tb/pending``.
 * The SRAMs have typical timing views only. The block's sign-off applies a

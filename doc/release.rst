@@ -87,9 +87,10 @@ twice run 18's time, read ``SIGNOFF FAIL`` on ``rtl`` alone (564
 registers' next states differ in the check's optimised reading, which it
 took after about 44 minutes of its reading as written). Run 19 rebuilt
 the database here and passed two whole sign-off runs of it, one with the
-own checks beside it, and found no cause for the change of reading
-(``runs/r19_rtl_timing.rst``). Until that cause is found, the ``rtl``
-verdict of a run on a slower machine is not known in advance.
+own checks beside it, and a third run with every job held to half speed
+changed reading after 44.6 minutes as the other machine's run did
+(``runs/r19_rtl_timing.rst``). The ``rtl`` verdict therefore depends on
+the machine's speed, and no fix is in place yet.
 
 Open at release
 ---------------

@@ -129,8 +129,8 @@ What this run does not show
 - That the sign-off verdict repeats on another machine. A clean
   ``make signoff`` of the same commit on another machine of this kind,
   every stage about twice as slow, failed ``rtl`` (564 registers in the
-  check's optimised reading), and run 19 did not find why
-  (``runs/r19_rtl_timing.rst``). The block is not signed off, because
+  check's optimised reading), and run 19 reproduced that with every
+  sign-off job at half speed (``runs/r19_rtl_timing.rst``). The block is not signed off, because
   check-clocks and four detection runs are listed misses.
 
 - The sign-off step inside ``make signoff`` did not run, because of the

@@ -199,6 +199,16 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - 17,929
      - r18_release.rst
+   * - 19
+     - 99067b2
+     - release 1.0's database rebuilt, the RTL comparison timed alone and in three whole sign-off runs: two pass (SIGNOFF PASS), and the one at half speed leaves the written reading after 44.6 minutes, as the failing clean run did
+     - +26.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,929
+     - r19_rtl_timing.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);

@@ -48,9 +48,10 @@ the check (`runs/r19_rtl_timing.rst`). Alone it needs about 8 minutes of
 one core, and at an eighth of a core it still passed, at patience 8 and
 32 alike. Inside whole runs it waits for the command's job slots. Two
 whole runs of run 19's database passed it, one of them with every own
-check running beside it (SIGNOFF PASS, 30 passed), but the cause of the
-other machine's change of reading was not found, so the `rtl` verdict may
-still depend on the machine.
+check running beside it (SIGNOFF PASS, 30 passed). A third, with every
+job held to half speed, changed reading after 44.6 minutes as the other
+machine's run did. So the `rtl` verdict depends on the machine's speed,
+and no fix is in place yet.
 
 Closed in runs 16 to 18:
 
