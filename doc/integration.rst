@@ -13,9 +13,9 @@ Damodar-IQA interface specification.
 The views described here were built from run 17. Run 18, the release run
 of release 1.0 (one clean build of commit 2d54391), and run 19 built them
 again, and sign-off's ``rebuilt`` check found them equal each time. The
-block is not signed off: two of its own checks miss (Known limits), and a
-clean build of the same commit on another machine failed sign-off's RTL
-comparison.
+block is not signed off: two of its own checks miss, and sign-off's RTL
+comparison fails on a slow or loaded machine because of the sign-off
+command's own search limit (Known limits).
 
 Outline and notch
 -----------------
@@ -578,8 +578,12 @@ Known limits
   sign-off (SIGNOFF PASS with the release bars, setup +26.2 ps at SS,
   hold +3.7 ps at FF), and run 19's whole sign-off runs of the same
   database passed too. A clean build of the same commit on another
-  machine, twice as slow, failed the RTL comparison alone, and run 19
-  reproduced that failure with every sign-off job at half speed. clk_core's clock tree misses the plan's skew target
+  machine, twice as slow, failed the RTL comparison alone, and runs 19
+  and 20 reproduced that failure with every sign-off job at half speed.
+  The comparison's search ends after 30 minutes of wall time, a limit of
+  the sign-off command that is listed with a reason starting with 'tool:',
+  and the RTL-to-netlist proofs of ``make check-rtl-equiv`` and sign-off's
+  ``equiv`` stand in. clk_core's clock tree misses the plan's skew target
   (102.1 ps at SS against 65 ps), and four detection runs miss the prefix
   length on one symbol, each listed in ``tb/pending``.
 * The SRAMs have typical timing views only. The block's sign-off applies a

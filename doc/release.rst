@@ -84,21 +84,25 @@ a design counts as signed off only when one run gives ``SIGNOFF PASS`` and
 the project's own scripts pass. A clean ``make signoff`` of the same
 commit on another machine of this kind, where every stage took about
 twice run 18's time, read ``SIGNOFF FAIL`` on ``rtl`` alone (564
-registers' next states differ in the check's optimised reading, which it
-took after about 44 minutes of its reading as written). Run 19 rebuilt
-the database here and passed two whole sign-off runs of it, one with the
-own checks beside it, and a third run with every job held to half speed
-changed reading after 44.6 minutes as the other machine's run did
-(``runs/r19_rtl_timing.rst``). The ``rtl`` verdict therefore depends on
-the machine's speed, and no fix is in place yet.
+registers' next states reported as differing). Runs 19 and 20 found the
+cause (``runs/r20_rtl_search_limit.rst``). The check searches for constant
+and equal registers among those that it cannot pair by name, and signoff
+1.6d ends that search after 30 minutes of wall time, whatever the
+patience. On this machine at full speed the search ends by itself and the
+check passes. With every job at half speed it is cut, and the check fails
+on the same 564 registers.
 
 Open at release
 ---------------
 
-No row of ``signoff/pending`` is open, and none has a reason starting
-with 'tool:'. The ``rtl`` verdict of the other machine's clean run is open
-(above). ``tb/pending`` lists the project's own misses, each with its
-figure, and these hold the release from sign-off:
+``tb/pending`` lists one fault of the command, with a reason that starts
+with 'tool:', and the project's own misses, each with its figure. These
+hold the release from sign-off:
+
+- ``iqa:rtl:registers``: the ``rtl`` check's search limit (above). A run
+  whose search is cut reads ``SIGNOFF OPEN`` (run 20 at half speed), and
+  with ``--release`` it fails. ``make check-rtl-equiv`` and sign-off's
+  ``equiv`` stand in, and both pass on this release.
 
 - check-clocks: clk_core's skew on its worst setup paths is 102.1 ps at SS
   and 81.3 ps at FF (run 18, as run 17) against the plan's 65 ps. Insertion

@@ -130,8 +130,11 @@ What this run does not show
   ``make signoff`` of the same commit on another machine of this kind,
   every stage about twice as slow, failed ``rtl`` (564 registers in the
   check's optimised reading), and run 19 reproduced that with every
-  sign-off job at half speed (``runs/r19_rtl_timing.rst``). The block is not signed off, because
-  check-clocks and four detection runs are listed misses.
+  sign-off job at half speed (``runs/r19_rtl_timing.rst``). Run 20 found
+  the cause, a 30-minute limit of the command's search, and listed it
+  with a reason starting with 'tool:' (``runs/r20_rtl_search_limit.rst``).
+  The block is not signed off, because check-clocks and four detection
+  runs are listed misses.
 
 - The sign-off step inside ``make signoff`` did not run, because of the
   refused pair of options; the separate ``signoff run --release`` on the

@@ -209,6 +209,16 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - 17,929
      - r19_rtl_timing.rst
+   * - 20
+     - 7ceef4f
+     - release 1.0's database of run 19 judged with the row ``iqa:rtl:registers`` (tool) in place: the comparison's search ends after 30 minutes of wall time whatever the patience; at full speed with the own checks beside it SIGNOFF PASS, at half speed SIGNOFF OPEN with ``rtl`` open on 564 registers
+     - +26.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 17,929
+     - r20_rtl_search_limit.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);

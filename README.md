@@ -41,17 +41,26 @@ in both modes and at every corner, with setup +26.2 ps at SS and hold
 
 The same `make signoff` of commit 2d54391 on another machine of this kind,
 where every stage took about twice run 18's time, gave `SIGNOFF FAIL` on
-`rtl` alone: the check changed from its reading of the RTL as written to
-its optimised reading about 44 minutes in, and that reading pairs 564
-registers wrongly. Run 19 rebuilt the database on this machine and timed
-the check (`runs/r19_rtl_timing.rst`). Alone it needs about 8 minutes of
-one core, and at an eighth of a core it still passed, at patience 8 and
-32 alike. Inside whole runs it waits for the command's job slots. Two
-whole runs of run 19's database passed it, one of them with every own
-check running beside it (SIGNOFF PASS, 30 passed). A third, with every
-job held to half speed, changed reading after 44.6 minutes as the other
-machine's run did. So the `rtl` verdict depends on the machine's speed,
-and no fix is in place yet.
+`rtl` alone, with 564 registers' next states reported as differing. Runs
+19 and 20 found why (`runs/r19_rtl_timing.rst`,
+`runs/r20_rtl_search_limit.rst`). For the registers that it cannot pair by
+name, the check searches for constant and equal registers, and signoff
+1.6d ends that search after 30 minutes of wall time, a limit that
+`patience` does not scale and that counts the time spent waiting for the
+run's job slots. Cut short, the search drops its guesses and those
+registers read as differing. At full speed the search ends by itself in
+16 to 30 minutes and the check passes. With every job at half speed it is
+cut at 30 minutes and the check fails.
+
+That limit is the command's, so `tb/pending` lists `iqa:rtl:registers`
+with a reason that starts with 'tool:'. What stands in for it is
+`make check-rtl-equiv`, which proves the synthesized netlist equal to the
+RTL, together with sign-off's `equiv`, which proves the final netlist
+equal to the synthesized one. Both passed in run 20. A run whose search
+ends by itself gives SIGNOFF PASS with a note that nothing fails under the
+row (run 20, W4, with every own check running beside it). A run whose
+search is cut gives SIGNOFF OPEN with `rtl` open (run 20, W5, at half
+speed), which is not signed off, and with `--release` it fails.
 
 Closed in runs 16 to 18:
 
@@ -60,10 +69,10 @@ Closed in runs 16 to 18:
   had just repaired (run 16: +19.2 ps in its view, -1.7 ps extracted).
   The ECO now runs a second pass on the first pass's extraction.
 - The RTL comparison passed inside every whole sign-off run on this
-  machine from run 16 on, but not on the other machine (above).
-  `make check-rtl-equiv` also proves the synthesized netlist equal to the
-  RTL (16,316 compare points), and its negative fails on a netlist with
-  one gate changed.
+  machine at full speed from run 16 on, but not on the other machine
+  (above). `make check-rtl-equiv` also proves the synthesized netlist equal
+  to the RTL (16,316 compare points), and its negative fails on a netlist
+  with one gate changed.
 - The Liberty views list each pin's timing groups in a fixed order, so
   that sign-off's comparison of rebuilt views does not depend on the
   model writer's order.
@@ -76,6 +85,10 @@ Open, and listed in `tb/pending`, the one list of open items that the
 - The detection runs with the correlation peak off the symbol end, each a
   listed miss with its figure (`make check-detection` passes while each
   failing run is listed).
+- `iqa:rtl:registers`, a fault of the command: its RTL comparison stops
+  searching after 30 minutes of wall time, so on a slow or loaded machine
+  the check fails 564 registers (above). `make check-rtl-equiv` and
+  sign-off's `equiv` stand in.
 
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
 main bench alone) pass in run 18's sign-off.
