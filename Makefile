@@ -289,13 +289,16 @@ SIGNOFF = signoff run signoff/iqa.toml -j $(SIGNOFF_CORES)
 .PHONY: ci ci-function ci-flow
 CI_CORES ?= 4
 
-# Run the function checks beside the flow, which waits mostly on single-threaded synthesis
+# Run the function checks of release 1.0 and of the ECO's patched copy beside
+# the flow, which waits mostly on single-threaded synthesis
 ci:
 	$(MAKE) --no-print-directory ci-function SIGNOFF_CORES=$(CI_CORES) & function=$$!; \
+	$(MAKE) --no-print-directory ci-prefix-eco SIGNOFF_CORES=$(CI_CORES) & eco=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	wait $$function; function=$$?; \
-	echo "ci: function checks exit $$function, flow checks exit $$flow"; \
-	test $$function -eq 0 -a $$flow -eq 0
+	wait $$eco; eco=$$?; \
+	echo "ci: function checks exit $$function, ECO function checks exit $$eco, flow checks exit $$flow"; \
+	test $$function -eq 0 -a $$eco -eq 0 -a $$flow -eq 0
 
 ci-function:
 	$(PYTHON) model/test_model.py
@@ -352,3 +355,6 @@ timing-report:
 # Own checks of the layout and of the function
 include flow/checks.mk
 -include tb/checks.mk
+
+# Prefix-decision ECO on release 1.0's final database
+include eco/prefix_eco.mk

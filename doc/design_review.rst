@@ -646,5 +646,27 @@ and both test samples are constants, with no register), E2 (the flat-top
 test divides by the larger of the two power sums), E3 (the rule is
 specified at WINDOW 288), E6 (``eco/model_test.patch``), E7, E9 and E10.
 ``python3 eco/prefix_study.py --seed 301`` on the patched model gives no
-wrong and no far locked symbol. E4, E5, E8 and E12 concern the RTL, the
-bench and the layout, which the ECO does not have yet.
+wrong and no far locked symbol.
+
+The RTL and bench patches (``eco/rtl.patch``, ``eco/bench.patch``) take
+the rest as follows:
+
+- E4: the error's size is an unsigned 8-bit value, so an error of -128
+  counts as 128, and the compares are against fixed values, so no field
+  can be sign-extended. The bench's lock replay checks every record's LOCK
+  bit and step against the plan's rule.
+- E5: ``settled`` clears on ``rst`` and ``drop`` and at acquisition, and
+  the new values need no register, configuration bit or core-reset load.
+  ``+test=reset_core +case=resets`` passes on the copy, and so does the
+  four-state reset check (``make prefix-eco-check-reset-x``).
+- E8: no longer applies, since the values are fixed. The ``protocol`` run
+  still checks that the unused addresses 0x0014 to 0x001C answer ERROR.
+- E12: the ECO adds 204 flops (102 a stream), and the physical ECO
+  stitches each ahead of the nearest flop of a clk_core chain with room
+  under 800; ``make prefix-eco-check-scan`` shifts every chain of the
+  ECO's database.
+
+Two findings of this review are not covered by a bench run. No run misses
+a long prefix on a locked stream (E9), since ``detect_miss`` switches off
+short symbols only, and the core reset in ``detect_reset`` comes at one
+point of a symbol, where the review worked eight.

@@ -1,0 +1,313 @@
+# Functional edit of the prefix-decision ECO (flow variant "prefix_eco1")
+#
+# Reads release 1.0's final database as 6_0_start.odb and applies the edit
+# that flow/prefix_eco_patch.py wrote: the old cones' cells go, the new
+# cones' cells come with a starting place, and new registers are scan flops
+# on the clock net of a register beside them, stitched ahead of the nearest
+# scan flop. The new cones are sized and buffered on placement estimates,
+# every unchanged start cell is held while the new and resized ones are
+# legalized, and only the nets whose pins changed, and those of the cells
+# beside them, lose their wires. flow/eco_route.tcl routes and fills the
+# result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remember every cell's place and master
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+set ::pe_touched [dict create]
+set ::pe_new {}
+set ::pe_removed 0
+
+proc pe_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "prefix_eco: no cell $name"
+  }
+  return $inst
+}
+
+proc pe_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "prefix_eco: no net $name"
+  }
+  return $net
+}
+
+proc pe_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::pe_touched [$net getName] $net
+  }
+}
+
+proc prefix_eco_remove {name} {
+  set inst [pe_inst $name]
+  foreach iterm [$inst getITerms] {
+    pe_touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr ::pe_removed
+}
+
+proc prefix_eco_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "prefix_eco: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc prefix_eco_cell {name master x y} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "prefix_eco: no master $master"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+  if {$inst eq "NULL"} {
+    error "prefix_eco: cell $name could not be created"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::pe_new $inst
+}
+
+proc prefix_eco_connect {name pin net_name} {
+  set iterm [[pe_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "prefix_eco: $name has no pin $pin"
+  }
+  pe_touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set net [pe_net $net_name]
+  $iterm connect $net
+  pe_touch $net
+}
+
+# Clock each new register from the leaf net of the nearest register on its clock
+proc prefix_eco_clock {name siblings} {
+  set inst [pe_inst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach sibling $siblings {
+    set other [pe_inst $sibling]
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $other]
+    }
+  }
+  set net [[[lindex $best 1] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $net
+  pe_touch $net
+}
+
+# Put a new scan flop ahead of a chained one
+proc prefix_eco_stitch {name next} {
+  set inst [pe_inst $name]
+  set after [pe_inst $next]
+  set scan_in [[$after findITerm SI] getNet]
+  set enable [[$after findITerm SE] getNet]
+  [$after findITerm SI] disconnect
+  [$after findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $scan_in
+  [$inst findITerm SE] connect $enable
+  pe_touch $scan_in
+  pe_touch $enable
+  pe_touch [[$inst findITerm QN] getNet]
+}
+
+# Apply the edit
+source $::env(IQA_PE_EDIT)
+puts "prefix_eco: [clock format [clock seconds] -format %T] $::pe_removed cells removed, [llength $::pe_new] cells added"
+global_connect
+
+# Check that every new cell is wholly connected
+foreach inst $::pe_new {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "prefix_eco: input [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# Move new cells off the SRAMs, whose width is beyond the legalizer's reach
+set halo [expr {int(2.0 * $dbu)}]
+set ::pe_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::pe_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc pe_off_macros {cells} {
+  set moved 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    foreach box $::pe_macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set moves [list [list [expr {$x - $x0 + $width}] [expr {$x0 - $width}] $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0 + $height}] $x [expr {$y0 - $height}]] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  puts "prefix_eco: [clock format [clock seconds] -format %T] $moved cells moved off the SRAMs"
+}
+pe_off_macros $::pe_new
+
+# Size and buffer the new cones on placement estimates. Only endpoints that
+# miss setup are worked on, and those are the new cones' at this point.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "prefix_eco: [clock format [clock seconds] -format %T] before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(IQA_PE_SETUP_MARGIN) -repair_tns 100 -verbose
+puts "prefix_eco: [clock format [clock seconds] -format %T] after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Every new, resized or moved cell is legalized, the rest is held
+set ::pe_new {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend ::pe_new $inst
+  }
+}
+puts "prefix_eco: [llength $::pe_new] new, resized or moved cells"
+pe_off_macros $::pe_new
+
+# Take the fill out, so that the legalizer sees every free site; the
+# router's script fills again after routing
+remove_fillers
+
+# Legalize the new cells only
+set new_names [dict create]
+foreach inst $::pe_new {
+  dict set new_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "prefix_eco: [clock format [clock seconds] -format %T] [llength $::pe_new] new cells legalized, [llength $locked] cells held"
+
+# Take the wires off the changed nets and the nets of the cells beside the new ones
+set reach [expr {int($::env(IQA_ECO_NEIGHBOUR_UM) * $dbu)}]
+set bin [expr {10 * $dbu}]
+set cell_bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend cell_bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set kept_clock 0
+foreach inst $::pe_new {
+  foreach iterm [$inst getITerms] {
+    pe_touch [$iterm getNet]
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $cell_bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $cell_bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          # Keep a neighbour's clock net, whose arrivals the timing was closed on
+          if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            incr kept_clock
+            continue
+          }
+          pe_touch $net
+        }
+      }
+    }
+  }
+}
+# Look the nets up by name, since the repair may have removed some
+set cleared 0
+foreach name [dict keys $::pe_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset ::pe_touched $name
+    continue
+  }
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "prefix_eco: [dict size $::pe_touched] nets to route again ($cleared had wires), $kept_clock clock pins of neighbours kept"
+
+puts "prefix_eco: [clock format [clock seconds] -format %T] incremental global routing"
+global_route -end_incremental
+puts "prefix_eco: [clock format [clock seconds] -format %T] global routing done"
+
+# Drop nets left with no pin, once the router has let go of them
+set dropped 0
+foreach name [dict keys $::pe_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "prefix_eco: $dropped nets without pins removed"
+orfs_write_db $::env(RESULTS_DIR)/6_2_eco_unrouted.odb

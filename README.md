@@ -93,13 +93,23 @@ Open, and listed in `tb/pending`, the one list of open items that the
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
 main bench alone) pass in run 18's sign-off.
 
-A functional ECO of the prefix decision is being prepared in `eco/`,
-as patches that leave release 1.0's sources as they are: the new decision,
-acquisition and lock in the reference model (`eco/model.patch`), their
-description in the plan (`eco/plan.patch`), and the script that measures
-both loops on the same symbols (`eco/prefix_study.py`). Its design review
-is the last section of `doc/design_review.rst`. It has no RTL, bench or
-layout yet.
+Release 1.1 is a functional ECO of the prefix decision on release 1.0's
+final database, and it is not finished. Its RTL, bench, case and model
+changes are patches in `eco/` that `make prefix-eco-src` applies to a copy
+under `build/prefix_eco/src`, so that release 1.0's sources, scripts and
+database stay as they are. The patches give the new prefix decision (a
+flat-top test of the correlation at 48 samples after the predicted end,
+against the larger of two power sums), acquisition only from runs of 64
+samples or more, and lock only from settled short hits
+(`eco/plan.patch`). `eco/prefix_study.py` measures both loops on the same
+symbols, and the review is the last section of `doc/design_review.rst`. On
+the copy, the bench (29 runs), coverage and mutants pass, and so do loop
+latency, the four-state reset check and all 13 detection runs, which
+release 1.0's RTL fails. The physical ECO (`make prefix-eco`, described
+under `eco/prefix_eco.mk`) proves the changed registers against the new
+synthesis, copies their cones into the routed database, and stitches the
+204 new scan flops into the chains. Its routing and sign-off
+(`signoff/iqa_prefix_eco.toml`) have not run to the end yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
