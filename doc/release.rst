@@ -1,6 +1,30 @@
 Release notes
 =============
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 will be the prefix-decision ECO on release 1.0's final
+database: the flat-top test of the correlation 48 samples after the
+predicted end decides the prefix length, acquisition takes only runs of 64
+samples or more, and lock is earned only on settled short hits within 8
+samples (the plan's Tracking loop and Prefix decision sections, in
+``eco/plan.patch``). Its RTL, bench, cases and model are patches in
+``eco/``, and release 1.0's sources and database stay as they are.
+
+What is done: on the patched copy the bench, coverage and mutants pass with
+scores no lower than release 1.0's (mutants 27 of 30 and 15 of 20, 86.7%
+and 75.0% by the design's own bench; lines 98.8% and branches 96.8% by the
+design's own bench), the loop still meets 18 core cycles, the four-state
+reset check passes, and all 13 detection runs pass, which release 1.0's
+RTL fails. The physical ECO script finds 478 changed and 204 new
+registers, copies their cones (6,398 cells) into the routed database and
+removes 2,220 cells of the old cones.
+
+What is open: the ECO's routing, extraction, timing ECO, views and
+sign-off (``signoff/iqa_prefix_eco.toml``) have not run to the end, so
+release 1.1 has no database and no release record yet.
+
 Release 1.0
 -----------
 
@@ -114,6 +138,12 @@ hold the release from sign-off:
   68 samples off against 16. The run at 20 dB with one path passes.
   Records and accumulators equal the model's in every run, so the plan's
   prefix decision is what misses, not the RTL against the plan.
+- ``make check-detection`` cannot see a listed run that passes. It takes a
+  run as passed only when the log's last line is ``BENCH PASS``, and
+  Verilator 5.046 prints its own report after that line, so every run
+  counts as failed and a stale row is never reported. On this release
+  every listed run does fail (its log shows ``BENCH FAIL``), so the rows
+  stand. The ECO's copy of the check skips Verilator's lines.
 
 The README's Known weaknesses lists the rest, among them the SRAMs'
 typical-only timing views and the derate that stands for them.

@@ -72,11 +72,13 @@ PE_LIBERTY = $(filter-out %SRAM%,$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t
 
 # Setup margin of the new cones' repair on placement estimates (ps), as the base flow's
 PE_SETUP_MARGIN ?= 10
+# Route the whole block globally after the edit (1) or only the changed nets (0)
+PE_FULL_ROUTE ?= 1
 $(PE1_RESULTS)/6_2_eco_unrouted.odb: $(PE)/edit.tcl $(FINAL)/6_final.odb flow/prefix_eco.tcl
 	mkdir -p $(PE1_RESULTS)
 	cp $(FINAL)/6_final.odb $(PE1_RESULTS)/6_0_start.odb
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc $(PE1_RESULTS)/
-	IQA_PE_EDIT=$(abspath $(PE)/edit.tcl) IQA_PE_SETUP_MARGIN=$(PE_SETUP_MARGIN) \
+	IQA_PE_EDIT=$(abspath $(PE)/edit.tcl) IQA_PE_SETUP_MARGIN=$(PE_SETUP_MARGIN) IQA_PE_FULL_ROUTE=$(PE_FULL_ROUTE) \
 	  $(ORFS) FLOW_VARIANT=prefix_eco1 \
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/prefix_eco.tcl RUN_LOG_NAME_STEM=6_2_prefix_eco
 	rm -f $(PE1_RESULTS)/6_2_eco_stuck.txt

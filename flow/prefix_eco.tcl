@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
+if {!$::env(IQA_PE_FULL_ROUTE)} {
+  global_route -start_incremental
+}
 
 set ::pe_touched [dict create]
 set ::pe_new {}
@@ -296,8 +298,16 @@ foreach name [dict keys $::pe_touched] {
 }
 puts "prefix_eco: [dict size $::pe_touched] nets to route again ($cleared had wires), $kept_clock clock pins of neighbours kept"
 
-puts "prefix_eco: [clock format [clock seconds] -format %T] incremental global routing"
-global_route -end_incremental
+# Route the changed nets globally. With thousands of changed nets the
+# incremental router can spend longer than routing the whole block again,
+# which keeps every wire and gives each net new guides.
+puts "prefix_eco: [clock format [clock seconds] -format %T] global routing"
+if {$::env(IQA_PE_FULL_ROUTE)} {
+  source $::env(IQA_ROOT)/flow/global_route_pre.tcl
+  global_route -congestion_iterations 30 -verbose
+} else {
+  global_route -end_incremental
+}
 puts "prefix_eco: [clock format [clock seconds] -format %T] global routing done"
 
 # Drop nets left with no pin, once the router has let go of them
