@@ -260,9 +260,17 @@ views-doc: $(VIEWS)/iqa.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat
 # The views are built three at a time: each corner's model is an OpenROAD
 # session of its own, and one after another they took 24 minutes in run 14
 VIEWS_JOBS ?= 3
+# Release 1.0's sign-off and own checks run beside the ECO's build and
+# sign-off, each command with half of the job slots.
 signoff: eco
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views
-	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' BUILD=$(BUILD) bash flow/signoff.sh
+	SIGNOFF_CORES=$(SIGNOFF_HALF) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' BUILD=$(BUILD) bash flow/signoff.sh \
+	  > $(BUILD)/signoff_release.out 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory prefix-eco-signoff SIGNOFF_CORES=$(SIGNOFF_HALF) PE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)'; eco=$$?; \
+	wait $$release; release=$$?; \
+	cat $(BUILD)/signoff_release.out; \
+	echo "signoff: release 1.0 exit $$release, prefix-decision ECO exit $$eco"; \
+	test $$release -eq 0 -a $$eco -eq 0
 
 check-floorplan-final: $(FINAL)/6_final.odb
 	$(OPENROAD) -python flow/check_floorplan.py $< $(WORK)/floorplan/floorplan.json flow/config.mk
@@ -284,6 +292,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 12
+SIGNOFF_HALF  ?= 6
 SIGNOFF = signoff run signoff/iqa.toml -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-function ci-flow

@@ -571,6 +571,31 @@ It removes M8, M9, V7, V8, V9 and the pad layer with everything that names
 them. Your technology LEF must stop at M7 in the same way over the block,
 or obstruct M8 and above there yourself.
 
+Release 1.1
+-----------
+
+Release 1.1, the prefix-decision ECO, is being prepared on release 1.0's
+final database and has no views yet. Its ports, pins, outline and pin
+order are release 1.0's, and its sign-off configuration holds them frozen.
+What changes for you is the loop's behaviour, which shows in the records
+and the status registers:
+
+- LONG in a record's first beat comes from the flat-top test of the
+  correlation 48 samples after the predicted end, not from the count of
+  passing samples. COUNT still reports that count.
+- ERR reports the measured timing error also when the loop did not apply
+  it: a short hit more than 14 samples off clears lock and leaves the next
+  end where it was predicted.
+- LONG_MIN bounds acquisition only, and acquisition takes no run shorter
+  than 64 samples.
+- LOCK_COUNT counts settled short hits within 8 samples, so lock comes at
+  the second short hit of a tracking period at the earliest, one symbol or
+  more later than in release 1.0.
+
+No register, field or reset value is added, and the values of the rule
+are fixed in the design. The interface specification in the ECO's copy
+(``eco/rtl.patch``) gives the changed field descriptions.
+
 Known limits
 ------------
 

@@ -17,10 +17,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Remember every cell's place and master
+# Remember every cell's place, master and nets
 set before [dict create]
+set wiring [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  dict set wiring [$inst getName] $nets
 }
 
 if {!$::env(IQA_PE_FULL_ROUTE)} {
@@ -279,6 +288,30 @@ foreach inst $::pe_new {
     }
   }
 }
+# Take the nets of every start cell whose pins the repair moved to other
+# nets too (swapped pins, removed buffers), and the nets that they left
+set rewired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $wiring $name]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  if {$nets ne [dict get $wiring $name]} {
+    foreach {pin net_name} [concat $nets [dict get $wiring $name]] {
+      dict set ::pe_touched $net_name 1
+    }
+    incr rewired
+  }
+}
+puts "prefix_eco: $rewired start cells with pins on other nets"
+
 # Look the nets up by name, since the repair may have removed some
 set cleared 0
 foreach name [dict keys $::pe_touched] {

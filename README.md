@@ -143,13 +143,16 @@ read apart from the passing checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model self-test, `signoff` on lock, design, bench, coverage and mutants of release 1.0 and of the ECO's patched copy, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make stack` | derives the M7 platform from the installed ASAP7 into `build/platform/asap7_m7` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow, stage by stage, into `build/iqa` |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | clock trees, routing, fill, GDS and the hand-off views |
 | `make eco` | the ECO on the routed database in two passes, the flow variants `eco1` and `eco`: slew, setup and hold repair on data paths with the last extraction's parasitics (no clock net changes), routing of what changed and a new extraction; the second pass repairs what the first one's extraction shows, and sign-off reads its database and GDS (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
-| `make signoff` | the flow to GDS with the ECO and the views, every `signoff` group in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.0: the flow to GDS with its ECO passes and the views, every `signoff` group of `signoff/iqa.toml` in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); beside it the prefix-decision ECO (`make prefix-eco-signoff`): its build, views, `signoff/iqa_prefix_eco.toml` and its own checks (`eco/prefix_eco_signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make prefix-eco-src` | copies the sources to `build/prefix_eco/src`, applies the patches of `eco/` in order, writes the cases again with the patched generators and points the copy's `design.json` at the copy |
+| `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco`) and its GDS |
+| `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database, with `prefix-eco-check-detection-release`, which runs the ECO's detection cases on release 1.0's RTL and must see them fail |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each failing run is a listed miss in `tb/pending` and fail on an unlisted failure or a listed run that passes (`make check-detection-negative` runs it with an empty list and must see it fail) |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion, skew on the worst setup paths and port-register spread against the plan's clock tree targets |
@@ -161,7 +164,7 @@ read apart from the passing checks.
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator,
-Icarus Verilog, KLayout's Python module, and Python 3 with NumPy. `build/` is where every result goes; `make`
+Icarus Verilog, KLayout's Python module, GNU patch for the ECO's copy, and Python 3 with NumPy. `build/` is where every result goes; `make`
 rebuilds it from the committed files.
 
 ## Documents
