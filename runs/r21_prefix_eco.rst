@@ -141,3 +141,32 @@ On this machine, with the ECO's function checks and other runs beside it:
      - 8
    * - detailed routing of the edit, first try (DRT-0206 after three passes)
      - 28
+   * - the edit again, with the rewired nets
+     - 8
+   * - detailed routing of the edit, second try (unfinished, below)
+     - over 90
+
+Where the run stands
+--------------------
+
+The second detailed routing passed the third pass that had stopped the
+first, but it converges slowly. Its violation counts after each pass were
+
+::
+
+   26690 5512 3921 2337 2151 1962 1836 1772 1728 1704 1704 1678 1651
+
+and it was still running, in its fourteenth pass, when this record was
+written. The likely cause is the global routing of the edit: it routes
+the 30,522 unwired nets as if the wired ones used no tracks (usage 5.29%
+in its report), so the guides of the new nets around the correlators run
+through tracks that the kept wires hold. Not done in this run: the
+extraction of the edit, release 1.0's ECO pass on it, the GDS, the views,
+the frozen table's exceptions (``make prefix-eco-frozen``) and the ECO's
+sign-off. There is no routed database and no layout picture of the ECO
+yet, and no figure of its timing after routing.
+
+The next run should give the global router the kept wires' usage, for
+example by routing the edit incrementally with far fewer unrouted nets
+(the 1 um neighbours alone account for 11,000 of them), and judge the
+result at global routing before detailed routing starts.

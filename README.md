@@ -103,13 +103,16 @@ against the larger of two power sums), acquisition only from runs of 64
 samples or more, and lock only from settled short hits
 (`eco/plan.patch`). `eco/prefix_study.py` measures both loops on the same
 symbols, and the review is the last section of `doc/design_review.rst`. On
-the copy, the bench (29 runs), coverage and mutants pass, and so do loop
+the copy, the bench (the design's 12 runs and 9 more), coverage and
+mutants pass with scores no lower than release 1.0's, and so do loop
 latency, the four-state reset check and all 13 detection runs, which
-release 1.0's RTL fails. The physical ECO (`make prefix-eco`, described
+release 1.0's RTL fails (`make ci-prefix-eco`, `make prefix-eco-check-*`). The physical ECO (`make prefix-eco`, described
 under `eco/prefix_eco.mk`) proves the changed registers against the new
 synthesis, copies their cones into the routed database, and stitches the
-204 new scan flops into the chains. Its routing and sign-off
-(`signoff/iqa_prefix_eco.toml`) have not run to the end yet.
+204 new scan flops into the chains. Its first physical run (run 21,
+`runs/r21_prefix_eco.rst`) had not finished detailed routing when this was
+written, so the ECO has no routed database, no views and no sign-off
+(`signoff/iqa_prefix_eco.toml`) yet, and release 1.1 is not released.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
