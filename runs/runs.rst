@@ -219,6 +219,16 @@ Area is standard-cell area without the SRAMs.
      - 0 router markers
      - 17,929
      - r20_rtl_search_limit.rst
+   * - 21
+     - 1833c90
+     - prefix-decision ECO on release 1.0's database: 478 changed and 204 new registers proved apart, 6,398 cells added and 2,220 removed, new cones repaired on placement estimates; detailed routing unfinished (1,651 violations after 13 passes)
+     - +10.0 (placement estimate, new cones)
+     - 0
+     - not measured
+     - 0 at global route
+     - 1,651 (unfinished)
+     - not measured
+     - r21_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
