@@ -309,7 +309,7 @@ ci:
 	echo "ci: function checks exit $$function, ECO function checks exit $$eco, flow checks exit $$flow"; \
 	test $$function -eq 0 -a $$eco -eq 0 -a $$flow -eq 0
 
-ci-function:
+ci-function: test-listed-misses
 	$(PYTHON) model/test_model.py
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
@@ -318,6 +318,17 @@ ci-flow: gpl
 	mkdir -p $(WORK)/ci
 	IQA_GP_DB=$(RESULTS)/3_3_place_gp.odb IQA_LEGAL_DB=$(WORK)/ci/3_3_place_gp_legal.odb $(OPENROAD) flow/legalize_gp.tcl
 	$(OPENROAD) -python flow/check_floorplan.py $(WORK)/ci/3_3_place_gp_legal.odb $(WORK)/floorplan/floorplan.json flow/config.mk
+
+# The judge of listed misses on fixed logs and lists, each with the verdict it must give
+.PHONY: test-listed-misses
+LISTED_CASES = tests/cases/listed_misses
+test-listed-misses:
+	@grep -v '^#' $(LISTED_CASES)/expect.txt | { wrong=0; count=0; while read -r expected arguments; do \
+	  count=$$((count + 1)); \
+	  if (cd $(LISTED_CASES) && $(PYTHON) $(IQA_ROOT)/tb/listed_misses.py $$arguments > /dev/null 2>&1); then got=PASS; else got=FAIL; fi; \
+	  if [ "$$got" = "$$expected" ]; then echo "  $$got as expected: $$arguments"; \
+	  else echo "  $$got, expected $$expected: $$arguments"; wrong=$$((wrong + 1)); fi; \
+	done; echo "test-listed-misses: $$wrong of $$count cases wrong"; test $$count -gt 0 -a $$wrong -eq 0; }
 
 # Clock insertion delay and skew of the extracted database, one session for each corner
 CLOCKS_DB      ?= 6_final
@@ -333,18 +344,24 @@ CLOCKS_SESSION  = $(ORFS) FLOW_VARIANT=$(CLOCKS_VARIANT) run RUN_SCRIPT=$(IQA_RO
 	  IQA_CLOCK_DB=$(abspath $(CLOCKS_RESULTS))/$(CLOCKS_DB).odb IQA_CLOCK_SPEF=$(abspath $(CLOCKS_RESULTS))/$(CLOCKS_DB).spef \
 	  IQA_CLOCK_SDC=$(IQA_ROOT)/constraints/iqa_func.sdc IQA_CLOCK_SKEW='$(CLOCKS_SKEW)' IQA_CLOCK_PORT='$(CLOCKS_PORT)'
 
-# Run both corners before judging, so that a failing SS session still gives the FF figures
+# Run both corners before judging, so that a failing SS session still gives the FF figures.
+# A figure over its target passes only under a row of tb/pending with its key
+# (CLOCKS_KEY-CLOCK-FIGURE) whose value it does not exceed.
+CLOCKS_KEY     ?= clocks
+CLOCKS_PENDING ?= tb/pending
 check-clocks:
 	$(CLOCKS_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=check_clocks_slow IQA_CLOCK_INSERTION='$(CLOCKS_INSERTION)' \
 	  IQA_CLOCK_SINKS=$(if $(CLOCKS_SINKS),$(abspath $(CLOCKS_SINKS))); slow=$$?; \
 	$(CLOCKS_SESSION) CORNERS=fast RUN_LOG_NAME_STEM=check_clocks_fast IQA_CLOCK_INSERTION='$(CLOCKS_INSERTION)'; fast=$$?; \
-	echo "check-clocks: SS exit $$slow, FF exit $$fast"; test $$slow -eq 0 -a $$fast -eq 0
+	echo "check-clocks: SS exit $$slow, FF exit $$fast"; \
+	$(PYTHON) tb/listed_misses.py clocks --pending $(CLOCKS_PENDING) --prefix $(CLOCKS_KEY) \
+	  --log $(CLOCKS_LOGS)/check_clocks_slow.log --corner slow --log $(CLOCKS_LOGS)/check_clocks_fast.log --corner fast
 
 # An insertion target of 50 ps is below any built tree: the session must fail, and on that target for every clock
 check-clocks-negative:
 	if $(CLOCKS_SESSION) CORNERS=slow RUN_LOG_NAME_STEM=check_clocks_negative \
 	  IQA_CLOCK_INSERTION='clk_core 50 clk_sample 50 clk_fabric 50'; then exit 1; fi; \
-	found=$$(grep -c '^clocks: FAIL .* insertion .* is over the target of 50.0 ps' $(CLOCKS_LOGS)/check_clocks_negative.log); \
+	found=$$(grep -c '^clocks: MISS [a-z_]*-insertion .* over the target of 50.0 ps' $(CLOCKS_LOGS)/check_clocks_negative.log); \
 	echo "check-clocks-negative: $$found of 3 clocks over the bad target"; test "$$found" -eq 3
 
 # Clock tree probe on the placed database: make cts-probe CTS_PROBE_ARGS='-balance_levels'

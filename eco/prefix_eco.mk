@@ -134,7 +134,7 @@ prefix-eco-check-layers: $(PE_RESULTS)/6_final.gds
 	  --lef $(PE_VIEWS)/iqa.lef
 
 prefix-eco-check-clocks:
-	$(MAKE) --no-print-directory check-clocks CLOCKS_VARIANT=prefix_eco
+	$(MAKE) --no-print-directory check-clocks CLOCKS_VARIANT=prefix_eco CLOCKS_KEY=prefix-eco-clocks
 
 prefix-eco-check-floorplan-final: $(PE_RESULTS)/6_final.odb
 	$(OPENROAD) -python flow/check_floorplan.py $< $(WORK)/floorplan/floorplan.json flow/config.mk
@@ -165,7 +165,7 @@ prefix-eco-check-detection-release: $(PE_SRC)/.patched
 	  > $(PE)/detection_release.log 2>&1; then \
 	  cat $(PE)/detection_release.log; echo "prefix-eco-check-detection-release: release 1.0's RTL passed"; exit 1; fi
 	grep -E "^  (PASS|FAIL)|^check-detection" $(PE)/detection_release.log
-	grep -q "^check-detection: FAIL, not listed:" $(PE)/detection_release.log
+	grep -q "^check-detection: FAIL:" $(PE)/detection_release.log
 	echo "prefix-eco-check-detection-release: release 1.0's RTL fails the ECO's detection runs, as it must"
 
 prefix-eco-check-views-lef prefix-eco-check-views-gds prefix-eco-check-views-timing: prefix-eco-%:

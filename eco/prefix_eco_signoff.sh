@@ -1,11 +1,12 @@
 #!/bin/bash
 # Sign-off of the prefix-decision ECO
 
-# Run the sign-off command, then every own check; a failure counts unless tb/pending lists its key
+# Run the sign-off command, then every own check. A check waives a figure
+# itself, only under its own row of tb/pending and up to the row's value, so
+# every failing check counts here.
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 cores=${SIGNOFF_CORES:-12}
-pending=tb/pending
 failed=()
 
 echo "prefix_eco_signoff: signoff run signoff/iqa_prefix_eco.toml"
@@ -27,8 +28,7 @@ for check in check-rtl-equiv check-scan check-layers check-clocks check-floorpla
   echo "prefix_eco_signoff: make $key"
   if make --no-print-directory "$key" > "$build/$key.log" 2>&1; then
     echo "  PASS $key"
-  elif grep -q "^$key[[:space:]]" "$pending"; then
-    echo "  FAIL $key, listed in $pending: $(grep "^$key[[:space:]]" "$pending" | sed 's/^[^[:space:]]*[[:space:]]*//')"
+    grep "listed miss:" "$build/$key.log" || true
   else
     echo "  FAIL $key (see $build/$key.log)"
     failed+=("$key")
@@ -37,7 +37,7 @@ done
 
 echo "prefix_eco_signoff: sign-off verdict: $verdict"
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "prefix_eco_signoff: FAIL, not met and not listed: ${failed[*]}"
+  echo "prefix_eco_signoff: FAIL: ${failed[*]}"
   exit 1
 fi
-echo "prefix_eco_signoff: every own check passed or is listed"
+echo "prefix_eco_signoff: every own check passed, with the listed misses above"

@@ -48,6 +48,13 @@ proc fail {text} {
   set failed 1
 }
 
+# Report a figure over its target under its own key, which tb/pending can list
+proc miss {clock figure value target text} {
+  global failed corner
+  puts [format "clocks: MISS %s-%s %.1f ps, over the target of %.1f ps at %s (%s)" $clock $figure $value $target $corner $text]
+  set failed 1
+}
+
 proc arrivals {pins edge} {
   set values {}
   foreach pin $pins {
@@ -151,10 +158,10 @@ foreach clock $clocks {
   puts [format "clocks: %s %-10s skew %.1f ps on %d hold paths (worst at %s), %.1f ps between any two sinks" \
     $corner $clock $hold_skew [llength $hold_skews] $hold_end $spread]
   if {$insertion > $insertion_target} {
-    fail [format "%s insertion %.1f ps is over the target of %.1f ps" $clock $insertion $insertion_target]
+    miss $clock insertion $insertion $insertion_target "latest sink"
   }
   if {$setup_skew > $skew_target} {
-    fail [format "%s skew %.1f ps on a setup path is over the target of %.1f ps" $clock $setup_skew $skew_target]
+    miss $clock skew $setup_skew $skew_target "worst setup path, at $setup_end"
   }
 
   # Measure the port registers against their mean
@@ -177,7 +184,7 @@ foreach clock $clocks {
   puts [format "clocks: %s %-10s %d port registers, late insertion %.1f to %.1f ps, mean %.1f, furthest %.1f from the mean" \
     $corner $clock [llength $values] [lindex $values 0] [lindex $values end] $mean $furthest]
   if {$furthest > $port_target} {
-    fail [format "%s port register %.1f ps from the mean is over the target of %.1f ps" $clock $furthest $port_target]
+    miss $clock port $furthest $port_target "port register furthest from the mean"
   }
 }
 

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Full sign-off run and the project's own checks
 
-# Run every check, then judge: a failure counts unless tb/pending lists its key
+# Run every check, then judge. A check waives a figure itself, only under a
+# row of tb/pending with the figure's key and up to the row's value, so every
+# failing check counts here.
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 cores=${SIGNOFF_CORES:-12}
-pending=tb/pending
 failed=()
 
 # Run the sign-off command on every group, mode and corner
@@ -26,8 +27,7 @@ for check in check-rtl-equiv check-rtl-equiv-negative check-scan check-layers ch
   echo "signoff.sh: make $check"
   if make --no-print-directory "$check" > "$build/$check.log" 2>&1; then
     echo "  PASS $check"
-  elif [ -f "$pending" ] && grep -q "^$check[[:space:]]" "$pending"; then
-    echo "  FAIL $check, listed in $pending: $(grep "^$check[[:space:]]" "$pending" | sed 's/^[^[:space:]]*[[:space:]]*//')"
+    grep "listed miss:" "$build/$check.log" || true
   else
     echo "  FAIL $check (see $build/$check.log)"
     failed+=("$check")
@@ -37,7 +37,7 @@ done
 # Summarize
 echo "signoff.sh: sign-off verdict: $verdict"
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "signoff.sh: FAIL, not met and not listed: ${failed[*]}"
+  echo "signoff.sh: FAIL: ${failed[*]}"
   exit 1
 fi
-echo "signoff.sh: every own check passed or is listed"
+echo "signoff.sh: every own check passed, with the listed misses above"

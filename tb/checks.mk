@@ -85,34 +85,30 @@ $(DETECT_BIN): $(CHECK_RTL) tb/checks/iqa_models.v tb/iqa_tb.sv tb/iqa_tb_ahb.sv
 	  tb/checks/iqa_models.v $(CHECK_RTL) tb/iqa_tb_ahb.sv tb/iqa_tb.sv > $(DETECT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(DETECT_DIR)/build.log; exit 1; }
 
-# Run every case, then judge: a run passes only if its last line is BENCH PASS.
-# A failing run is a listed miss when tb/pending names its case with its
-# figure; an unlisted failure, or a listed case that now passes, fails the check.
+# Run every case, then judge each with tb/listed_misses.py: a run passes when
+# the bench passes, or when each figure that it misses (timing, prefix, misses)
+# has a row CASE-FIGURE in tb/pending whose value it does not exceed. Any other
+# failure, or a row whose figure is met, fails the check.
 DETECT_PENDING ?= tb/pending
 check-detection: $(DETECT_BIN)
 	@test -e $(DETECT_PENDING) || { echo "check-detection: FAIL no list at $(DETECT_PENDING)"; exit 1; }; \
-	failed=""; stale=""; listed=""; \
+	failed=""; listed=""; \
 	for case in $(DETECT_CASES); do \
 	  log=$(DETECT_DIR)/$$case.log; \
 	  echo "check-detection: running $$case, log in $$log"; \
 	  timeout 600 $(DETECT_BIN) +test=detect +case=$$case +period_ns=0.9434 > $$log 2>&1; status=$$?; \
-	  row=$$(grep "^$$case[[:space:]]" $(DETECT_PENDING) || true); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed" $$log; then \
-	    echo "  PASS $$case"; \
-	    if [ -n "$$row" ]; then stale="$$stale $$case"; fi; \
-	  else \
-	    echo "  FAIL $$case (exit $$status)"; grep -E "ERROR|FAIL|Error" $$log | head -5; \
-	    if [ -n "$$row" ]; then echo "  listed miss: $$row"; listed="$$listed $$case"; else failed="$$failed $$case"; fi; \
-	  fi; \
+	  $(PYTHON) tb/listed_misses.py detection --pending $(DETECT_PENDING) --case $$case --log $$log --status $$status \
+	    > $$log.judged 2>&1; verdict=$$?; cat $$log.judged; \
+	  if [ $$verdict -ne 0 ]; then failed="$$failed $$case"; \
+	  elif grep -q "listed miss" $$log.judged; then listed="$$listed $$case"; fi; \
 	done; \
-	if [ -n "$$stale" ]; then echo "check-detection: FAIL, listed in $(DETECT_PENDING) but passing (remove the rows):$$stale"; exit 1; fi; \
-	if [ -n "$$failed" ]; then echo "check-detection: FAIL, not listed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "check-detection: FAIL:$$failed"; exit 1; fi; \
 	echo "check-detection: PASS, listed misses:$${listed:- none}"
 
 # With an empty list every failing run counts, so the check must fail
 check-detection-negative: $(DETECT_BIN)
 	@if $(MAKE) --no-print-directory check-detection DETECT_PENDING=/dev/null > $(DETECT_DIR)/negative.log 2>&1; then \
 	  echo "check-detection-negative: FAIL, the check passed with no listed miss"; exit 1; fi; \
-	grep -q "^check-detection: FAIL, not listed:" $(DETECT_DIR)/negative.log \
+	grep -q "^check-detection: FAIL:" $(DETECT_DIR)/negative.log \
 	  && echo "check-detection-negative: PASS (failed as expected: $$(grep '^check-detection: FAIL' $(DETECT_DIR)/negative.log))" \
 	  || { echo "check-detection-negative: FAIL, no unlisted failure reported"; tail -5 $(DETECT_DIR)/negative.log; exit 1; }

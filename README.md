@@ -22,8 +22,9 @@ and the wiring between them.
 
 **The block is not signed off.** Release 1.0 is commit 2d54391
 (`doc/release.rst`). Sign-off itself passes on its database, but two of
-the project's own checks miss and are listed in `tb/pending`
-(check-clocks, and four detection runs under their own keys), and a
+the project's own checks miss figures that are listed in `tb/pending`
+(clk_core's skew in check-clocks, and the timing and prefix figures of
+four detection runs), and a
 design counts as signed off only when one run gives SIGNOFF PASS and the
 project's own scripts pass. The rows that hold it are listed below.
 
@@ -78,13 +79,20 @@ Closed in runs 16 to 18:
   model writer's order.
 
 Open, and listed in `tb/pending`, the one list of open items that the
-`signoff` command and `flow/signoff.sh` read:
+`signoff` command and the own checks read. A row of an own check names one
+figure and the value up to which it is waived (`tb/listed_misses.py`), so
+every other figure of that check still fails it, and a row whose figure
+is met fails it too:
 
-- check-clocks: clk_core's skew on its worst setup paths, 102.1 ps at SS
-  and 81.3 ps at FF in run 17, against the plan's 65 ps (Known weaknesses).
-- The detection runs with the correlation peak off the symbol end, each a
-  listed miss with its figure (`make check-detection` passes while each
-  failing run is listed).
+- `clocks-clk_core-skew`: clk_core's skew on its worst setup paths, 102.1
+  ps at SS and 81.3 ps at FF in run 17, against the plan's 65 ps (Known
+  weaknesses). Insertion and the port registers must still meet their
+  targets.
+- The detection runs with the correlation peak off the symbol end:
+  `CASE-timing` and `CASE-prefix` for four runs, with the worst END
+  error (63 to 68 samples) and the number of records with the wrong
+  prefix length (1 or 2). A miss, a lost lock or any other error of those
+  runs still fails `make check-detection`.
 - `iqa:rtl:registers`, a fault of the command: its RTL comparison stops
   searching after 30 minutes of wall time, so on a slow or loaded machine
   the check fails 564 registers (above). `make check-rtl-equiv` and
@@ -157,7 +165,7 @@ read apart from the passing checks.
 | `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco`) and its GDS |
 | `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database, with `prefix-eco-check-detection-release`, which runs the ECO's detection cases on release 1.0's RTL and must see them fail |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
-| `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each failing run is a listed miss in `tb/pending` and fail on an unlisted failure or a listed run that passes (`make check-detection-negative` runs it with an empty list and must see it fail) |
+| `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each figure that a run misses has its row in `tb/pending` and stays within the row's value, and fail on any other error or a row whose figure is met (`make check-detection-negative` runs it with an empty list and must see it fail; `make test-listed-misses` runs the judge on fixed logs) |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion, skew on the worst setup paths and port-register spread against the plan's clock tree targets |
 | `make check-rtl-equiv` (and `-negative`) | proves the synthesized netlist equal to the RTL with Yosys and ABC, registers paired by name; the negative changes one gate and must see the check fail |
 | `make check-views-lef`, `make check-views-gds`, `make check-views-timing` (each `-negative` too) | the abstract leaves the notch free, the layout has nothing in it, and each corner's model matches the block's port timing and meets the budgets in a wrapper |
