@@ -231,7 +231,8 @@ that covers it.
      - None needed. The new record is dropped whole and counted in
        ``REC_DROPPED`` with the ``REC_DROP`` interrupt, and the beat on
        offer does not change. The plan now counts the record on offer as
-       one of the four, so four of the eight are dropped.
+       one of the four until its first beat is taken, so four of the eight
+       are dropped when the hold begins with no record partly taken.
      - ``protocol`` (``m_rec_tready`` low for four symbol periods, eight
        records, the four oldest kept intact and in order, four dropped and
        counted with ``REC_DROP`` set, and the waiting beat unchanged)

@@ -317,7 +317,10 @@ A reset of one domain alone shows at the ports as follows.
        beat is closed by a second beat with TLAST and the ABORT bit. Queued
        records are lost. Core reads over AHB-Lite end with ERROR until
        ``CORE_READY`` rises again. The reset sets no ``IRQ_STATUS`` bit,
-       and an event from before it still sets its bit.
+       and an event from before it still sets its bit. An ACC_CLEAR still
+       pending ends with the reset's own clear, so ``CTRL.ACC_CLEAR`` reads
+       0 and ``CLEAR_DONE`` is not set, unless the core had not yet taken
+       it. Then it is carried out after ``CORE_READY`` rises.
    * - sample
      - ``s_smp_tready`` is low from the first cycle of the reset until the
        flush handshake ends. Both streams drop to acquisition. A stream
@@ -410,9 +413,10 @@ Interface rules
 
 **AHB-Lite.** The block is a slave that takes 32-bit word accesses only.
 Any other size, an unaligned or an unmapped address ends with the two-cycle
-ERROR response. Register reads take one wait state and core reads about 12
-fabric cycles. IDLE and BUSY transfers and transfers to other slaves end
-with OKAY and no wait state, also in the first cycle after a fabric reset.
+ERROR response. Register reads take one wait state, and core reads take
+the wait states given in the interface specification, section Latencies.
+IDLE and BUSY transfers and transfers to other slaves end with OKAY and no
+wait state, also in the first cycle after a fabric reset.
 You can therefore make the block the only slave on its bus and tie
 ``ahb_hready`` to ``ahb_hreadyout``. ``irq`` is a level from a flop.
 
@@ -421,13 +425,17 @@ You can therefore make the block the only slave on its bus and tie
 cycle. Inside the block each stream's samples leave their FIFO at least
 four core cycles apart (about 8.6 on average at 122.88 Msps), and the
 correlator, CORDIC and delay line are built for that spacing. Simulation
-assertions at their inputs check it in RTL simulation. You need not space
-the samples at the port, because one stream alone at the port's full rate
-still arrives more than four core cycles apart. ``s_smp_tready`` falls
-only while the sample or core domain is in reset or a FIFO is being
-flushed. A beat offered while it is low is not taken, so hold the beat. A
-beat taken while its stream's FIFO is full is dropped and sets the stream's
-OVERFLOW bit. This happens only if the core clock is missing or slow.
+assertions at their inputs check it in RTL simulation. A backlog drains at
+one sample every five core cycles (212 Msps) at the reset window, which is
+slower than the port, so you must send no more than 92 beats of one stream
+in any 184 consecutive ``clk_sample`` cycles. That allows each stream
+122.88 Msps on average and bursts of up to 92 beats. Stream 1's symbol ends
+must lie between 256 samples before and 1,270 samples after stream 0's.
+Beyond that skew the slot schedule can skip one stream's symbol in every
+symbol period. ``s_smp_tready`` falls only while the sample or core domain
+is in reset or a FIFO is being flushed. A beat offered while it is low is
+not taken, so hold the beat. A beat taken while its stream's FIFO is full
+is dropped and sets the stream's OVERFLOW bit.
 
 **Record port.** The block is an AXI4-Stream master that never withdraws a
 beat. Each record is two beats. You may hold ``m_rec_tready`` low, and the

@@ -142,9 +142,20 @@ frame; it is carried through the FIFO and is not used further.
 is in reset or a FIFO flush is in progress. A beat offered while
 ``s_smp_tready`` is low is not taken. A beat that is taken while its
 stream's FIFO is full is dropped; the stream's overflow status bit is then
-set until it is cleared by writing 1 to it in ``IRQ_STATUS``. The core reads
-each FIFO faster than it fills, so an overflow means the core clock is
-missing or slow.
+set until it is cleared by writing 1 to it in ``IRQ_STATUS``.
+
+A backlog in a FIFO drains at one sample every five core cycles (212 Msps)
+at the reset window, which is faster than a stream's 122.88 Msps but slower
+than the port. You must therefore send no more than 92 beats of one stream
+in any 184 consecutive ``clk_sample`` cycles. This allows 122.88 Msps for
+each stream on average and bursts of up to 92 beats of one stream. Beyond
+it, beats are dropped with OVERFLOW.
+
+The symbol ends of stream 1 must lie between 256 samples before and 1,270
+samples after those of stream 0, counted in samples of one stream at the
+port. Beyond that skew the transform slots of the two streams can overlap,
+and the slot schedule can then skip one stream's symbol in every symbol
+period.
 
 Record port
 -----------
@@ -161,7 +172,8 @@ Beat 0, identity and timing:
 Bits   Field      Meaning
 ====== ========== =====================================================
 63:32  END        predicted end ``e_k`` (sample index of the stream)
-31:16  NUMBER     record number of the stream, from 0 after a core reset
+31:16  NUMBER     record number of the stream, from 0 after a core reset,
+                  counting dropped records too
 11     ECC        a double-bit error was read in this stream since the
                   previous record
 10     SKIPPED    locked, but the engine was busy
@@ -194,15 +206,17 @@ A core reset while beat 0 is on offer or has been taken without its second
 beat keeps the output stage running until that beat is taken and a closing
 beat (ABORT, TLAST) follows it. A beat 1 already on offer is simply
 finished. The stage then takes the reset, and records queued behind it are
-lost. When all three resets are in effect together, as at power-up, the
+lost. Records made after the reset wait in the FIFO behind the closing
+beat. When all three resets are in effect together, as at power-up, the
 stage is cleared at once. ``m_rec_tvalid`` falls and no closing beat is
 sent.
 
 The record FIFO holds four records, and the record whose beats are on offer
-counts as one of them until its second beat is taken. A record that finds
+counts as one of them until its first beat is taken. A record that finds
 the FIFO full is dropped whole, so no beat of it reaches the port. While
 ``m_rec_tready`` is held low for four symbol periods with both streams
-locked, eight records are produced, four are kept and four are dropped.
+locked, from a point at which no record has been partly taken, eight
+records are produced, four are kept and four are dropped.
 
 AHB-Lite port
 -------------
@@ -211,15 +225,16 @@ The slave takes 32-bit accesses (``ahb_hsize = 2``) to word-aligned
 addresses. Any other size, an unaligned address or an unmapped address ends
 with the two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high). Writes to read-only registers are
-ignored and end with OKAY.
+ignored and end with OKAY. Unnamed register bits read 0 and ignore writes.
 
 Register reads take one wait state and writes none. An IDLE or BUSY
 transfer to the slave, and a transfer with ``ahb_hsel`` low, end their data
 phase with OKAY and no wait state, so ``ahb_hready`` may be tied to
 ``ahb_hreadyout`` on a bus with this slave alone. A read that follows a
-write to the same register returns the written value. Reads of core
-registers and accumulators go through the bridge to the core clock domain
-and take about 12 fabric cycles, during which ``ahb_hreadyout`` is low.
+write to the same register returns the written value of its fields. Reads
+of core registers and accumulators go through the bridge to the core clock
+domain, and ``ahb_hreadyout`` is low until the data is back (see
+Latencies).
 
 If the core is in reset or not ready (``STATUS.CORE_READY`` low), a core
 read ends with ERROR. That includes a read already waiting on the bridge
@@ -241,16 +256,19 @@ Register map
 ------------
 
 Configuration registers are in the fabric domain. The core works on its own
-copy, which is loaded from them when you write 1 to ``CTRL.APPLY`` and
-after every core reset. The apply is taken at once in any state of the
-loops, also while a stream is in acquisition and finds no symbol, and it
-restarts both correlators, so both streams return to acquisition.
+copy of the registers and fields marked (config), which is loaded from them
+when you write 1 to ``CTRL.APPLY`` and after every core reset. The apply is
+taken at once in any state of the loops, also while a stream is in
+acquisition and finds no symbol, and it restarts both correlators, so both
+streams return to acquisition.
 
 After a core reset the core asks the bridge for the registers' current
 values, applied or not, and ``STATUS.CORE_READY`` stays low until it has
-them. An apply that is pending at the core reset is carried out by this
-load. A fabric reset returns the registers to their reset values but leaves
-the core's copy as it was, so a later core reset loads the reset values.
+them. An APPLY written before the core reset takes effect is carried out by
+this load. A later APPLY, and an ACC_CLEAR, written while ``CORE_READY`` is
+low are carried out after it rises. A fabric reset returns the registers
+to their reset values but leaves the core's copy as it was, so a later core
+reset loads the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -292,45 +310,45 @@ the core's copy as it was, so a later core reset loads the reset values.
      - one enable per IRQ_STATUS bit; ``irq = |(IRQ_STATUS & IRQ_ENABLE)``
    * - 0x0020
      - WINDOW
-     - RW
+     - RW (config)
      - 288
      - 8:0 correlator window L, used as 32 if below 32 and 352 if above
    * - 0x0024
      - PLATEAU_THR
-     - RW
+     - RW (config)
      - 128
      - 7:0 THR
    * - 0x0028
      - POWER_MIN
-     - RW
+     - RW (config)
      - 16
      - 16:0 POWER_MIN
    * - 0x002C
      - LONG_MIN
-     - RW
+     - RW (config)
      - 190
      - 7:0 LONG_MIN
    * - 0x0030
      - LOCK_CFG
-     - RW
+     - RW (config)
      - 0x0000_2132
      - 3:0 LOCK_COUNT, 7:4 MISS_COUNT, 11:8 TSHIFT, 15:12 FSHIFT
        (a count of 0 acts as 1)
    * - 0x0034
      - OCC_THR
-     - RW
+     - RW (config)
      - 0x0000_1000
-     - occupancy threshold
+     - 31:0 occupancy threshold
    * - 0x0038
      - ECC_INJ_CTRL
-     - RW
+     - RW (config)
      - 0
-     - 6:0 MASK, 8 STREAM
+     - 6:0 MASK (set at most two bits), 8 STREAM
    * - 0x003C
      - ECC_INJ_INDEX
-     - RW
+     - RW (config)
      - 0
-     - sample index whose write gets MASK XORed into its check bits
+     - 31:0 sample index whose write gets MASK XORed into its check bits
 
 The per-stream core registers sit at ``0x0100 + 0x40*s`` and are read
 through the bridge.
@@ -352,10 +370,10 @@ through the bridge.
      - symbols skipped for a busy engine
    * - 0x0C
      - ECC_CORRECTED
-     - single-bit errors corrected
+     - reads that found a single-bit error
    * - 0x10
      - ECC_DETECTED
-     - double-bit errors detected
+     - reads that found a double-bit error
    * - 0x14
      - FREQ
      - smoothed frequency, sign-extended
@@ -372,8 +390,12 @@ through the bridge.
      - SAMPLES
      - the write counter ``n`` (not cleared by a FIFO flush)
 
-``0x0180`` is ``REC_DROPPED``, records dropped for a full FIFO. All
-counters are 32 bits, clear on a core reset and wrap.
+``0x0180`` is ``REC_DROPPED``, records dropped for a full FIFO. These
+registers all clear on a core reset. RECORDS, TRANSFORMS, SKIPS, the two
+ECC counters, SAMPLES and REC_DROPPED are 32-bit counters that wrap, and
+XFORM_CYCLES and BFLY_CYCLES hold their counts in bits 15:0. The reads of
+one correlator sample count once in the ECC counters, however many of them
+found an error.
 
 Accumulators
 ------------
@@ -429,12 +451,60 @@ Where requests meet
        after it
    * - core reset while the core's load is on the bridge
      - the load is sent again after the reset
+   * - fabric reset while the core's load is on the bridge
+     - the core gets either the values from before the fabric reset or the
+       reset values, never a mix
+   * - ``APPLY`` or ``ACC_CLEAR`` written just before a fabric reset
+     - it may be carried out or lost, and its ``CLEAR_DONE`` may be set
+       after the reset
    * - core reset while the fabric is in reset
      - the core runs on the reset values of its copy, and
        ``STATUS.CORE_READY`` rises only after the fabric reset has ended and
        the load is done
 
 After a core reset the core is not ready until the twiddle tables are
-filled (about 10,000 cycles), the accumulators are cleared (256 cycles) and
-the configuration is loaded (about 20 fabric cycles, in parallel with the
+filled (10,240 cycles), the accumulators are cleared (256 cycles) and the
+configuration is loaded (about 20 fabric cycles, in parallel with the
 tables). ``STATUS.CORE_READY`` then rises.
+
+Latencies
+---------
+
+The table gives upper bounds. They hold for any phase between the clocks,
+with one extra cycle allowed at each synchronizer for a first stage that
+settles late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Counted from
+     - At most
+   * - beat 0 of a record on the port (``m_rec_tvalid``)
+     - the ``clk_sample`` edge that takes the beat carrying sample
+       ``e_k + 127``, with ``m_rec_tready`` high
+     - 23 ``clk_core`` cycles, and 5 more for each earlier sample of the
+       stream still in its FIFO
+   * - an event's bit in ``IRQ_STATUS``
+     - the core or sample clock edge of the event
+     - 4 ``clk_fabric`` cycles (``irq`` one cycle later)
+   * - ``CTRL.APPLY`` reads 0
+     - the end of the write's data phase, with ``CORE_READY`` high
+     - 6 ``clk_fabric`` cycles, or 15 while an ACC_CLEAR is on its way to
+       the core
+   * - ``STATUS.CORE_READY`` reads 1
+     - the end of a core reset, with the fabric out of reset
+     - 10,241 ``clk_core`` cycles and 3 ``clk_fabric`` cycles
+   * - ``s_smp_tready`` high
+     - the end of a sample or core reset alone, with no flush in progress
+       when it began
+     - 9 ``clk_sample`` cycles
+   * - wait states of a core read
+     - its data phase
+     - 10 ``clk_fabric`` cycles (9 for a core register), and 10 more for
+       each APPLY or ACC_CLEAR written before it and not yet taken by the
+       core
+
+An event is counted from the edge at which a stream's lock changes, a beat
+or a record is dropped, ``SKIPS`` or ``ECC_DETECTED`` counts, or a clear pass
+writes its last word.

@@ -130,18 +130,22 @@ used as read, and the stream's next record carries the error flag.
 
 For each sample the correlator needs r(n), r(n-4096), r(n-L) and
 r(n-L-4096), where L is the window. The delay line pops sample ``n`` from
-the FIFO only when its three reads have returned, writes r(n) in the cycle
-after the pop and then issues the reads for ``n+1``. These four accesses
-have priority in their macros. The load pass reads each macro on its own in
-the free cycles and restores the sample order in a small reorder buffer.
-With L = 288 the write of r(n) and the read of r(n-288) fall in one macro
-(288 is a multiple of 3), and the two reads 4,096 back in another, so a
-macro is busy for at most two of the 8.6 cycles of a sample period.
+the FIFO only when its three reads have returned, and after the pop it
+issues the reads for ``n+1`` and then writes r(n). These four accesses have
+priority in their macros. The load pass reads each macro on its own in the
+free cycles and restores the sample order in a small reorder buffer. The
+read of r(n+1-4096) lies in the macro of r(n), and so does the read of
+r(n+1-L-4096) when L mod 3 is 0 (as at the reset window of 288) or that of
+r(n+1-L) when L mod 3 is 1. That macro is then busy for three of the 8.6
+cycles of a sample period, and no macro is busy for more than two when
+L mod 3 is 2.
 
 Because the reads take three cycles, the pops of one stream are at least
-four core cycles apart, and a backlog in the FIFO drains at that
-spacing. The correlator, the CORDIC and the delay line are built for it,
-and each also relies on its producer holding the values it reads later:
+four core cycles apart. A backlog in the FIFO drains at one sample every
+five core cycles (212 Msps) when the macro of r(n) takes three accesses,
+and at one every four cycles when L mod 3 is 2. The correlator, the CORDIC
+and the delay line are built for the four-cycle spacing, and each also
+relies on its producer holding the values it reads later:
 
 * the delay line reads the FIFO word from the cycle it is offered until its
   pop,
@@ -197,7 +201,9 @@ The correlator restarts (sums cleared, ``c = 0``) after a core reset, a FIFO
 flush, a configuration apply and a double-bit error on one of its own
 reads whose value it uses. The leaving terms of the first L samples are
 zero, as in the filling state of the reference, and the loop drops to
-acquisition.
+acquisition. The correlator counts and flags an error only on a delay-line
+read whose value it uses, so an error in a word that it does not use is
+neither counted nor flagged.
 
 CORDIC
 ------
@@ -287,10 +293,13 @@ At sample ``e_k`` in tracking, the loop sends P(e_k) to the CORDIC, and the
 frequency word ``f_k`` is loaded into the stream's NCO. No filter acts on
 it, so each symbol is derotated by its own estimate. The reported
 frequency is smoothed: it takes ``f_k`` at the first symbol of a tracking
-period and then ``f_rep += (f_k - f_rep) >>> FSHIFT``.
+period and then ``f_rep += (f_k - f_rep) >>> FSHIFT``. The record of
+symbol k carries this ``f_rep`` in FREQ_REP, and the ``FREQ`` register takes
+it when that record is handed over after sample ``e_k + 127``.
 
-The loop hands the record of symbol k to the record formatter after sample
-``e_k + 127``.
+The loop hands the record of symbol k to the record formatter 15 core
+cycles after sample ``e_k + 127`` leaves its FIFO. A restart before then
+gives no record for that symbol.
 
 Detection conditions
 ~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +579,7 @@ Records
 A record is two 64-bit beats, identity and timing first, frequency and
 quality second with TLAST. The fields are in the interface specification.
 The formatter keeps four records, counting the one whose beats are on offer
-until its second beat is taken. A record that finds the FIFO full is
+until its first beat is taken. A record that finds the FIFO full is
 dropped whole and counted in ``REC_DROPPED``, and the ``REC_DROP``
 interrupt bit is set. When both streams deliver a record in the same cycle
 and only one place is free, stream 0's record is kept. The beat on offer

@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -163,22 +163,30 @@
+@@ -167,22 +167,30 @@
  Correlator
  ----------
  
@@ -39,7 +39,7 @@
  
  The plateau test is the division-free normalized test of "Blind Mode/GI
  Detection and Coarse Symbol Synchronization for DVB-T/H", sections II.B and
-@@ -246,29 +254,106 @@
+@@ -252,29 +260,106 @@
  triangle of about 169 samples centred on the end of a symbol with a
  288-sample prefix, and on about 233 samples for a 352-sample prefix, whose
  flat top of 65 samples ends at the symbol's end. The peak of
@@ -161,7 +161,7 @@
  
  The prefix length is decided for every symbol on its own, so a stream may
  mix them. A 0.5 ms NR slot at 30 kHz spacing is 61,440 samples and has one
-@@ -304,6 +389,11 @@
+@@ -313,6 +398,11 @@
  generates both channels, and its data is drawn once, so the correlation
  peak falls where the data puts it and not on the symbol's end.
  
@@ -173,7 +173,7 @@
  Once a stream is locked in these conditions, every symbol must meet the
  following:
  
-@@ -319,6 +409,95 @@
+@@ -328,6 +418,95 @@
  every 14 symbols. The testbench's detection runs use four stimulus starts
  spread over a whole symbol period, both channels and whole slots.
  
@@ -269,15 +269,15 @@
  Loop latency
  ~~~~~~~~~~~~
  
-@@ -376,6 +555,12 @@
+@@ -385,6 +564,12 @@
  updated in cycle 6, and the test result reaches the loop seven cycles after
  the moving sums, long before the loop needs it at ``e_k + 127``.
  
 +The flat-top tests and Eb are not on it either. The two test samples,
 +``e_k + 32`` and ``e_k + 48``, are 16 samples apart, which is at least 64
-+core cycles when a FIFO backlog drains at four cycles a sample, and their
-+results are first needed at the window's close, 79 samples after the
-+second.
++core cycles because the pops of a stream are at least four cycles apart,
++and their results are first needed at the window's close, 79 samples
++after the second.
 +
  NCO and derotation
  ------------------

@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -168,7 +168,7 @@
+@@ -180,7 +180,7 @@
  9      XFORM      the symbol's transform was granted a slot; a granted
                    transform always runs
  8      HIT        the plateau was found in the search window
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  6      LOCK       lock after this symbol
  0      STREAM     stream number
  ====== ========== =====================================================
-@@ -181,7 +181,7 @@
+@@ -193,7 +193,7 @@
  63     ABORT      1 only in a closing beat after a core reset, whose other
                    bits are 0
  55:40  ERR        timing error (peak offset), signed, saturated to 16
@@ -19,15 +19,15 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  39:32  COUNT      passing samples in the search window
  31:16  FREQ_REP   smoothed frequency, signed
  15:0   FREQ       frequency word of this symbol, signed
-@@ -309,13 +309,13 @@
+@@ -327,13 +327,13 @@
       - LONG_MIN
-      - RW
+      - RW (config)
       - 190
 -     - 7:0 LONG_MIN
 +     - 7:0 LONG_MIN (acquisition takes only shorter runs)
     * - 0x0030
       - LOCK_CFG
-      - RW
+      - RW (config)
       - 0x0000_2132
 -     - 3:0 LOCK_COUNT, 7:4 MISS_COUNT, 11:8 TSHIFT, 15:12 FSHIFT
 -       (a count of 0 acts as 1)
@@ -35,10 +35,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +       15:12 FSHIFT (a count of 0 acts as 1)
     * - 0x0034
       - OCC_THR
-      - RW
-@@ -332,6 +332,11 @@
+      - RW (config)
+@@ -350,6 +350,11 @@
       - 0
-      - sample index whose write gets MASK XORed into its check bits
+      - 31:0 sample index whose write gets MASK XORed into its check bits
  
 +The prefix decision and the lock rule also use LONG_THR, ACQ_MIN, LOCK_ERR,
 +UNLOCK_ERR and two test samples after the predicted end. These values are
