@@ -1,7 +1,7 @@
 diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
 --- a/rtl/iqa.sv
 +++ b/rtl/iqa.sv
-@@ -45,17 +45,21 @@
+@@ -45,21 +45,28 @@
    // Reset synchronizers
    logic rst_core;
    logic rst_core_next;
@@ -11,21 +11,36 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
    logic rst_fabric;
    logic rst_fabric_next;
  
-+  // Take the core reset request from the second stage, for the hold below
-+  /* verilator lint_off PINCONNECTEMPTY */
-   iqa_reset_sync u_reset_core (
+-  iqa_reset_sync u_reset_core (
++  // Take the core reset request from the second stage, and the reset itself
++  // from the hold below
++  iqa_reset_sync #(
++    .HELD (1'b1)
++  ) u_reset_core (
      .clk      (clk_core),
      .arst_n   (rst_core_n),
--    .rst      (rst_core),
++    .take     (rst_core_next),
+     .rst      (rst_core),
 -    .rst_next (rst_core_next)
-+    .rst      (),
 +    .rst_next (rst_core_sync)
    );
-+  /* verilator lint_on PINCONNECTEMPTY */
  
    iqa_reset_sync u_reset_sample (
      .clk      (clk_sample),
-@@ -97,6 +101,26 @@
+     .arst_n   (rst_sample_n),
++    .take     (1'b0),
+     .rst      (rst_sample),
+     .rst_next (rst_sample_next)
+   );
+@@ -67,6 +74,7 @@
+   iqa_reset_sync u_reset_fabric (
+     .clk      (clk_fabric),
+     .arst_n   (rst_fabric_n),
++    .take     (1'b0),
+     .rst      (rst_fabric),
+     .rst_next (rst_fabric_next)
+   );
+@@ -97,6 +105,25 @@
    assign rst_core_all   = rst_core & ~|other_reset_n_core;
    assign rst_fabric_all = rst_fabric & ~|other_reset_n_fabric;
  
@@ -45,14 +60,13 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
 +  assign rst_core_next        = rst_core_request & (&fifo_rd_closed);
 +
 +  always_ff @(posedge clk_core) begin
-+    rst_core         <= rst_core_next;
 +    rst_core_pending <= rst_core_request & ~rst_core_next;
 +  end
 +
    // Sample port and FIFOs
    logic [1:0]  fifo_wr_en;
    logic [33:0] fifo_wr_data;
-@@ -125,35 +149,37 @@
+@@ -125,35 +152,37 @@
    );
  
    iqa_async_fifo u_fifo_0 (
@@ -116,7 +130,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
    );
  
    // Core copy of the configuration
-@@ -269,8 +295,10 @@
+@@ -269,8 +298,10 @@
    logic [1:0]  used_sgl_err;
    logic [1:0]  used_dbl_err;
  
@@ -129,7 +143,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
  
    iqa_corr u_corr_0 (
      .clk           (clk_core),
-@@ -371,7 +399,7 @@
+@@ -371,7 +402,7 @@
    logic [31:0]  stat_ecc_det  [2];
    logic [15:0]  stat_freq     [2];
    logic [31:0]  stat_last_end [2];
@@ -138,7 +152,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
    logic [1:0]   ecc_toggle;
    logic [1:0]   skip_toggle;
  
-@@ -420,7 +448,7 @@
+@@ -420,7 +451,7 @@
      .stat_ecc_det  (stat_ecc_det[0]),
      .stat_freq     (stat_freq[0]),
      .stat_last_end (stat_last_end[0]),
@@ -147,7 +161,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
      .ecc_toggle    (ecc_toggle[0]),
      .skip_toggle   (skip_toggle[0])
    );
-@@ -470,7 +498,7 @@
+@@ -470,7 +501,7 @@
      .stat_ecc_det  (stat_ecc_det[1]),
      .stat_freq     (stat_freq[1]),
      .stat_last_end (stat_last_end[1]),
@@ -156,7 +170,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
      .ecc_toggle    (ecc_toggle[1]),
      .skip_toggle   (skip_toggle[1])
    );
-@@ -558,7 +586,7 @@
+@@ -558,7 +589,7 @@
  
    // Record formatter
    logic [31:0] stat_rec_dropped;
@@ -165,7 +179,7 @@ diff -ruN a/rtl/iqa.sv b/rtl/iqa.sv
  
    iqa_rec u_rec (
      .clk          (clk_core),
-@@ -577,9 +605,11 @@
+@@ -577,9 +608,11 @@
    );
  
    // Core side of the bridge
@@ -469,6 +483,38 @@ diff -ruN a/rtl/iqa_rec.sv b/rtl/iqa_rec.sv
      end
    end
  
+diff -ruN a/rtl/iqa_reset_sync.sv b/rtl/iqa_reset_sync.sv
+--- a/rtl/iqa_reset_sync.sv
++++ b/rtl/iqa_reset_sync.sv
+@@ -1,9 +1,12 @@
+ // Reset synchronizer
+ 
+ (* keep_hierarchy *)
+-module iqa_reset_sync (
++module iqa_reset_sync #(
++  parameter bit HELD = 1'b0
++) (
+   input  logic clk,
+   input  logic arst_n,
++  input  logic take,
+   output logic rst,
+   output logic rst_next
+ );
+@@ -11,10 +14,13 @@
+   logic [2:0] sync_reg;
+ 
+   // Sample the port and shift in
++  // With HELD set, the last stage follows take instead of the second stage,
++  // so that the reset's effect can wait on a handshake while the reset keeps
++  // the register that drives its tree.
+   always_ff @(posedge clk) begin
+     sync_reg[0] <= arst_n;
+     sync_reg[1] <= sync_reg[0];
+-    sync_reg[2] <= sync_reg[1];
++    sync_reg[2] <= HELD ? ~take : sync_reg[1];
+   end
+ 
+   assign rst = ~sync_reg[2];
 diff -ruN a/rtl/iqa_smp_rx.sv b/rtl/iqa_smp_rx.sv
 --- a/rtl/iqa_smp_rx.sv
 +++ b/rtl/iqa_smp_rx.sv
