@@ -228,9 +228,11 @@ that covers it.
      - Record FIFO full. With both streams locked and ``m_rec_tready`` low
        for four symbol periods, eight records meet a four-record FIFO.
      - minor
-     - None needed. The new record is dropped whole and counted in
-       ``REC_DROPPED`` with the ``REC_DROP`` interrupt, and the beat on
-       offer does not change. The plan now counts the record on offer as
+     - The new record is dropped whole and counted in ``REC_DROPPED``
+       with the ``REC_DROP`` interrupt, and the beat on offer does not
+       change. Two drops of the two streams a few core cycles apart gave
+       one short pulse of a shared toggle, which the fabric can miss (F3
+       below), so release 1.1 has one drop toggle a stream. The plan now counts the record on offer as
        one of the four until its first beat is taken, so four of the eight
        are dropped when the hold begins with no record partly taken.
      - ``protocol`` (``m_rec_tready`` low for four symbol periods, eight
@@ -671,3 +673,78 @@ Two findings of this review are not covered by a bench run. No run misses
 a long prefix on a locked stream (E9), since ``detect_miss`` switches off
 short symbols only, and the core reset in ``detect_reset`` comes at one
 point of a symbol, where the review worked eight.
+
+Faults found in release 1.0's RTL
+---------------------------------
+
+These faults were found after release 1.0 by working cases at the ports
+and at NUM_CMUL = 3. They are mended in release 1.1 (``eco/fixes_rtl.patch``),
+and each has a run on the patched copy that passes and a run of the same
+bench on release 1.0's RTL that must fail (the ``-release`` targets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Core reset while the sample port streams. The sample side learned
+       of the reset only from the flush request that the core raised once
+       the reset had taken effect, so ``s_smp_tready`` stayed high for two
+       to four sample cycles with the core in reset, and the beats taken
+       then were discarded without an index or OVERFLOW (17 beats in five
+       resets of 40 core cycles).
+     - serious
+     - The reset synchronizer's second stage only requests the core reset.
+       The FIFOs raise their flush requests on it, and the reset takes
+       effect once both write sides have closed the port, for a request of
+       any width (a short one gives one cycle of reset).
+     - ``make prefix-eco-check-reset-stream`` and its ``-release`` run.
+       One corner is open: with all three resets asserted within about
+       three core cycles after a flush exchange has ended, the port can
+       stay open for less than three sample cycles after the core reset
+       takes effect. The beats taken then are cleared by the sample reset
+   * - F2
+     - Transform at NUM_CMUL = 3. A group was written 8 + Phases cycles
+       after its read, which is a multiple of Phases when Phases is 4, so
+       the write took the banks in the cycle of a later group's read and
+       every accumulator word was wrong.
+     - serious
+     - The write comes one cycle later when Phases divides 8, with lane 0
+       of each bank held for that cycle, and a simulation assertion in the
+       working memory fails on a bank read and written in one cycle. The
+       NUM_CMUL = 2 netlist of the FFT is unchanged.
+     - ``make prefix-eco-check-num-cmul-3`` (the design's runs with the
+       RTL built at NUM_CMUL = 3, accumulators compared with the model) and
+       its ``-release`` run
+   * - F3
+     - ``REC_DROP`` after drops of both streams 4 or 5 core cycles apart.
+       One toggle served both streams, so two drops made a pulse shorter
+       than a fabric cycle, which the event synchronizer missed in about
+       6% of such pairs. Lock gains and losses, the ECC events of one load
+       and overflows of one stream can come as close.
+     - serious
+     - One drop toggle a stream, each synchronized and ORed into
+       ``REC_DROP``. Lock gain and loss flip separate toggles, and the ECC
+       and overflow toggles flip at least 16 core cycles and 4 sample
+       cycles apart, holding the events in between.
+     - ``make prefix-eco-check-rec-drop`` and its ``-release`` run
+   * - F4
+     - A listed miss waived its whole check. With the clock check's row
+       for clk_core's skew, a build whose insertion or port registers
+       missed their targets, or whose skew grew past the listed figure,
+       still passed the project's checks, and a listed detection run
+       passed however many of its records were wrong.
+     - serious
+     - A row of ``tb/pending`` names one figure of one check and the
+       value up to which it is waived (``tb/listed_misses.py``). Every
+       other figure, an error that names no figure and a row whose figure
+       is met fail the check, and the sign-off scripts pass no failing
+       check.
+     - ``make test-listed-misses`` (21 fixed logs and lists, 15 of which
+       must fail), ``make check-detection`` and ``make check-clocks`` on
+       release 1.0

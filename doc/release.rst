@@ -4,22 +4,33 @@ Release notes
 Release 1.1 (in preparation)
 ----------------------------
 
-Release 1.1 will be the prefix-decision ECO on release 1.0's final
-database: the flat-top test of the correlation 48 samples after the
-predicted end decides the prefix length, acquisition takes only runs of 64
-samples or more, and lock is earned only on settled short hits within 8
-samples (the plan's Tracking loop and Prefix decision sections, in
-``eco/plan.patch``). Its RTL, bench, cases and model are patches in
-``eco/``, and release 1.0's sources and database stay as they are.
+Release 1.1 will be one functional ECO on release 1.0's final database.
+It carries the new prefix decision: the flat-top test of the correlation
+48 samples after the predicted end decides the prefix length, acquisition
+takes only runs of 64 samples or more, and lock is earned only on settled
+short hits within 8 samples (the plan's Tracking loop and Prefix decision
+sections, in ``eco/plan.patch``). It also mends three faults of release
+1.0's RTL (``eco/fixes_rtl.patch``, design review F1 to F3):
+
+- The sample port closes before a core reset takes effect, so it takes
+  no beat while the core is in reset (F1).
+- At NUM_CMUL = 3 no bank of the working memory is read and written in
+  one cycle, so the transform is right at the planned size. The
+  NUM_CMUL = 2 netlist of the FFT is unchanged (F2).
+- ``REC_DROP`` has one toggle for each stream, and the lock, ECC and
+  overflow events can no longer come closer than the fabric domain sees
+  (F3).
+
+Its RTL, bench, cases, model and documents are patches in ``eco/``, and
+release 1.0's sources and database stay as they are.
 
 What is done: on the patched copy the bench, coverage and mutants pass with
-scores no lower than release 1.0's (mutants 27 of 30 and 15 of 20, 86.7%
-and 75.0% by the design's own bench; lines 98.8% and branches 96.8% by the
-design's own bench), the loop still meets 18 core cycles, the four-state
-reset check passes, and all 13 detection runs pass, which release 1.0's
-RTL fails. The physical ECO script finds 478 changed and 204 new
-registers, copies their cones (6,398 cells) into the routed database and
-removes 2,220 cells of the old cones.
+scores no lower than release 1.0's, the loop still meets 18 core cycles,
+the four-state reset check passes, and all 13 detection runs pass, which
+release 1.0's RTL fails. The runs for F1 to F3 pass on the copy and fail
+on release 1.0's RTL. The physical ECO script finds the changed and new
+registers with an ABC proof of both syntheses and copies their cones into
+the routed database (runs 21 and 22).
 
 What is open: the ECO's routing, extraction, timing ECO, views and
 sign-off (``signoff/iqa_prefix_eco.toml``) have not run to the end, so
@@ -128,22 +139,30 @@ hold the release from sign-off:
   with ``--release`` it fails. ``make check-rtl-equiv`` and sign-off's
   ``equiv`` stand in, and both pass on this release.
 
-- check-clocks: clk_core's skew on its worst setup paths is 102.1 ps at SS
-  and 81.3 ps at FF (run 18, as run 17) against the plan's 65 ps. Insertion
-  (408.0 ps at SS) and the port registers' spread (2.4 ps) meet their
-  targets, and sign-off's timing passes with the skew as built.
-- detect_offset_a, detect_offset_b, detect_two_path and detect_slots: with
-  the correlation peak off the symbol end, one symbol's prefix length is
-  decided wrong by the run-length test in each run, and its END is 63 to
-  68 samples off against 16. The run at 20 dB with one path passes.
+- ``clocks-clk_core-skew``: clk_core's skew on its worst setup paths is
+  102.1 ps at SS and 81.3 ps at FF (run 18, as run 17) against the plan's
+  65 ps, listed up to 102.1 ps. Insertion (408.0 ps at SS) and the port
+  registers' spread (2.4 ps) meet their targets, and sign-off's timing
+  passes with the skew as built.
+- ``CASE-timing`` and ``CASE-prefix`` of detect_offset_a, detect_offset_b,
+  detect_two_path and detect_slots: with the correlation peak off the
+  symbol end, one symbol's prefix length is decided wrong by the
+  run-length test in each run (two in detect_offset_b), and its END is 63
+  to 68 samples off against 16. The run at 20 dB with one path passes.
   Records and accumulators equal the model's in every run, so the plan's
   prefix decision is what misses, not the RTL against the plan.
-- ``make check-detection`` cannot see a listed run that passes. It takes a
-  run as passed only when the log's last line is ``BENCH PASS``, and
-  Verilator 5.046 prints its own report after that line, so every run
-  counts as failed and a stale row is never reported. On this release
-  every listed run does fail (its log shows ``BENCH FAIL``), so the rows
-  stand. The ECO's copy of the check skips Verilator's lines.
+
+Faults of this release that the checks above do not show, mended in
+release 1.1 (design review F1 to F3): the sample port takes beats for two
+to four sample cycles after a core reset has taken effect, every transform
+is wrong when the RTL is built at NUM_CMUL = 3, and ``REC_DROP`` can be
+lost when both streams drop a record a few core cycles apart.
+
+Until commit 3f35ef9 a row of ``tb/pending`` waived the whole of its check
+(design review F4), and ``make check-detection`` took a run as failed
+whenever Verilator printed its report after ``BENCH PASS``. The rows now
+name single figures with their values, and the check reads the bench's
+own verdict and failure lines.
 
 The README's Known weaknesses lists the rest, among them the SRAMs'
 typical-only timing views and the derate that stands for them.

@@ -332,12 +332,30 @@ foreach name [dict keys $::pe_touched] {
 puts "prefix_eco: [dict size $::pe_touched] nets to route again ($cleared had wires), $kept_clock clock pins of neighbours kept"
 
 # Route the changed nets globally. With thousands of changed nets the
-# incremental router can spend longer than routing the whole block again,
-# which keeps every wire and gives each net new guides.
+# incremental router can spend longer than routing the whole block again.
+# The global router skips a net that has wires and does not count the tracks
+# that they take, so the kept wires are detached while it runs: every net
+# then gets guides on the block's whole demand, and the kept wires go back
+# on their nets for the detailed router.
 puts "prefix_eco: [clock format [clock seconds] -format %T] global routing"
 if {$::env(IQA_PE_FULL_ROUTE)} {
+  set detached {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend detached $wire $net
+    }
+  }
+  puts "prefix_eco: [expr {[llength $detached] / 2}] kept wires detached for global routing"
   source $::env(IQA_ROOT)/flow/global_route_pre.tcl
-  global_route -congestion_iterations 30 -verbose
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_2_prefix_eco_congestion.rpt -verbose
+  foreach {wire net} $detached {
+    $wire attach $net
+  }
 } else {
   global_route -end_incremental
 }

@@ -567,22 +567,27 @@ def main():
                     update[name] = tuple(sum(point[axis] for point in points) / len(points) for axis in (0, 1))
             place.update(update)
 
-        # New flops join the chain of the nearest scan flop with room, ahead of that flop
+        # New flops join the chain of the nearest scan flop of their own clock
+        # domain with room, ahead of that flop, so a chain never changes clock
+        # and never ends on a new synchronizer stage
         room = {index: args.max_chain - len(members) for index, (domain, members) in enumerate(chains)}
         where = {flop: index for index, (domain, members) in enumerate(chains) for flop in members}
         stitch = []
         for name in sorted(flops):
             x, y = place[name]
+            domains = {chains[where[sibling]][0] for sibling in flops[name]["siblings"] if sibling in where}
+            if len(domains) != 1:
+                raise Failure(f"new register {name}: its clock's registers lie in chains of {len(domains)} domains")
             best = None
             for flop, index in where.items():
-                if room[index] <= 0 or not chains[index][0].startswith("clk_core"):
+                if room[index] <= 0 or chains[index][0] not in domains:
                     continue
                 fx, fy = final.place[flop][:2] if flop in final.place else place[flop]
                 distance = abs(fx - x) + abs(fy - y)
                 if best is None or distance < best[0]:
                     best = (distance, flop, index)
             if best is None:
-                raise Failure(f"no clk_core chain has room for {name}")
+                raise Failure(f"no chain of {min(domains)} has room for {name}")
             _, flop, index = best
             domain, members = chains[index]
             members.insert(members.index(flop), name)

@@ -26,21 +26,21 @@ start = "$work/results/asap7/iqa/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The ECO's own targets, from the patch's size before the physical run
-# (runs/r21_prefix_eco.rst): the edit adds 6,398 cells (204 of them scan
-# flops) and removes 2,220, and its routing takes up 32,064 nets. The
-# timing repair may add a quarter again in buffers, resizes in place, and
-# moves a resized cell only where it no longer fits.
+# (runs/r22_prefix_eco.rst): the edit adds 10,180 cells (240 of them scan
+# flops) and removes 5,183, and run 21 took up 5.2 nets for each added
+# cell. The timing repair may add a quarter again in buffers, resizes in
+# place, and moves a resized cell only where it no longer fits.
 [[goal]]
 figure = "cells_added"
-max = 8000
+max = 13000
 
 [[goal]]
 figure = "cells_removed"
-max = 2250
+max = 5300
 
 [[goal]]
 figure = "cells_resized"
-max = 2000
+max = 3000
 
 [[goal]]
 figure = "cells_moved"
@@ -48,7 +48,7 @@ max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40000
+max = 55000
 
 # The stack script's copy of ASAP7, cut to M7; technology LEF first
 [platform]
