@@ -168,6 +168,50 @@ prefix-eco-check-detection-release: $(PE_SRC)/.patched
 	grep -q "^check-detection: FAIL, not listed:" $(PE)/detection_release.log
 	echo "prefix-eco-check-detection-release: release 1.0's RTL fails the ECO's detection runs, as it must"
 
+# Runs for three faults of release 1.0 (eco/fixes_bench.patch): core resets
+# while the sample port streams, REC_DROP after drops of both streams a beat
+# apart, and the design's runs with the RTL built at NUM_CMUL = 3
+PE_FAULTS = reset-stream rec-drop num-cmul-3
+.PHONY: $(foreach fault,$(PE_FAULTS),prefix-eco-check-$(fault) prefix-eco-check-$(fault)-release)
+
+$(foreach fault,$(PE_FAULTS),prefix-eco-check-$(fault)): prefix-eco-%: $(PE_SRC)/.patched
+	$(PE_COPY_CHECK) $*
+
+# The same runs on release 1.0's RTL must fail, each with its fault's lines.
+# At NUM_CMUL = 3 the workload run alone shows it, with all 546 accumulator
+# words wrong.
+PE_FAULT_COPY = $(PE)/release_faults
+PE_FAULT_LINES_reset-stream = while the core reset is in effect|in which the core reset is in effect|taken since the core reset took effect
+PE_FAULT_LINES_rec-drop     = REC_DROP not set after drops
+PE_FAULT_LINES_num-cmul-3   = accumulator stream|accumulator words differ
+PE_FAULT_ARGS_num-cmul-3    = CMUL3_RUNS=test=workload,case=workload
+
+$(PE_FAULT_COPY)/.copied: $(PE_SRC)/.patched $(RTL)
+	rm -rf $(PE_FAULT_COPY) && mkdir -p $(PE_FAULT_COPY)
+	cp -r $(PE_SRC)/. $(PE_FAULT_COPY)/
+	rm -f $(PE_FAULT_COPY)/rtl/*.sv && cp $(RTL) $(PE_FAULT_COPY)/rtl/
+	touch $@
+
+# Build the release copy's main bench once for the two faults that share it
+PE_FAULT_MAKE = $(MAKE) --no-print-directory -C $(PE_FAULT_COPY) BUILD=$(abspath $(PE_FAULT_COPY)) \
+                CHECKS_OUT=$(abspath $(PE_FAULT_COPY))/checks
+PE_FAULT_BENCH = $(abspath $(PE_FAULT_COPY))/checks/faults/obj/faults
+$(PE_FAULT_BENCH): $(PE_FAULT_COPY)/.copied
+	$(PE_FAULT_MAKE) $@
+prefix-eco-check-reset-stream-release prefix-eco-check-rec-drop-release: $(PE_FAULT_BENCH)
+
+$(foreach fault,$(PE_FAULTS),prefix-eco-check-$(fault)-release): prefix-eco-check-%-release: $(PE_FAULT_COPY)/.copied
+	@grep -q "run_reset_stream" $(PE_FAULT_COPY)/tb/iqa_tb.sv || { \
+	  echo "prefix-eco-check-$*-release: the copy has no fault runs, build it with eco/fixes_bench.patch in PE_PATCHES"; exit 1; }
+	@echo "prefix-eco-check-$*-release: running check-$* on release 1.0's RTL, log in $(PE)/$*_release.log"
+	@if $(PE_FAULT_MAKE) check-$* $(PE_FAULT_ARGS_$*) > $(PE)/$*_release.log 2>&1; then \
+	  cat $(PE)/$*_release.log; echo "prefix-eco-check-$*-release: release 1.0's RTL passed"; exit 1; fi
+	@grep -E "^  (PASS|FAIL) |^check-$*: " $(PE)/$*_release.log
+	@grep -E "$(PE_FAULT_LINES_$*)" $(PE)/$*_release.log | head -12
+	@grep -q -E "$(PE_FAULT_LINES_$*)" $(PE)/$*_release.log || { \
+	  echo "prefix-eco-check-$*-release: release 1.0's RTL failed, but without the fault's lines"; exit 1; }
+	@echo "prefix-eco-check-$*-release: release 1.0's RTL fails check-$*, as it must"
+
 prefix-eco-check-views-lef prefix-eco-check-views-gds prefix-eco-check-views-timing: prefix-eco-%:
 	$(MAKE) --no-print-directory $* $(PE_VIEWS_ARGS)
 
