@@ -21,8 +21,8 @@ diff -ruN a/tb/checks/core_reset_watch.sv b/tb/checks/core_reset_watch.sv
 diff -ruN a/tb/checks.mk b/tb/checks.mk
 --- a/tb/checks.mk
 +++ b/tb/checks.mk
-@@ -121,3 +121,78 @@
- 	grep -q "^check-detection: FAIL, not listed:" $(DETECT_DIR)/negative.log \
+@@ -116,3 +116,78 @@
+ 	grep -q "^check-detection: FAIL:" $(DETECT_DIR)/negative.log \
  	  && echo "check-detection-negative: PASS (failed as expected: $$(grep '^check-detection: FAIL' $(DETECT_DIR)/negative.log))" \
  	  || { echo "check-detection-negative: FAIL, no unlisted failure reported"; tail -5 $(DETECT_DIR)/negative.log; exit 1; }
 +

@@ -4,7 +4,7 @@
 PE          = $(BUILD)/prefix_eco
 PE_SRC      = $(PE)/src
 PE_PATCHES  = eco/model.patch eco/model_test.patch eco/plan.patch eco/rtl.patch eco/bench.patch eco/fixes_rtl.patch \
-              eco/fixes_doc.patch
+              eco/fixes_bench.patch eco/fixes_doc.patch
 PE_SOURCES  = $(RTL) $(wildcard tb/*.sv tb/*.mk tb/checks/* tb/fifo/* model/*.py doc/*.rst) design.json
 PE_RESULTS  = $(WORK)/results/asap7/iqa/prefix_eco
 PE1_RESULTS = $(WORK)/results/asap7/iqa/prefix_eco1

@@ -23,6 +23,8 @@ esac
 for check in check-rtl-equiv check-scan check-layers check-clocks check-floorplan-final \
              check-loop-latency check-loop-latency-negative check-reset-x check-reset-x-negative \
              check-detection check-detection-negative check-detection-release \
+             check-reset-stream check-reset-stream-release check-rec-drop check-rec-drop-release \
+             check-num-cmul-3 check-num-cmul-3-release \
              check-views-lef check-views-gds check-views-timing; do
   key=prefix-eco-$check
   echo "prefix_eco_signoff: make $key"
