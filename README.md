@@ -101,25 +101,30 @@ is met fails it too:
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
 main bench alone) pass in run 18's sign-off.
 
-Release 1.1 is a functional ECO of the prefix decision on release 1.0's
-final database, and it is not finished. Its RTL, bench, case and model
-changes are patches in `eco/` that `make prefix-eco-src` applies to a copy
-under `build/prefix_eco/src`, so that release 1.0's sources, scripts and
-database stay as they are. The patches give the new prefix decision (a
-flat-top test of the correlation at 48 samples after the predicted end,
-against the larger of two power sums), acquisition only from runs of 64
-samples or more, and lock only from settled short hits
-(`eco/plan.patch`). `eco/prefix_study.py` measures both loops on the same
-symbols, and the review is the last section of `doc/design_review.rst`. On
-the copy, the bench (the design's 12 runs and 9 more), coverage and
-mutants pass with scores no lower than release 1.0's, and so do loop
-latency, the four-state reset check and all 13 detection runs, which
-release 1.0's RTL fails (`make ci-prefix-eco`, `make prefix-eco-check-*`). The physical ECO (`make prefix-eco`, described
-under `eco/prefix_eco.mk`) proves the changed registers against the new
-synthesis, copies their cones into the routed database, and stitches the
-204 new scan flops into the chains. Its first physical run (run 21,
-`runs/r21_prefix_eco.rst`) had not finished detailed routing when this was
-written, so the ECO has no routed database, no views and no sign-off
+Release 1.1 is one functional ECO on release 1.0's final database, and it
+is not finished. It carries the new prefix decision and the mends of three
+faults of release 1.0's RTL (design review F1 to F3: the sample port took
+beats after a core reset had taken effect, every transform was wrong at
+NUM_CMUL = 3, and `REC_DROP` could be lost when both streams dropped a
+record a few cycles apart). Its RTL, bench, case, model and document
+changes are patches in `eco/` that `make prefix-eco-src` applies in order
+to a copy under `build/prefix_eco/src`, so that release 1.0's sources,
+scripts and database stay as they are. The prefix patches give a flat-top
+test of the correlation at 48 samples after the predicted end, against the
+larger of two power sums, acquisition only from runs of 64 samples or
+more, and lock only from settled short hits (`eco/plan.patch`).
+`eco/prefix_study.py` measures both loops on the same symbols, and the
+review is the last sections of `doc/design_review.rst`. On the copy, the
+bench (the design's 12 runs and 9 more), coverage and mutants pass with
+scores no lower than release 1.0's, and so do loop latency, the
+four-state reset check, all 13 detection runs and the runs for the three
+faults, which release 1.0's RTL fails (`make ci-prefix-eco`,
+`make prefix-eco-check-*`). The physical ECO (`make prefix-eco`,
+described under `eco/prefix_eco.mk`) proves the changed registers against
+the new synthesis, copies their cones into the routed database, and
+stitches the new scan flops into chains of their own clock domain. Its
+physical runs (runs 21 and 22, `runs/`) have not finished detailed
+routing, so the ECO has no routed database, no views and no sign-off
 (`signoff/iqa_prefix_eco.toml`) yet, and release 1.1 is not released.
 
 | Target | Requirement | Measured | Run |
@@ -163,7 +168,7 @@ read apart from the passing checks.
 | `make signoff` | release 1.0: the flow to GDS with its ECO passes and the views, every `signoff` group of `signoff/iqa.toml` in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); beside it the prefix-decision ECO (`make prefix-eco-signoff`): its build, views, `signoff/iqa_prefix_eco.toml` and its own checks (`eco/prefix_eco_signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make prefix-eco-src` | copies the sources to `build/prefix_eco/src`, applies the patches of `eco/` in order, writes the cases again with the patched generators and points the copy's `design.json` at the copy |
 | `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco`) and its GDS |
-| `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database, with `prefix-eco-check-detection-release`, which runs the ECO's detection cases on release 1.0's RTL and must see them fail |
+| `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database; `prefix-eco-check-reset-stream`, `-rec-drop` and `-num-cmul-3` for the three mended faults (the last builds the copy at NUM_CMUL = 3 and runs the design's runs against the model); each `-release` variant (and `prefix-eco-check-detection-release`) runs the same bench on release 1.0's RTL and must see it fail |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each figure that a run misses has its row in `tb/pending` and stays within the row's value, and fail on any other error or a row whose figure is met (`make check-detection-negative` runs it with an empty list and must see it fail; `make test-listed-misses` runs the judge on fixed logs) |
 | `make check-scan`, `make check-layers`, `make check-clocks` | scan shift through every chain, nothing above M7, clock insertion, skew on the worst setup paths and port-register spread against the plan's clock tree targets |
@@ -231,7 +236,26 @@ rebuilds it from the committed files.
   (the twiddle init's upper clamp on the sine) cannot be reached, because
   the init has no input and its largest sine is 23,135. 90 is equivalent
   to `s_smp_tready`; 6, 28, 96, 100, 101 and 104 are those of run 02.
-- The main bench's twelve runs take 48 s, against the 40 s aimed at.
+- The main bench's twelve runs take 48 s, against the 40 s aimed at
+  (52 s on release 1.1's copy).
+- Release 1.1's design bench judges a core reset at the ports only, and
+  keeps its bound of six sample periods for `s_smp_tready` after the
+  third core edge, since the mended core reset takes effect only once the
+  port has closed (12 to 22 ns later). The strict check, no beat taken
+  while the core reset is in effect, reads the core's own reset and runs
+  in `make prefix-eco-check-reset-stream` only.
+- In release 1.1 one corner of F1 is open: with all three resets asserted
+  within about three core cycles after a flush exchange has ended, the
+  port can stay open for less than three sample cycles after the core
+  reset takes effect. The beats taken then are cleared by the sample
+  reset.
+- No bench run brings two lock, ECC or overflow events closer than the
+  fabric domain sees. Their toggles in release 1.1 were checked by
+  reasoning on the RTL; only the drop toggles have a run
+  (`prefix-eco-check-rec-drop`).
+- The NUM_CMUL = 3 runs build the copy with the top's default raised to 3,
+  because the bench may not override parameters; the flow and sign-off
+  build NUM_CMUL = 2 only.
 - The sample domain's overflow toggles are still cleared by the sample
   reset, so a sample reset alone repeats the OVERFLOW bit of a stream that
   has dropped an odd number of beats since the previous one. The core's
