@@ -187,6 +187,14 @@ proc pe_off_macros {cells} {
 }
 pe_off_macros $::pe_new
 
+# Read the constraints again, since the written SDC names release 1.0's
+# synchronizer stages and crossing registers only, and write them for the
+# stages that follow. The tree is built, so port budgets take its arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(IQA_SDC)
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
 # Size and buffer the new cones on placement estimates. Only endpoints that
 # miss setup are worked on, and those are the new cones' at this point.
 set_dont_use $::env(DONT_USE_CELLS)
