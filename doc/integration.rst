@@ -600,9 +600,23 @@ and the status registers:
   the second short hit of a tracking period at the earliest, one symbol or
   more later than in release 1.0.
 
+It also carries three mends of release 1.0's RTL, which change the
+timing at the ports:
+
+- A core reset takes effect only once the sample port has closed, at
+  most 6 ``clk_core`` and 4 ``clk_sample`` cycles (21.9 ns) after
+  ``rst_core_n`` is first sampled low, and it needs ``clk_sample``
+  running to do so. ``STATUS.CORE_READY`` reads 0 within 2 ``clk_core``
+  and 3 ``clk_fabric`` cycles, before the reset takes effect.
+- Each stream's record drops, lock gains and losses, ECC events and
+  overflows each reach ``IRQ_STATUS``, also when two come closer than a
+  fabric cycle.
+- The transform is right when the RTL is built at NUM_CMUL = 3.
+
 No register, field or reset value is added, and the values of the rule
 are fixed in the design. The interface specification in the ECO's copy
-(``eco/rtl.patch``) gives the changed field descriptions.
+(``eco/rtl.patch`` and ``eco/fixes_doc.patch``) gives the changed field
+descriptions, the reset timing edge by edge and the latencies.
 
 Known limits
 ------------
