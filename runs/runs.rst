@@ -229,6 +229,16 @@ Area is standard-cell area without the SRAMs.
      - 1,651 (unfinished)
      - not measured
      - r21_prefix_eco.rst
+   * - 22
+     - 98d8024
+     - the ECO with the mends of F1 to F3: 797 changed and 240 new registers, 10,180 cells added and 5,183 removed; edit tried on release 1.0's base-variant database: the SDC read again for the new synchronizers, repair to +10 ps, global routing with the kept wires detached (15.3% usage, no overflow); detailed routing of the trial unfinished
+     - +10.0 (placement estimate, new cones)
+     - 0
+     - not measured
+     - 0 at global route
+     - 38,602 after the first pass of the trial (unfinished)
+     - not measured
+     - r22_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
