@@ -746,5 +746,8 @@ bench on release 1.0's RTL that must fail (the ``-release`` targets).
        is met fail the check, and the sign-off scripts pass no failing
        check.
      - ``make test-listed-misses`` (21 fixed logs and lists, 15 of which
-       must fail), ``make check-detection`` and ``make check-clocks`` on
-       release 1.0
+       must fail) and ``make check-detection`` on release 1.0's RTL (the
+       listed figures, met exactly). ``make check-clocks`` has run only on
+       release 1.0's base variant, before its ECO passes (run 22), where
+       clk_core's skew of 102.7 ps at SS was over the listed 102.1 ps and
+       failed the check

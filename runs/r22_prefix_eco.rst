@@ -184,8 +184,16 @@ What was not done
   ``results/asap7/iqa/eco/6_final.odb`` has not run with the mends, and
   there is no ECO database, extraction, timing ECO, GDS, views, frozen
   exception list or sign-off.
-- ``make check-clocks`` with the figure judge has not run on a release 1.0
-  database.
+- ``make check-clocks`` with the figure judge has not run on release
+  1.0's database. On the base variant (``CLOCKS_VARIANT=base``), before
+  the release's ECO passes, clk_core's skew read 102.7 ps at SS and 81.9
+  ps at FF, against the 102.1 ps of run 17 that ``tb/pending`` lists, so
+  the check failed on that figure alone::
+
+     clocks: MISS clk_core-skew 102.7 ps, over the target of 65.0 ps at slow (worst setup path, at u_fft.x_re[16]$_DFF_P_/D)
+     clocks: slow clk_core   72 port registers, late insertion 375.9 to 379.8 ps, mean 378.3, furthest 2.4 from the mean
+       FAIL clocks-clk_core-skew missed at 102.7, listed only up to 102.1
+     listed_misses: clocks FAIL
 - The trial's figures (repair, nets unrouted, global routing, first pass)
   are those of the base variant, which lacks the cells of the release's
   two ECO passes.
