@@ -142,9 +142,10 @@ Run 21 had 26,690 after its first pass, on 33,215 nets against 50,183
 here. So the guides on the whole demand did not lower the first pass's
 count. Most violations are on M2 and M3 (end-of-line keep-outs and
 shorts), which points at pin access in the clusters of new cells rather
-than at track capacity, which the global router sees. The trial was
-stopped in its second pass when this run was landed, so whether it
-converges faster than run 21 is not known.
+than at track capacity, which the global router sees. The second pass
+stood at 21,628 violations at 60% of its work (run 21's second pass ended
+at 5,512) when the trial was stopped for the landing of this run, so
+whether it converges faster than run 21 is not known.
 
 The next run should spread the new cells before legalizing them (padding
 or a density limit around the clusters, and more room beside the SRAMs),
