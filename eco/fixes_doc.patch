@@ -78,21 +78,20 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  
  - LONG in a record's first beat comes from the flat-top test of the
    correlation 48 samples after the predicted end, not from the count of
-@@ -599,10 +608,18 @@
- - LOCK_COUNT counts settled short hits within 8 samples, so lock comes at
-   the second short hit of a tracking period at the earliest, one symbol or
-   more later than in release 1.0.
-+- A core reset takes effect only after ``s_smp_tready`` has fallen, and it
-+  needs ``clk_sample`` running (Resets).
-+- Events of one ``IRQ_STATUS`` bit never cancel each other, also when they
-+  come within a few cycles, as when both streams drop a record. A
-+  double-bit error or an overflow that closely follows another of its
-+  stream reaches its bit somewhat later (interface specification, section
-+  Latencies).
+@@ -610,13 +619,15 @@
+   and 3 ``clk_fabric`` cycles, before the reset takes effect.
+ - Each stream's record drops, lock gains and losses, ECC events and
+   overflows each reach ``IRQ_STATUS``, also when two come closer than a
+-  fabric cycle.
++  fabric cycle. A double-bit error or an overflow that closely follows
++  another of its stream reaches its bit somewhat later (interface
++  specification, section Latencies).
+ - The transform is right when the RTL is built at NUM_CMUL = 3.
  
  No register, field or reset value is added, and the values of the rule
 -are fixed in the design. The interface specification in the ECO's copy
--(``eco/rtl.patch``) gives the changed field descriptions.
+-(``eco/rtl.patch`` and ``eco/fixes_doc.patch``) gives the changed field
+-descriptions, the reset timing edge by edge and the latencies.
 +are fixed in the design. The Damodar-IQA interface specification gives the
 +changed field descriptions, and its sections Resets and Latencies give the
 +core reset's timing.
