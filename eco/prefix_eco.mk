@@ -75,11 +75,18 @@ PE_LIBERTY = $(filter-out %SRAM%,$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t
 PE_SETUP_MARGIN ?= 10
 # Route the whole block globally after the edit (1) or only the changed nets (0)
 PE_FULL_ROUTE ?= 1
+# Target density and padding (sites on each side) of the global placement
+# that spreads the new cells among the held ones, as the base flow's density
+PE_DENSITY ?= 0.60
+PE_PAD_SITES ?= 1
+# Nets of start cells this close to a new or resized cell lose their wires (um)
+PE_NEIGHBOUR_UM ?= 0.5
 $(PE1_RESULTS)/6_2_eco_unrouted.odb: $(PE)/edit.tcl $(FINAL)/6_final.odb flow/prefix_eco.tcl
 	mkdir -p $(PE1_RESULTS)
 	cp $(FINAL)/6_final.odb $(PE1_RESULTS)/6_0_start.odb
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc $(PE1_RESULTS)/
 	IQA_PE_EDIT=$(abspath $(PE)/edit.tcl) IQA_PE_SETUP_MARGIN=$(PE_SETUP_MARGIN) IQA_PE_FULL_ROUTE=$(PE_FULL_ROUTE) \
+	  IQA_PE_DENSITY=$(PE_DENSITY) IQA_PE_PAD_SITES=$(PE_PAD_SITES) IQA_PE_NEIGHBOUR_UM=$(PE_NEIGHBOUR_UM) \
 	  $(ORFS) FLOW_VARIANT=prefix_eco1 \
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/prefix_eco.tcl RUN_LOG_NAME_STEM=6_2_prefix_eco
 	rm -f $(PE1_RESULTS)/6_2_eco_stuck.txt

@@ -4,10 +4,11 @@
 # that flow/prefix_eco_patch.py wrote: the old cones' cells go, the new
 # cones' cells come with a starting place, and new registers are scan flops
 # on the clock net of a register beside them, stitched ahead of the nearest
-# scan flop. The new cones are sized and buffered on placement estimates,
-# every unchanged start cell is held while the new and resized ones are
-# legalized, and only the nets whose pins changed, and those of the cells
-# beside them, lose their wires. flow/eco_route.tcl routes and fills the
+# scan flop. With every start cell held, the global placer spreads the new
+# cells, the new cones are sized and buffered on placement estimates, and
+# the new and resized cells are legalized. Only the nets whose pins changed,
+# and those of the cells within IQA_PE_NEIGHBOUR_UM of a new or resized
+# cell, lose their wires. flow/eco_route.tcl routes and fills the
 # result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -187,6 +188,31 @@ proc pe_off_macros {cells} {
 }
 pe_off_macros $::pe_new
 
+# Take the fill out, so that the placers see every free site; the router's
+# script fills again after routing
+remove_fillers
+
+# Spread the new cells. Their starting places are the means of the cells
+# that they meet, so the new cones start piled on a few points, and
+# legalizing them there packs them into solid clusters whose pins the
+# detailed router cannot reach. The global placer moves only the new cells,
+# with every start cell held, to the flow's placement density and with a
+# site of padding on each side.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "prefix_eco: [clock format [clock seconds] -format %T] spreading [llength $::pe_new] new cells, [llength $held] cells held"
+global_placement -skip_initial_place -skip_io -density $::env(IQA_PE_DENSITY) \
+  -pad_left $::env(IQA_PE_PAD_SITES) -pad_right $::env(IQA_PE_PAD_SITES)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+pe_off_macros $::pe_new
+
 # Read the constraints again, since the written SDC names release 1.0's
 # synchronizer stages and crossing registers only, and write them for the
 # stages that follow. The tree is built, so port budgets take its arrivals.
@@ -223,10 +249,6 @@ foreach inst [$block getInsts] {
 puts "prefix_eco: [llength $::pe_new] new, resized or moved cells"
 pe_off_macros $::pe_new
 
-# Take the fill out, so that the legalizer sees every free site; the
-# router's script fills again after routing
-remove_fillers
-
 # Legalize the new cells only
 set new_names [dict create]
 foreach inst $::pe_new {
@@ -250,7 +272,7 @@ check_placement -verbose
 puts "prefix_eco: [clock format [clock seconds] -format %T] [llength $::pe_new] new cells legalized, [llength $locked] cells held"
 
 # Take the wires off the changed nets and the nets of the cells beside the new ones
-set reach [expr {int($::env(IQA_ECO_NEIGHBOUR_UM) * $dbu)}]
+set reach [expr {int($::env(IQA_PE_NEIGHBOUR_UM) * $dbu)}]
 set bin [expr {10 * $dbu}]
 set cell_bins [dict create]
 foreach inst [$block getInsts] {
