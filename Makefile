@@ -170,7 +170,8 @@ VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 VIEWS_PLAN     = $(WORK)/floorplan/floorplan.json
 VIEWS_SOURCE   = $(notdir $(FINAL))/6_final.odb
 VIEWS_ENV      = IQA_VIEW_SDC=$(abspath $(VIEWS))/sdc
-VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=eco run
+VIEWS_VARIANT ?= eco
+VIEWS_SESSION  = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run
 .PHONY: check-views-lef check-views-lef-negative check-views-gds check-views-timing check-views-timing-negative views-doc
 .PRECIOUS: $(VIEWS)/model/iqa_%.lib
 views: $(VIEWS)/iqa.gds $(VIEWS)/iqa.lef $(VIEWS)/iqa.v $(VIEWS)/iqa_func.sdc $(VIEWS)/iqa_shift.sdc \

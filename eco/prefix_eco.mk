@@ -116,7 +116,7 @@ $(PE_RESULTS)/6_final.gds: $(PE_RESULTS)/6_final.odb
 PE_CHECKS   = $(PE)/checks
 PE_VIEWS    = $(WORK)/views_prefix_eco
 PE_VIEWS_ARGS = VIEWS=$(PE_VIEWS) FINAL=$(PE_RESULTS) VIEWS_SOURCE=prefix_eco/6_final.odb \
-                VIEWS_SESSION='$(ORFS) FLOW_VARIANT=prefix_eco run'
+                VIEWS_VARIANT=prefix_eco
 PE_COPY_CHECK = $(MAKE) --no-print-directory -C $(PE_SRC) BUILD=$(abspath $(PE)) \
                 CHECKS_OUT=$(abspath $(PE_CHECKS)) PYTHON=$(PYTHON)
 .PHONY: prefix-eco-views prefix-eco-check-rtl-equiv prefix-eco-check-scan prefix-eco-check-layers prefix-eco-check-clocks \

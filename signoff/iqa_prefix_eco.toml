@@ -1,4 +1,4 @@
-include = "signoff/iqa_prefix_eco.limits.toml"
+include = ["signoff/iqa_prefix_eco.limits.toml", "signoff/iqa_prefix_eco.frozen.toml"]
 name = "iqa_prefix_eco"
 
 # The patched copy that make prefix-eco-src writes
