@@ -40,6 +40,7 @@ if {!$::env(IQA_PE_FULL_ROUTE)} {
 set ::pe_touched [dict create]
 set ::pe_new {}
 set ::pe_removed 0
+set ::pe_clocked {}
 
 proc pe_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -123,6 +124,79 @@ proc prefix_eco_clock {name siblings} {
   set net [[[lindex $best 1] findITerm CLK] getNet]
   [$inst findITerm CLK] connect $net
   pe_touch $net
+  lappend ::pe_clocked [list $inst $siblings]
+}
+
+# Once the new registers have their places, clock each from the nearest
+# register of its clock whose leaf net has room: no leaf takes more loads
+# than the most loaded leaf among those of the register's clock had in the
+# routed database. Without the bound, the nearest leaf at the edit's
+# starting places took up to 32 new registers (clknet_leaf_250_clk_core_regs,
+# 16 loads before, 48 after), and 81 clock pins went over the slow corner's
+# 45 ps in run 23.
+proc pe_balance_clocks {} {
+  set base [dict create]
+  foreach entry $::pe_clocked {
+    set iterm [[lindex $entry 0] findITerm CLK]
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {![dict exists $base [$net getName]]} {
+      dict set base [$net getName] 0
+    }
+  }
+  set places [dict create]
+  foreach entry $::pe_clocked {
+    foreach sibling [lindex $entry 1] {
+      if {[dict exists $places $sibling]} {
+        continue
+      }
+      set other [pe_inst $sibling]
+      set net [[$other findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        # another new register, whose clock is being chosen
+        dict set places $sibling {}
+        continue
+      }
+      dict set places $sibling [list {*}[$other getLocation] [$net getName]]
+      dict set base [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    }
+  }
+  set loads $base
+  set moved 0
+  foreach entry $::pe_clocked {
+    lassign $entry inst siblings
+    lassign [$inst getLocation] x y
+    set cap 0
+    set ranked {}
+    foreach sibling $siblings {
+      if {![llength [dict get $places $sibling]]} {
+        continue
+      }
+      lassign [dict get $places $sibling] ox oy net_name
+      set cap [expr {max($cap, [dict get $base $net_name])}]
+      lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $net_name]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set chosen ""
+    foreach candidate $ranked {
+      set net_name [lindex $candidate 1]
+      if {[dict get $loads $net_name] < $cap} {
+        set chosen $net_name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "prefix_eco: no leaf of the clock of [$inst getName] has room under $cap loads"
+    }
+    if {$chosen ne [lindex $ranked 0 1]} {
+      incr moved
+    }
+    dict incr loads $chosen
+    set net [pe_net $chosen]
+    [$inst findITerm CLK] connect $net
+    pe_touch $net
+  }
+  puts "prefix_eco: [clock format [clock seconds] -format %T] [llength $::pe_clocked] new registers clocked, $moved of them not from the nearest register's leaf"
 }
 
 # Put a new scan flop ahead of a chained one
@@ -212,6 +286,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 pe_off_macros $::pe_new
+pe_balance_clocks
 
 # Read the constraints again, since the written SDC names release 1.0's
 # synchronizer stages and crossing registers only, and write them for the
@@ -271,7 +346,36 @@ foreach inst $locked {
 check_placement -verbose
 puts "prefix_eco: [clock format [clock seconds] -format %T] [llength $::pe_new] new cells legalized, [llength $locked] cells held"
 
-# Take the wires off the changed nets and the nets of the cells beside the new ones
+# Take the nets of every start cell whose pins moved to other nets (changed
+# registers, scan flops stitched behind a new flop, and the repair's swapped
+# pins and removed buffers), and the nets that they left. Such a cell's
+# neighbours lose their wires too, as a new cell's do: a kept wire over one
+# of its pins leaves that pin without access point, which stopped the
+# router on a stitched scan input in run 23.
+set rewired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $wiring $name]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  if {$nets ne [dict get $wiring $name]} {
+    foreach {pin net_name} [concat $nets [dict get $wiring $name]] {
+      dict set ::pe_touched $net_name 1
+    }
+    lappend rewired $inst
+  }
+}
+puts "prefix_eco: [llength $rewired] start cells with pins on other nets"
+
+# Take the wires off the changed nets and the nets of the cells beside the
+# new and rewired ones
 set reach [expr {int($::env(IQA_PE_NEIGHBOUR_UM) * $dbu)}]
 set bin [expr {10 * $dbu}]
 set cell_bins [dict create]
@@ -283,7 +387,7 @@ foreach inst [$block getInsts] {
   dict lappend cell_bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
 }
 set kept_clock 0
-foreach inst $::pe_new {
+foreach inst [concat $::pe_new $rewired] {
   foreach iterm [$inst getITerms] {
     pe_touch [$iterm getNet]
   }
@@ -318,29 +422,6 @@ foreach inst $::pe_new {
     }
   }
 }
-# Take the nets of every start cell whose pins the repair moved to other
-# nets too (swapped pins, removed buffers), and the nets that they left
-set rewired 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $wiring $name]} {
-    continue
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  if {$nets ne [dict get $wiring $name]} {
-    foreach {pin net_name} [concat $nets [dict get $wiring $name]] {
-      dict set ::pe_touched $net_name 1
-    }
-    incr rewired
-  }
-}
-puts "prefix_eco: $rewired start cells with pins on other nets"
 
 # Look the nets up by name, since the repair may have removed some
 set cleared 0

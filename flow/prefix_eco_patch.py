@@ -25,6 +25,15 @@ PLAIN_FLOP = re.compile(r"^DFF([HL])QNx([1-3])_ASAP7_75t_(L|R|SL)$")
 TIE = re.compile(r"^TIE(HI|LO)")
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 PREFIX = "prefix_eco_"
+BUFFER = re.compile(r"^BUFx")
+
+
+def fresh(name):
+    """Name of a new net or cell of the edit. The database keeps the
+    synchronizers' logic in modules, and a flat name with the hierarchy
+    divider in it names a module that does not hold it, so the parasitics
+    reader finds no such net (1,931 lines of run 23's parasitics)."""
+    return PREFIX + name.replace("/", "_")
 
 
 class Failure(Exception):
@@ -401,7 +410,14 @@ def main():
                 raise Failure(f"net {net} of the patched netlist is undriven")
             inst, pin = source
             if not inst:
+                # Past the port's input buffer, where the flow put one: the
+                # new cones read a port as release 1.0's logic does, and
+                # sign-off's electrical check finds no port that meets logic
+                # unbuffered (run 23 joined 8 ahb_hwdata ports to new cells)
                 found = final.ports[pin][1]
+                loads = final.loads.get(found, [])
+                if len(loads) == 1 and loads[0][0] and BUFFER.match(final.master[loads[0][0]]):
+                    found = final.outputs(loads[0][0])[0][1]
             elif new.sequential(inst) and inst not in added:
                 if inst not in final.pins or pin not in final.pins[inst]:
                     raise Failure(f"{inst}/{pin} of the patched netlist is not in the routed database")
@@ -409,7 +425,7 @@ def main():
                 if found == "-":
                     raise Failure(f"{inst}/{pin} drives nothing in the routed database")
             elif inst in added:
-                found = PREFIX + net
+                found = fresh(net)
                 nets.append(found)
             else:
                 found = None
@@ -430,16 +446,16 @@ def main():
                 if waiting and not TIE.match(new.master[inst]):
                     stack.extend(waiting)
                     continue
-                name = PREFIX + inst
+                name = fresh(inst)
                 connections = {}
                 for input_pin, source in new.inputs(inst):
                     if source != "-":
                         connections[input_pin] = final_net(source)
                 for output_pin, target in new.outputs(inst):
                     if target != "-":
-                        connections[output_pin] = PREFIX + target
-                        net_of[target] = PREFIX + target
-                        nets.append(PREFIX + target)
+                        connections[output_pin] = fresh(target)
+                        net_of[target] = fresh(target)
+                        nets.append(fresh(target))
                 cells[name] = {"master": new.master[inst], "pins": connections}
                 stack.pop()
 
