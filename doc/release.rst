@@ -32,9 +32,12 @@ on release 1.0's RTL. The physical ECO script finds the changed and new
 registers with an ABC proof of both syntheses and copies their cones into
 the routed database (runs 21 and 22).
 
-What is open: the ECO's routing, extraction, timing ECO, views and
-sign-off (``signoff/iqa_prefix_eco.toml``) have not run to the end, so
-release 1.1 has no database and no release record yet.
+What is open: run 23 routed and extracted the ECO, ran release 1.0's
+timing ECO on it and wrote its GDS and views, and one sign-off run
+without ``--record`` failed on clock slew at TT and on eight ports joined
+to new cells without their input buffer. The edit has been mended for
+both and for a router stop on a pin without access point, but not built
+again, so release 1.1 has no signed database and no release record yet.
 
 Release 1.0
 -----------

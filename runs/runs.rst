@@ -239,6 +239,16 @@ Area is standard-cell area without the SRAMs.
      - 38,602 after the first pass of the trial (unfinished)
      - not measured
      - r22_prefix_eco.rst
+   * - 23
+     - 49bcd3e
+     - the ECO with the mends on release 1.0's rebuilt database: new cells spread by the global placer before legalizing, detailed routing of the edit in two tries (21,919, 2,009, 1,260, 47, 0 in the second), release 1.0's timing ECO on it, GDS, views and a sign-off run without --record; sign-off fails on clock slew at TT and on 8 unbuffered ports; the edit is changed against both after the run, not yet built
+     - +13.7 (sign-off, SS)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 0 at global route
+     - 0 after routing; sign-off drc passes
+     - 18,494 (sign-off's cell area)
+     - r23_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);

@@ -122,10 +122,17 @@ faults, which release 1.0's RTL fails (`make ci-prefix-eco`,
 `make prefix-eco-check-*`). The physical ECO (`make prefix-eco`,
 described under `eco/prefix_eco.mk`) proves the changed registers against
 the new synthesis, copies their cones into the routed database, and
-stitches the new scan flops into chains of their own clock domain. Its
-physical runs (runs 21 and 22, `runs/`) have not finished detailed
-routing, so the ECO has no routed database, no views and no sign-off
-(`signoff/iqa_prefix_eco.toml`) yet, and release 1.1 is not released.
+stitches the new scan flops into chains of their own clock domain. Run 23
+(`runs/r23_prefix_eco.rst`, commit 49bcd3e) took it to a routed, extracted
+database with release 1.0's timing ECO on it, a GDS and views, and ran
+`signoff run signoff/iqa_prefix_eco.toml` once without `--record`: it
+failed on clock slew at TT (37 clock pins of new registers over 60 ps,
+up to 75.7 ps) and on 8 `ahb_hwdata` ports joined to new cells without
+their input buffer, and its detailed routing stopped once on a pin
+without access point. Commit 0b4f44b changes the edit against all three
+and against 50 new nets that read no parasitics, but the ECO has not
+been built again with it, so whether they are mended is not known, and `views/1.1` and `signoff/iqa_prefix_eco.frozen.toml`
+are run 23's, and release 1.1 is not released.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
