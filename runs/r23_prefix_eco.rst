@@ -119,8 +119,8 @@ cleared, converged in five passes::
    21919 2009 1260 47 0
 
 against run 21's 26,690, 5,512, 3,921 and 1,651 after 13 passes, and the
-base flow's 32,126, 4,222, 2,756, 168, 16, 0. The issue's bar of no router
-stop on a pin without access point is not met: the edit unroutes the
+base flow's 32,126, 4,222, 2,756, 168, 16, 0. The ECO's routing is to run
+with no router stop on a pin without access point, and this one did not: the edit unroutes the
 neighbours of new and resized cells, but not those of the start cells
 whose pins it moves to other nets (changed registers and stitched scan
 flops), and a kept wire over such a pin stopped the router.
