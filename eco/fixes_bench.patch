@@ -261,7 +261,7 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
          if (butterfly_cycles[s] == 0 || butterfly_cycles[s] > transform_cycles[s])
            fail($sformatf("BFLY_CYCLES of stream %0d is %0d with XFORM_CYCLES %0d", s, butterfly_cycles[s], transform_cycles[s]));
          check_cycles(s, transform_cycles[s], butterfly_cycles[s], "at the end");
-@@ -2917,6 +2971,185 @@
+@@ -2917,6 +2971,225 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -272,6 +272,7 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
 +  localparam realtime RESET_GAP   = 2000.0;
 +  localparam realtime PORT_LIMIT  = 2000.0;
 +  localparam realtime INDEX_LIMIT = 5000.0;
++  localparam int      ENDING_RESETS = 16;
 +
 +  int stream_resets = 0;
 +
@@ -287,10 +288,20 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
 +    rst_fabric_n = 1;
 +  endtask
 +
++  // Reset the sample domain alone for eight cycles, returning as the reset ends
++  task automatic sample_reset_alone();
++    @(negedge clk_sample);
++    rst_sample_n = 0;
++    repeat (8) @(negedge clk_sample);
++    rst_sample_n = 1;
++    @(negedge sample_in_reset);
++  endtask
++
 +  // Reset the core with a beat offered in every sample cycle, then expect every
 +  // beat taken since the reset took effect to have an index. The stimulus is
 +  // paused only for the count, once the core is ready again.
-+  task automatic reset_while_streaming(input int cycles, input bit sample, input bit fabric, input string what);
++  task automatic reset_while_streaming(input int cycles, input bit sample, input bit fabric, input string what,
++                                       input realtime after_sample_reset = -1.0);
 +    int          starts = core_reset_starts;
 +    int          ends_before = flush_ends;
 +    int          earlier = taken_in_reset;
@@ -299,6 +310,13 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
 +
 +    stim_pause = 0;
 +    #(RESET_GAP);
++
++    // Start from the end of a sample reset alone, if asked
++    if (after_sample_reset >= 0) begin
++      sample_reset_alone();
++      #(after_sample_reset);
++      ends_before = flush_ends;
++    end
 +    pulse_resets(cycles, sample, fabric);
 +    stream_resets++;
 +
@@ -330,6 +348,9 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
 +  endtask
 +
 +  task automatic run_reset_stream();
++    realtime start;
++    realtime reopen;
++
 +    if (!core_reset_watched) begin
 +      fail("the reset_stream run needs the core's own reset from tb/checks/core_reset_watch.sv");
 +      return;
@@ -346,6 +367,25 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
 +    reset_while_streaming(LONG_RESET, 1, 0, "core and sample resets together");
 +    reset_while_streaming(LONG_RESET, 0, 1, "core and fabric resets together");
 +    reset_while_streaming(LONG_RESET, 1, 1, "all three resets together");
++
++    // Time the port's opening after a sample reset alone
++    stim_pause = 0;
++    #(RESET_GAP);
++    sample_reset_alone();
++    start = $realtime;
++    while (s_smp_tready !== 1'b1 && $realtime - start < PORT_LIMIT) @(posedge clk_sample) #(0.01);
++    if (s_smp_tready !== 1'b1) begin
++      fail($sformatf("s_smp_tready not back within %0.1f us of a sample reset", PORT_LIMIT / 1000.0));
++      return;
++    end
++    reopen = $realtime - start;
++    note($sformatf("s_smp_tready back %0.3f ns after a sample reset ends", reopen));
++
++    // Assert all three resets while that flush exchange ends, from seven core cycles before the port opens
++    for (int k = 0; k < ENDING_RESETS; k++) begin
++      realtime after = reopen - 7.0 * core_period + k * core_period / 2.0;
++      reset_while_streaming(LONG_RESET, 1, 1, $sformatf("all three resets %0.3f ns after a sample reset", after), after);
++    end
 +
 +    if (flush_ends < stream_resets + 1) fail($sformatf("s_smp_tready came back %0d times after %0d resets", flush_ends - 1, stream_resets));
 +    note($sformatf("%0d resets with the port streaming, %0d beats taken while the core reset was in effect",
@@ -447,7 +487,7 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
    // Main sequence
    //--------------------------------------------------------------------------
  
-@@ -2928,7 +3161,8 @@
+@@ -2928,7 +3201,8 @@
      void'($value$plusargs("case=%s", case_name));
      void'($value$plusargs("cases=%s", case_root));
      case_dir = {case_root, "/", case_name};
@@ -457,7 +497,7 @@ diff -ruN a/tb/iqa_tb.sv b/tb/iqa_tb.sv
  
      need_sym2 = test_name == "window_change";
      need_true = test_name == "detect";
-@@ -2960,6 +3194,8 @@
+@@ -2960,6 +3234,8 @@
        "reset_core":    run_reset_core();
        "reset_sample":  run_reset_sample();
        "reset_fabric":  run_reset_fabric();

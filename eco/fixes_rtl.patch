@@ -274,6 +274,27 @@ diff -ruN a/rtl/iqa_async_fifo.sv b/rtl/iqa_async_fifo.sv
    // Clear the read pointer only once the write side has stopped looking at it
    assign rd_clear = wr_acknowledge_sync & (rd_request | rd_release);
  
+@@ -137,9 +144,17 @@
+   // Power-up, with every reset in effect, starts a fresh exchange from a known state, since the exchange flops have no plain reset.
+   always_ff @(posedge rclk) begin
+     if (rrst_all) begin
+-      rd_request <= 1'b1;
+-      rd_release <= 1'b0;
+-      rd_pending <= 1'b0;
++      // Raise the request only once an old acknowledge has fallen
++      // An exchange that is ending still shows its acknowledge, which must not read as the answer to this request.
++      if ((rd_request && !rd_release) || !wr_acknowledge_sync) begin
++        rd_request <= 1'b1;
++        rd_release <= 1'b0;
++        rd_pending <= 1'b0;
++      end else begin
++        rd_request <= 1'b0;
++        rd_release <= 1'b1;
++        rd_pending <= 1'b1;
++      end
+     end else if (rd_release) begin
+       // Leave once the acknowledge has fallen, keeping the request low until then
+       if (!wr_acknowledge_sync) begin
 diff -ruN a/rtl/iqa_clock_gate.sv b/rtl/iqa_clock_gate.sv
 --- a/rtl/iqa_clock_gate.sv
 +++ b/rtl/iqa_clock_gate.sv
