@@ -251,7 +251,7 @@ diff -ruN a/rtl/iqa_ahb.sv b/rtl/iqa_ahb.sv
 diff -ruN a/rtl/iqa_async_fifo.sv b/rtl/iqa_async_fifo.sv
 --- a/rtl/iqa_async_fifo.sv
 +++ b/rtl/iqa_async_fifo.sv
-@@ -17,7 +17,8 @@
+@@ -17,11 +17,19 @@
    input  logic             rd_pop,
    output logic [WIDTH-1:0] rd_data,
    output logic             rd_valid,
@@ -261,7 +261,28 @@ diff -ruN a/rtl/iqa_async_fifo.sv b/rtl/iqa_async_fifo.sv
  );
  
    localparam int DEPTH = 2 ** ADDR_BITS;
-@@ -123,6 +124,12 @@
+ 
++  // Read cycles for which an acknowledge is doubted after all three resets come or go
++  // An exchange that was ending when the request was forced high can still
++  // drop its acknowledge. That fall reaches this side within 4 write and 3
++  // read cycles (19.1 ns at 245.76 MHz and 1.06 GHz), and 24 read cycles
++  // cover it with 2.6 ns to spare.
++  localparam int ALL_SETTLE = 24;
++
+   // Write side state
+   logic [WIDTH-1:0]   memory [DEPTH];
+   logic [ADDR_BITS:0] wr_binary;
+@@ -43,6 +51,9 @@
+   logic               rd_pending;
+   logic               rd_start;
+   logic               rd_clear;
++  logic [ALL_SETTLE-1:0] rd_all_history;
++  logic               rd_all_steady;
++  logic               rd_closed_last;
+   logic [ADDR_BITS:0] wr_gray_sync;
+   logic               wr_request_sync;
+   logic               wr_acknowledge_sync;
+@@ -123,6 +134,21 @@
    // Start an exchange on a core reset or a write-side request
    assign rd_start = rrst | rd_pending | wr_request_sync;
  
@@ -269,32 +290,20 @@ diff -ruN a/rtl/iqa_async_fifo.sv b/rtl/iqa_async_fifo.sv
 +  // Its acknowledge rises at the edge at which wr_open and the registered
 +  // tready fall, so no beat enters from the time it is seen here until the
 +  // request is dropped. The core takes its reset only in that time.
-+  assign rd_closed = rd_request & wr_acknowledge_sync;
++  // Once reported, the answer holds until the request or acknowledge falls.
++  assign rd_all_steady = &rd_all_history | ~|rd_all_history;
++  assign rd_closed     = rd_request & wr_acknowledge_sync & (rd_all_steady | rd_closed_last);
++
++  // Track how long all three resets have been requested, or not
++  // A shift register rather than a counter, so that it becomes known from power-up without a reset.
++  always_ff @(posedge rclk) begin
++    rd_all_history <= {rd_all_history[ALL_SETTLE-2:0], rrst_all};
++    rd_closed_last <= rd_closed;
++  end
 +
    // Clear the read pointer only once the write side has stopped looking at it
    assign rd_clear = wr_acknowledge_sync & (rd_request | rd_release);
  
-@@ -137,9 +144,17 @@
-   // Power-up, with every reset in effect, starts a fresh exchange from a known state, since the exchange flops have no plain reset.
-   always_ff @(posedge rclk) begin
-     if (rrst_all) begin
--      rd_request <= 1'b1;
--      rd_release <= 1'b0;
--      rd_pending <= 1'b0;
-+      // Raise the request only once an old acknowledge has fallen
-+      // An exchange that is ending still shows its acknowledge, which must not read as the answer to this request.
-+      if ((rd_request && !rd_release) || !wr_acknowledge_sync) begin
-+        rd_request <= 1'b1;
-+        rd_release <= 1'b0;
-+        rd_pending <= 1'b0;
-+      end else begin
-+        rd_request <= 1'b0;
-+        rd_release <= 1'b1;
-+        rd_pending <= 1'b1;
-+      end
-     end else if (rd_release) begin
-       // Leave once the acknowledge has fallen, keeping the request low until then
-       if (!wr_acknowledge_sync) begin
 diff -ruN a/rtl/iqa_clock_gate.sv b/rtl/iqa_clock_gate.sv
 --- a/rtl/iqa_clock_gate.sv
 +++ b/rtl/iqa_clock_gate.sv

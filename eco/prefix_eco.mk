@@ -41,7 +41,7 @@ $(PE_SRC)/.patched: $(PE_PATCHES) $(PE_SOURCES) eco/prefix_eco_design.py
 	touch $@
 
 # Synthesis follows the patched RTL's content, not the copy's dates
-$(PE)/rtl.sha: $(PE_SRC)/.patched
+$(PE)/rtl.sha: $(PE_SRC)/.patched ;
 
 # Synthesis of the patched RTL with the release's settings
 $(PE_RESULTS)/1_2_yosys.v: $(PE)/rtl.sha $(STACK_STAMP) constraints/iqa_flow.sdc flow/config.mk flow/synth_canonicalize.tcl
