@@ -702,12 +702,13 @@ bench on release 1.0's RTL that must fail (the ``-release`` targets).
      - The reset synchronizer's second stage only requests the core reset.
        The FIFOs raise their flush requests on it, and the reset takes
        effect once both write sides have closed the port, for a request of
-       any width (a short one gives one cycle of reset).
+       any width (a short one gives one cycle of reset). When all three
+       resets start a fresh exchange, a FIFO waits 24 core cycles before it
+       reads the acknowledge as the answer, since one left from an exchange
+       that was ending can still fall.
      - ``make prefix-eco-check-reset-stream`` and its ``-release`` run.
-       One corner is open: with all three resets asserted within about
-       three core cycles after a flush exchange has ended, the port can
-       stay open for less than three sample cycles after the core reset
-       takes effect. The beats taken then are cleared by the sample reset
+       Its resets include all three asserted while the flush exchange of a
+       sample reset alone ends, at 16 offsets up to the port's opening
    * - F2
      - Transform at NUM_CMUL = 3. A group was written 8 + Phases cycles
        after its read, which is a multiple of Phases when Phases is 4, so

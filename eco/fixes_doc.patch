@@ -101,7 +101,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -116,12 +116,29 @@
+@@ -116,12 +116,31 @@
  ------
  
  Each reset port is synchronized by three flops in its own clock domain. A
@@ -128,7 +128,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +core reset takes effect at the third rising ``clk_core`` edge after both
 +have closed. Each of these steps takes one edge more when a synchronizer's
 +first stage settles late. A flush already in progress serves the core
-+reset too. If that flush is already ending, a new one follows it.
++reset too. If that flush is already ending, a new one follows it. When
++the core sees its reset with both other resets, as at power-up, the core
++reset takes effect no earlier than 24 ``clk_core`` cycles after that.
 +
 +A reset ends at the third rising edge of its clock at which the port is
 +high again. The core reset lasts at least one ``clk_core`` cycle. If it has
@@ -137,20 +139,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  At power-up the three reset ports must be low together for at least 8
  cycles of the slowest clock (about 33 ns) with all clocks running. The
-@@ -130,6 +147,12 @@
- domain alone is deferred to finish an open transfer. Without that overlap
- ``m_rec_tvalid`` can come up high and offer a random beat.
- 
-+When all three resets are asserted together while a flush is ending,
-+``s_smp_tready`` can be high in the first ``clk_sample`` cycles of the core
-+reset. The sample reset brings it low less than three ``clk_sample`` cycles
-+after the core reset has taken effect, and it flushes any beat taken in
-+that time.
-+
- Sample port
- -----------
- 
-@@ -138,11 +161,13 @@
+@@ -138,11 +157,13 @@
  up to one beat a cycle. ``s_smp_tuser[1]`` marks the first sample of a
  frame; it is carried through the FIFO and is not used further.
  
@@ -169,7 +158,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A backlog in a FIFO drains at one sample every five core cycles (212 Msps)
  at the reset window, which is faster than a stream's 122.88 Msps but slower
-@@ -202,9 +227,10 @@
+@@ -202,9 +223,10 @@
  Unnamed bits are 0. A record that finds the record FIFO full is dropped and
  counted in ``REC_DROPPED``.
  
@@ -183,7 +172,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  finished. The stage then takes the reset, and records queued behind it are
  lost. Records made after the reset wait in the FIFO behind the closing
  beat. When all three resets are in effect together, as at power-up, the
-@@ -491,12 +517,27 @@
+@@ -491,12 +513,27 @@
       - 23 ``clk_core`` cycles, and 5 more for each earlier sample of the
         stream still in its FIFO
     * - an event's bit in ``IRQ_STATUS``
@@ -295,7 +284,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * fabric: the register file returns to its reset values, ``IRQ_STATUS``
    included, and the core keeps running on its own copy of the
    configuration until software writes and applies a new one or the core is
-@@ -846,14 +862,60 @@
+@@ -846,14 +862,65 @@
  stage, the AHB-Lite data-phase flag and the core's event toggles are
  cleared at once. Their deferred
  reset cannot be used at power-up because it starts from their own state,
@@ -322,10 +311,15 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +Neither side uses the other's pointer until both levels are low again. A
 +FIFO reports its write side closed while its request is up and the echo is
 +seen, and the core reset takes effect only then, so no beat is taken while
-+the core is in reset. The one exception is the power-up case given in the
-+interface specification, section Resets. In a sample reset
-+``s_smp_tready`` is low from the first reset cycle, and it stays low until
-+the exchange ends.
++the core is in reset. The fresh exchange that all three resets start can
++follow an exchange that was ending, whose echo is still seen but will
++fall. That fall reaches the core side within 4 ``clk_sample`` and 3
++``clk_core`` cycles (19.1 ns), so for 24 ``clk_core`` cycles after all
++three resets are first seen, or after they were last seen, a FIFO does not
++report its write side closed unless it already did. At power-up the core
++reset then takes effect about 26 ns after the three resets, within the
++33 ns that they must overlap. In a sample reset ``s_smp_tready`` is low from the first reset
++cycle, and it stays low until the exchange ends.
 +
 +Events reach ``IRQ_STATUS`` as toggles. An event flips a toggle in its own
 +domain, and the fabric side synchronizes the toggles and sets the bit when

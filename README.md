@@ -251,11 +251,6 @@ rebuilds it from the committed files.
   port has closed (12 to 22 ns later). The strict check, no beat taken
   while the core reset is in effect, reads the core's own reset and runs
   in `make prefix-eco-check-reset-stream` only.
-- In release 1.1 one corner of F1 is open: with all three resets asserted
-  within about three core cycles after a flush exchange has ended, the
-  port can stay open for less than three sample cycles after the core
-  reset takes effect. The beats taken then are cleared by the sample
-  reset.
 - No bench run brings two lock, ECC or overflow events closer than the
   fabric domain sees. Their toggles in release 1.1 were checked by
   reasoning on the RTL; only the drop toggles have a run
@@ -264,9 +259,10 @@ rebuilds it from the committed files.
   because the bench may not override parameters; the flow and sign-off
   build NUM_CMUL = 2 only.
 - The sample domain's overflow toggles are still cleared by the sample
-  reset, so a sample reset alone repeats the OVERFLOW bit of a stream that
-  has dropped an odd number of beats since the previous one. The core's
-  event toggles hold through a core reset alone.
+  reset, so a sample reset alone can set the OVERFLOW bit again of a
+  stream that has dropped beats since the previous one. Clear both bits
+  after a sample reset. The core's event toggles hold through a core reset
+  alone.
 - The correlator, CORDIC and delay line rely on each stream's samples
   being at least four core cycles apart and on producers holding their
   values. Simulation assertions at their inputs check this in every RTL
