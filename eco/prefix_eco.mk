@@ -130,7 +130,7 @@ prefix-eco-views: $(PE_RESULTS)/6_final.gds
 
 prefix-eco-check-rtl-equiv: $(PE_SRC)/.patched
 	mkdir -p $(PE_CHECKS)/rtl_equiv
-	$(RTL_EQUIV) --design $(PE_SRC)/design.json --netlist $(PE_RESULTS)/1_2_yosys.v --work $(PE_CHECKS)/rtl_equiv \
+	$(RTL_EQUIV) --design $(PE_SRC)/design.json --root . --netlist $(PE_RESULTS)/1_2_yosys.v --work $(PE_CHECKS)/rtl_equiv \
 	  --log $(PE_CHECKS)/rtl_equiv/check.log
 
 prefix-eco-check-scan: $(PE_RESULTS)/6_final.odb

@@ -597,6 +597,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True, help="platform folder with lib/NLDM")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--root", help="folder that the design's file patterns start from (default: the design file's)")
     parser.add_argument("--minutes", type=float, default=40)
     parser.add_argument("--conflicts", type=int, default=100000)
     parser.add_argument("--log", help="copy of the progress report")
@@ -607,7 +608,7 @@ def main():
 
     started = time.time()
     deadline = started + 60 * args.minutes
-    root = os.path.dirname(os.path.abspath(args.design))
+    root = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.design))
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     runner = Runner(work, deadline)
