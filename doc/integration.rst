@@ -582,8 +582,9 @@ or obstruct M8 and above there yourself.
 Release 1.1
 -----------
 
-Release 1.1, the prefix-decision ECO, is being prepared on release 1.0's
-final database and has no views yet. Its ports, pins, outline and pin
+Release 1.1, the prefix-decision ECO, is built on release 1.0's final
+database (run 24), and its abstract and timing models are in
+``views/1.1``. It is not released yet. Its ports, pins, outline and pin
 order are release 1.0's, and its sign-off configuration holds them frozen.
 What changes for you is the loop's behaviour, which shows in the records
 and the status registers:
@@ -606,7 +607,9 @@ timing at the ports:
 - A core reset takes effect only once the sample port has closed, at
   most 6 ``clk_core`` and 4 ``clk_sample`` cycles (21.9 ns) after
   ``rst_core_n`` is first sampled low, and it needs ``clk_sample``
-  running to do so. ``STATUS.CORE_READY`` reads 0 within 2 ``clk_core``
+  running to do so. When the sample and fabric resets are asserted with
+  it, as at power-up, it takes effect at most 28 ``clk_core`` cycles
+  (26.4 ns) after all three are first sampled low. ``STATUS.CORE_READY`` reads 0 within 2 ``clk_core``
   and 3 ``clk_fabric`` cycles, before the reset takes effect.
 - Each stream's record drops, lock gains and losses, ECC events and
   overflows each reach ``IRQ_STATUS``, also when two come closer than a

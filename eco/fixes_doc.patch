@@ -68,8 +68,8 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  is dropped and sets the stream's OVERFLOW bit.
  
  **Record port.** The block is an AXI4-Stream master that never withdraws a
-@@ -586,7 +594,8 @@
- final database and has no views yet. Its ports, pins, outline and pin
+@@ -587,7 +595,8 @@
+ ``views/1.1``. It is not released yet. Its ports, pins, outline and pin
  order are release 1.0's, and its sign-off configuration holds them frozen.
  What changes for you is the loop's behaviour, which shows in the records
 -and the status registers:
@@ -78,7 +78,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  
  - LONG in a record's first beat comes from the flat-top test of the
    correlation 48 samples after the predicted end, not from the count of
-@@ -610,13 +619,15 @@
+@@ -613,13 +622,15 @@
    and 3 ``clk_fabric`` cycles, before the reset takes effect.
  - Each stream's record drops, lock gains and losses, ECC events and
    overflows each reach ``IRQ_STATUS``, also when two come closer than a
