@@ -13,7 +13,8 @@ sections, in ``eco/plan.patch``). It also mends three faults of release
 1.0's RTL (``eco/fixes_rtl.patch``, design review F1 to F3):
 
 - The sample port closes before a core reset takes effect, so it takes
-  no beat while the core is in reset (F1).
+  no beat while the core is in reset, also when all three resets come as
+  a flush exchange ends (F1).
 - At NUM_CMUL = 3 no bank of the working memory is read and written in
   one cycle, so the transform is right at the planned size. The
   NUM_CMUL = 2 netlist of the FFT is unchanged (F2).
@@ -32,12 +33,13 @@ on release 1.0's RTL. The physical ECO script finds the changed and new
 registers with an ABC proof of both syntheses and copies their cones into
 the routed database (runs 21 and 22).
 
-What is open: run 23 routed and extracted the ECO, ran release 1.0's
-timing ECO on it and wrote its GDS and views, and one sign-off run
-without ``--record`` failed on clock slew at TT and on eight ports joined
-to new cells without their input buffer. The edit has been mended for
-both and for a router stop on a pin without access point, but not built
-again, so release 1.1 has no signed database and no release record yet.
+What is open: run 24 built the ECO with every mend to a routed,
+extracted database, its GDS, views (``views/1.1``) and frozen table, and
+every own check of the ECO passes on it, clk_core's skew with its listed
+miss (103.8 ps at SS). The timing ECO's routing stopped once on a pin
+without access point before it converged. Sign-off fails on one hold
+endpoint at FF (-5.0 ps at ``u_dline_1.tag_written[8]``), so release 1.1
+has no signed database and no release record yet.
 
 Release 1.0
 -----------

@@ -249,6 +249,16 @@ Area is standard-cell area without the SRAMs.
      - 0 after routing; sign-off drc passes
      - 18,494 (sign-off's cell area)
      - r23_prefix_eco.rst
+   * - 24
+     - d0a49c1
+     - the ECO built again with every mend and the sample FIFO's wait for all three resets: the edit routed in one try with no stop (24,837, 2,271, 1,420, 81, 7, 1, 0), one clock pin over 45 ps at SS (release 1.0's), the timing ECO's routing in two tries after one stop on a pin without access point, GDS, views and frozen table; sign-off with --record fails on one hold endpoint at FF, every own check passes
+     - +13.1 (sign-off, SS)
+     - 0
+     - -5.0 (sign-off, FF)
+     - 0 at global route
+     - 0 after routing; sign-off drc passes
+     - 18,508 (sign-off's cell area)
+     - r24_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);

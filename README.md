@@ -122,17 +122,21 @@ faults, which release 1.0's RTL fails (`make ci-prefix-eco`,
 `make prefix-eco-check-*`). The physical ECO (`make prefix-eco`,
 described under `eco/prefix_eco.mk`) proves the changed registers against
 the new synthesis, copies their cones into the routed database, and
-stitches the new scan flops into chains of their own clock domain. Run 23
-(`runs/r23_prefix_eco.rst`, commit 49bcd3e) took it to a routed, extracted
-database with release 1.0's timing ECO on it, a GDS and views, and ran
-`signoff run signoff/iqa_prefix_eco.toml` once without `--record`: it
-failed on clock slew at TT (37 clock pins of new registers over 60 ps,
-up to 75.7 ps) and on 8 `ahb_hwdata` ports joined to new cells without
-their input buffer, and its detailed routing stopped once on a pin
-without access point. Commit 0b4f44b changes the edit against all three
-and against 50 new nets that read no parasitics, but the ECO has not
-been built again with it, so whether they are mended is not known, and `views/1.1` and `signoff/iqa_prefix_eco.frozen.toml`
-are run 23's, and release 1.1 is not released.
+stitches the new scan flops into chains of their own clock domain. Run 24
+(`runs/r24_prefix_eco.rst`, commit d0a49c1) built it with every mend, the
+sample FIFO's wait when all three resets start a flush included: the edit
+routed in one try with no router stop, the new registers' clock pins meet
+the slew bounds, release 1.0's timing ECO followed, and `views/1.1` and
+`signoff/iqa_prefix_eco.frozen.toml` are this run's. The timing ECO's
+routing stopped once on a pin without access point and converged in its
+second try, so the ECO's rule of no router stop is not met there.
+`signoff run signoff/iqa_prefix_eco.toml --record` on it gave SIGNOFF
+FAIL on `slack` alone: one hold endpoint at FF misses by 5.0 ps
+(`u_dline_1.tag_written[8]`, a shift between flops on leaves of the two
+halves of clk_core's tree), with setup +13.1 ps at SS and 29 groups
+passing, clocks and electrical among them. Every own check of the ECO
+passes, clk_core's skew with its listed miss (103.8 ps at SS). Release 1.1
+is therefore not signed off or released, and no `--release` run was made.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
