@@ -8,17 +8,19 @@ PE_PATCHES  = eco/model.patch eco/model_test.patch eco/plan.patch eco/rtl.patch 
 PE_SOURCES  = $(RTL) $(wildcard tb/*.sv tb/*.mk tb/checks/* tb/fifo/* model/*.py doc/*.rst) design.json
 PE_RESULTS  = $(WORK)/results/asap7/iqa/prefix_eco
 PE1_RESULTS = $(WORK)/results/asap7/iqa/prefix_eco1
+PE2_RESULTS = $(WORK)/results/asap7/iqa/prefix_eco2
 PE_REPORTS  = $(WORK)/reports/asap7/iqa/prefix_eco
 PE_LEFS     = $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
               $(foreach macro,$(IQA_MACROS_USED),$(PLATFORM_OUT)/lef/$(macro).lef)
 IQA_MACROS_USED = fakeram7_2048x39 fakeram_256x128 fakeram_256x64
 
-.PHONY: prefix-eco-src prefix-eco-synth prefix-eco-edit prefix-eco1 prefix-eco prefix-eco-final
+.PHONY: prefix-eco-src prefix-eco-synth prefix-eco-edit prefix-eco1 prefix-eco2 prefix-eco prefix-eco-final
 
 prefix-eco-src: $(PE_SRC)/.patched
 prefix-eco-synth: $(PE_RESULTS)/1_2_yosys.v
 prefix-eco-edit: $(PE1_RESULTS)/6_2_eco_unrouted.odb
 prefix-eco1: $(PE1_RESULTS)/6_final.odb
+prefix-eco2: $(PE2_RESULTS)/6_final.odb
 prefix-eco-final: $(PE_RESULTS)/6_final.odb
 prefix-eco: $(PE_RESULTS)/6_final.gds
 
@@ -97,9 +99,27 @@ $(PE1_RESULTS)/6_1_fill.odb: $(PE1_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.
 $(PE1_RESULTS)/6_final.odb: $(PE1_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=prefix_eco1 do-6_report
 
-# Timing ECO on the extracted edit, as the release's second pass
-$(PE_RESULTS)/6_2_eco_unrouted.odb: $(PE1_RESULTS)/6_final.odb flow/eco.tcl
-	IQA_ECO_OUT=$(abspath $(PE_RESULTS)) $(ORFS) FLOW_VARIANT=prefix_eco1 IQA_ECO_SRAM_HOLD_UNCERTAINTY=8 \
+# Timing ECO on the extracted edit (variant prefix_eco2)
+$(PE2_RESULTS)/6_2_eco_unrouted.odb: $(PE1_RESULTS)/6_final.odb flow/eco.tcl
+	IQA_ECO_OUT=$(abspath $(PE2_RESULTS)) $(ORFS) FLOW_VARIANT=prefix_eco1 IQA_ECO_SRAM_HOLD_UNCERTAINTY=8 \
+	  run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	rm -f $(PE2_RESULTS)/6_2_eco_stuck.txt
+
+$(PE2_RESULTS)/6_1_fill.odb: $(PE2_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
+	$(call ECO_ROUTE,prefix_eco2)
+
+$(PE2_RESULTS)/6_final.odb: $(PE2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=prefix_eco2 do-6_report
+
+# The same pass once more on the timing ECO's own extraction (variant
+# prefix_eco). The timing ECO times its hold repair before routing, and the
+# nets that it routes again beside its new cells come out of the router with
+# other loads: in run 24 one such net moved a hold path at the fast corner
+# from +4.2 ps to -5.0 ps. This pass repairs what the routed and extracted
+# database still misses, with far fewer changes and so far fewer nets routed
+# again.
+$(PE_RESULTS)/6_2_eco_unrouted.odb: $(PE2_RESULTS)/6_final.odb flow/eco.tcl
+	IQA_ECO_OUT=$(abspath $(PE_RESULTS)) $(ORFS) FLOW_VARIANT=prefix_eco2 IQA_ECO_SRAM_HOLD_UNCERTAINTY=8 \
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
 	rm -f $(PE_RESULTS)/6_2_eco_stuck.txt
 

@@ -178,7 +178,7 @@ read apart from the passing checks.
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
 | `make signoff` | release 1.0: the flow to GDS with its ECO passes and the views, every `signoff` group of `signoff/iqa.toml` in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); beside it the prefix-decision ECO (`make prefix-eco-signoff`): its build, views, `signoff/iqa_prefix_eco.toml` and its own checks (`eco/prefix_eco_signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make prefix-eco-src` | copies the sources to `build/prefix_eco/src`, applies the patches of `eco/` in order, writes the cases again with the patched generators and points the copy's `design.json` at the copy |
-| `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco`) and its GDS |
+| `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco2`), routed and extracted, and the same pass once more on its extraction (variant `prefix_eco`), which mends the hold paths that the routed neighbour nets moved, and its GDS |
 | `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database; `prefix-eco-check-reset-stream`, `-rec-drop` and `-num-cmul-3` for the three mended faults (the last builds the copy at NUM_CMUL = 3 and runs the design's runs against the model); each `-release` variant (and `prefix-eco-check-detection-release`) runs the same bench on release 1.0's RTL and must see it fail |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each figure that a run misses has its row in `tb/pending` and stays within the row's value, and fail on any other error or a row whose figure is met (`make check-detection-negative` runs it with an empty list and must see it fail; `make test-listed-misses` runs the judge on fixed logs) |
