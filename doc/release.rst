@@ -1,10 +1,10 @@
 Release notes
 =============
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 will be one functional ECO on release 1.0's final database.
+Release 1.1 is one functional ECO on release 1.0's final database.
 It carries the new prefix decision: the flat-top test of the correlation
 48 samples after the predicted end decides the prefix length, acquisition
 takes only runs of 64 samples or more, and lock is earned only on settled
@@ -33,13 +33,27 @@ on release 1.0's RTL. The physical ECO script finds the changed and new
 registers with an ABC proof of both syntheses and copies their cones into
 the routed database (runs 21 and 22).
 
-What is open: run 24 built the ECO with every mend to a routed,
-extracted database, its GDS, views (``views/1.1``) and frozen table, and
-every own check of the ECO passes on it, clk_core's skew with its listed
-miss (103.8 ps at SS). The timing ECO's routing stopped once on a pin
-without access point before it converged. Sign-off fails on one hold
-endpoint at FF (-5.0 ps at ``u_dline_1.tag_written[8]``), so release 1.1
-has no signed database and no release record yet.
+Its release record is run 25 (``runs/r25_prefix_eco.rst``): run 24
+built the ECO with every mend at commit d0a49c1, from synthesis through
+the edit and the timing ECO, and run 25 ran the same ECO pass once more on
+the timing ECO's routed extraction at commit 9be460b (two hold buffers).
+``signoff run signoff/iqa_prefix_eco.toml --record`` on that build gave
+SIGNOFF PASS (figures in ``runs/signoff.csv`` at commit 42728bb), and
+``--release`` on the same build gave SIGNOFF PASS, with setup +13.1 ps
+at SS and hold +4.1 ps at FF. The hand-off views are ``views/1.1`` (the
+abstract and the SS, TT and FF models) and the frozen table is
+``signoff/iqa_prefix_eco.frozen.toml``, both from run 25.
+
+What is open:
+
+- clk_core's skew is a listed miss of the ECO's check-clocks (103.1 ps at
+  SS against the plan's 65 ps), as in release 1.0, so by the project's
+  rule release 1.1 is not signed off.
+- The routing of both timing passes stopped once on a pin without access
+  point before it converged, against the ECO's rule of no router stop.
+- The build was made in stages on one machine, not from a clean checkout
+  in one ``make`` run, and the time of ``make signoff`` with both
+  releases is not measured.
 
 Release 1.0
 -----------

@@ -68,9 +68,9 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  is dropped and sets the stream's OVERFLOW bit.
  
  **Record port.** The block is an AXI4-Stream master that never withdraws a
-@@ -587,7 +595,8 @@
- ``views/1.1``. It is not released yet. Its ports, pins, outline and pin
- order are release 1.0's, and its sign-off configuration holds them frozen.
+@@ -588,7 +596,8 @@
+ pins, outline and pin order are release 1.0's, and its sign-off
+ configuration holds them frozen.
  What changes for you is the loop's behaviour, which shows in the records
 -and the status registers:
 +and the status registers, the timing of a core reset and the reporting of
@@ -78,7 +78,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  
  - LONG in a record's first beat comes from the flat-top test of the
    correlation 48 samples after the predicted end, not from the count of
-@@ -613,13 +622,15 @@
+@@ -614,13 +623,15 @@
    and 3 ``clk_fabric`` cycles, before the reset takes effect.
  - Each stream's record drops, lock gains and losses, ECC events and
    overflows each reach ``IRQ_STATUS``, also when two come closer than a

@@ -259,11 +259,24 @@ Area is standard-cell area without the SRAMs.
      - 0 after routing; sign-off drc passes
      - 18,508 (sign-off's cell area)
      - r24_prefix_eco.rst
+   * - 25
+     - 9be460b
+     - run 24's database with one more ECO pass on the timing ECO's routed extraction: two hold buffers, 134 nets routed again in two tries after one stop on the same pin without access point as run 24's (374, 56, 67, 4, 4, 0), GDS, views and frozen table; sign-off with --record passes (SIGNOFF PASS), every own check on the layout passes; then --release on the same build passes (SIGNOFF PASS, record within bounds)
+     - +13.1 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0 at global route (run 24)
+     - 0 after routing; sign-off drc passes
+     - 18,508 (sign-off's cell area)
+     - r25_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
 sign-off's record check holds later runs to them, and run 18's release
 run passed it.
+Its rows ``iqa_prefix_eco`` hold release 1.1's, as run 25's
+``signoff run signoff/iqa_prefix_eco.toml --record`` wrote them (SIGNOFF
+PASS).
 
 A run of commit 11f18f5 (before the correlator's operands were registered)
 was stopped after its resizer stage, where it read -305 ps; run 03 replaced

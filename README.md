@@ -40,6 +40,19 @@ in both modes and at every corner, with setup +26.2 ps at SS and hold
 +3.7 ps at FF (`runs/r18_release.rst`). The whole run took about 3 hours
 20 minutes. Its figures equal run 17's, which `runs/signoff.csv` records.
 
+Release 1.1, the prefix-decision ECO on release 1.0's database, reads
+
+```
+SIGNOFF PASS iqa_prefix_eco: 31 passed; not applicable: antenna, levels, faults
+```
+
+with `signoff run signoff/iqa_prefix_eco.toml --release` on run 25's
+build (`runs/r25_prefix_eco.rst`), with setup +13.1 ps at SS and hold
++4.1 ps at FF. All 13 detection runs pass on its RTL (run 24), and every own check of
+the ECO passes except that clk_core's skew stays a listed miss
+(`prefix-eco-clocks-clk_core-skew`, 103.1 ps at SS against the plan's
+65 ps), so by the same rule release 1.1 is not signed off either.
+
 The same `make signoff` of commit 2d54391 on another machine of this kind,
 where every stage took about twice run 18's time, gave `SIGNOFF FAIL` on
 `rtl` alone, with 564 registers' next states reported as differing. Runs
@@ -101,8 +114,8 @@ is met fails it too:
 Coverage (lines 98.6%, branches 96.6%) and mutants (86.7% and 75.0% by the
 main bench alone) pass in run 18's sign-off.
 
-Release 1.1 is one functional ECO on release 1.0's final database, and it
-is not finished. It carries the new prefix decision and the mends of three
+Release 1.1 is one functional ECO on release 1.0's final database. It
+carries the new prefix decision and the mends of three
 faults of release 1.0's RTL (design review F1 to F3: the sample port took
 beats after a core reset had taken effect, every transform was wrong at
 NUM_CMUL = 3, and `REC_DROP` could be lost when both streams dropped a
@@ -126,17 +139,23 @@ stitches the new scan flops into chains of their own clock domain. Run 24
 (`runs/r24_prefix_eco.rst`, commit d0a49c1) built it with every mend, the
 sample FIFO's wait when all three resets start a flush included: the edit
 routed in one try with no router stop, the new registers' clock pins meet
-the slew bounds, release 1.0's timing ECO followed, and `views/1.1` and
-`signoff/iqa_prefix_eco.frozen.toml` are this run's. The timing ECO's
-routing stopped once on a pin without access point and converged in its
-second try, so the ECO's rule of no router stop is not met there.
+the slew bounds, and release 1.0's timing ECO followed. Sign-off failed
+on one hold endpoint at FF (-5.0 ps), on a net that the timing ECO routed
+again after its repair had timed it. Run 25 (`runs/r25_prefix_eco.rst`,
+commit 9be460b) ran the same pass once more on that routed extraction:
+two hold buffers and 134 nets routed again. `views/1.1` and
+`signoff/iqa_prefix_eco.frozen.toml` are run 25's.
 `signoff run signoff/iqa_prefix_eco.toml --record` on it gave SIGNOFF
-FAIL on `slack` alone: one hold endpoint at FF misses by 5.0 ps
-(`u_dline_1.tag_written[8]`, a shift between flops on leaves of the two
-halves of clk_core's tree), with setup +13.1 ps at SS and 29 groups
-passing, clocks and electrical among them. Every own check of the ECO
-passes, clk_core's skew with its listed miss (103.8 ps at SS). Release 1.1
-is therefore not signed off or released, and no `--release` run was made.
+PASS, with setup +13.1 ps at SS and hold +4.1 ps at FF, and its figures
+are in `runs/signoff.csv`. Every own check of the ECO passes, clk_core's
+skew with its listed miss (103.1 ps at SS). `signoff run signoff/iqa_prefix_eco.toml --release` on the same build then
+gave SIGNOFF PASS, its record check included. That build was made in
+stages (run 24 at d0a49c1, run 25's hold pass at 9be460b), not from a
+clean checkout in one `make` run, and the time of `make signoff` with
+both releases is not measured. The routing
+of both timing passes stopped once on a pin without access point and
+converged in its second try, so the ECO's rule of no router stop is not
+met there.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -228,10 +247,13 @@ rebuilds it from the committed files.
   again, for one path that the second pass then had to mend anyway.
 - The ECO's router stops on the same scan pins without access point in
   every run (DRT-1231 on `u_fft.g_cmul[1].u_cmul.operand_re[12]` SE in
-  runs 15, 16 and 17, on `u_fft.u_twiddle_init.angle_step[18]` SI in
-  runs 15 and 16), because a neighbour's large scan-enable or chain net is
-  routed again with its surroundings kept. Each stop costs a routing try
-  of 7 to 17 minutes.
+  runs 15, 16 and 17 and in both timing passes of runs 24 and 25, on
+  `u_fft.u_twiddle_init.angle_step[18]` SI in runs 15 and 16). In runs 15
+  to 17 a neighbour's large scan-enable or chain net was routed again
+  with its surroundings kept. In run 25 the flop stood 143 um from the
+  pass's two new cells and its scan-enable net kept its wires, so that is
+  not the whole cause, and the rest was not found. Each stop costs a
+  routing try of 7 to 17 minutes.
 - Detection with the correlation peak off the symbol end misses the plan's
   detection conditions (`make check-detection`, each failing run a listed
   miss in `tb/pending` with its figure). In four of five runs one symbol's prefix length is
