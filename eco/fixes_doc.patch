@@ -172,7 +172,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  finished. The stage then takes the reset, and records queued behind it are
  lost. Records made after the reset wait in the FIFO behind the closing
  beat. When all three resets are in effect together, as at power-up, the
-@@ -491,12 +513,27 @@
+@@ -491,12 +513,31 @@
       - 23 ``clk_core`` cycles, and 5 more for each earlier sample of the
         stream still in its FIFO
     * - an event's bit in ``IRQ_STATUS``
@@ -197,8 +197,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +   * - the core reset in effect, and with it the record port's deferred
 +       reset
 +     - the first rising ``clk_core`` edge at which ``rst_core_n`` is low,
-+       with no flush in progress
++       with no flush in progress, and not with both other resets
 +     - 6 ``clk_core`` cycles and 4 ``clk_sample`` cycles
++   * - the core reset in effect, with both other resets asserted with it
++     - the last of the three first rising edges, each in its own clock, at
++       which a reset port is low
++     - 28 ``clk_core`` cycles
     * - ``STATUS.CORE_READY`` reads 1
       - the end of a core reset, with the fabric out of reset
       - 10,241 ``clk_core`` cycles and 3 ``clk_fabric`` cycles
