@@ -93,8 +93,12 @@ $(PE1_RESULTS)/6_2_eco_unrouted.odb: $(PE)/edit.tcl $(FINAL)/6_final.odb flow/pr
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/prefix_eco.tcl RUN_LOG_NAME_STEM=6_2_prefix_eco
 	rm -f $(PE1_RESULTS)/6_2_eco_stuck.txt
 
-$(PE1_RESULTS)/6_1_fill.odb: $(PE1_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
-	$(call ECO_ROUTE,prefix_eco1)
+# The ECO's routing first clears the kept wires that would stop the router
+# on a pin at the edge of its first-pass tiles of 7 gcells (flow/eco_pin_tiles.tcl)
+PE_ROUTE = export IQA_ECO_PIN_TILES=7; $(call ECO_ROUTE,$(1))
+
+$(PE1_RESULTS)/6_1_fill.odb: $(PE1_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl flow/eco_pin_tiles.tcl
+	$(call PE_ROUTE,prefix_eco1)
 
 $(PE1_RESULTS)/6_final.odb: $(PE1_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=prefix_eco1 do-6_report
@@ -105,8 +109,8 @@ $(PE2_RESULTS)/6_2_eco_unrouted.odb: $(PE1_RESULTS)/6_final.odb flow/eco.tcl
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
 	rm -f $(PE2_RESULTS)/6_2_eco_stuck.txt
 
-$(PE2_RESULTS)/6_1_fill.odb: $(PE2_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
-	$(call ECO_ROUTE,prefix_eco2)
+$(PE2_RESULTS)/6_1_fill.odb: $(PE2_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl flow/eco_pin_tiles.tcl
+	$(call PE_ROUTE,prefix_eco2)
 
 $(PE2_RESULTS)/6_final.odb: $(PE2_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=prefix_eco2 do-6_report
@@ -123,8 +127,8 @@ $(PE_RESULTS)/6_2_eco_unrouted.odb: $(PE2_RESULTS)/6_final.odb flow/eco.tcl
 	  run RUN_SCRIPT=$(IQA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
 	rm -f $(PE_RESULTS)/6_2_eco_stuck.txt
 
-$(PE_RESULTS)/6_1_fill.odb: $(PE_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl
-	$(call ECO_ROUTE,prefix_eco)
+$(PE_RESULTS)/6_1_fill.odb: $(PE_RESULTS)/6_2_eco_unrouted.odb flow/eco_route.tcl flow/eco_pin_tiles.tcl
+	$(call PE_ROUTE,prefix_eco)
 
 $(PE_RESULTS)/6_final.odb: $(PE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=prefix_eco do-6_report

@@ -2,11 +2,12 @@
 #
 # Reads 6_2_eco_unrouted.odb, which flow/eco.tcl wrote with the changed nets'
 # wires taken off. The router can stop on a pin without access point
-# (DRT-1231): a kept wire of another net passes over a pin whose net must be
-# routed again. Each such cell is added to 6_2_eco_stuck.txt and the script
-# stops; the Makefile then runs it again from the same database, and every
-# net of every cell within IQA_ECO_STUCK_UM of a listed cell loses its wires
-# before routing. Nets without wires keep their guides.
+# (DRT-1231); flow/eco_pin_tiles.tcl gives the one cause found. Each such
+# cell is added to 6_2_eco_stuck.txt and the script stops; the Makefile then
+# runs it again from the same database, and every net of every cell within
+# IQA_ECO_STUCK_UM of a listed cell loses its wires before routing. Nets
+# without wires keep their guides. The prefix-decision ECO also clears,
+# before its first try, the nets that flow/eco_pin_tiles.tcl finds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_2_eco_unrouted.odb 6_1_fill.sdc
@@ -78,6 +79,23 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco_route: [llength $stuck] cells listed without access, $cleared nets around them cleared"
+
+# With IQA_ECO_PIN_TILES (gcells, the router's first-pass tile) above 0, the
+# nets whose kept wires would take a pin into a tile without its access
+# point lose their wires first (flow/eco_pin_tiles.tcl)
+if {[info exists ::env(IQA_ECO_PIN_TILES)] && $::env(IQA_ECO_PIN_TILES) > 0} {
+  source $::env(IQA_ROOT)/flow/eco_pin_tiles.tcl
+  set tile_nets [eco_pin_tile_nets $::env(IQA_ECO_PIN_TILES)]
+  set cleared 0
+  foreach net $tile_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_route: $cleared nets end on a pin at a router tile's edge away from its access point; their wires were cleared"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_3_eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1]
