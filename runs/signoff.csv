@@ -21,11 +21,11 @@ iqa_prefix_eco,core_area_um2,106659
 iqa_prefix_eco,die_area_um2,109541
 iqa_prefix_eco,excepted_endpoints,1436
 iqa_prefix_eco,exceptions,14
-iqa_prefix_eco,hold_slack_ns,0.004068
+iqa_prefix_eco,hold_slack_ns,0.003979
 iqa_prefix_eco,max_delays_ns,19.0124
 iqa_prefix_eco,period_ns,0.9434
 iqa_prefix_eco,power_mw,135.222
-iqa_prefix_eco,setup_slack_ns,0.013147
+iqa_prefix_eco,setup_slack_ns,0.013114
 iqa_prefix_eco,synth_cells,127728
 iqa_prefix_eco,timed_endpoints,61806
-iqa_prefix_eco,wire_length_um,718304
+iqa_prefix_eco,wire_length_um,718307
