@@ -583,8 +583,8 @@ Release 1.1
 -----------
 
 Release 1.1, the prefix-decision ECO, is built on release 1.0's final
-database (runs 24 and 25), and its abstract and timing models are in
-``views/1.1``. Sign-off passes on it with --release (run 25). Its ports,
+database (runs 24 and 26), and its abstract and timing models are in
+``views/1.1``. Sign-off passes on it with --release (run 26). Its ports,
 pins, outline and pin order are release 1.0's, and its sign-off
 configuration holds them frozen.
 What changes for you is the loop's behaviour, which shows in the records

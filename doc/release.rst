@@ -33,27 +33,29 @@ on release 1.0's RTL. The physical ECO script finds the changed and new
 registers with an ABC proof of both syntheses and copies their cones into
 the routed database (runs 21 and 22).
 
-Its release record is run 25 (``runs/r25_prefix_eco.rst``): run 24
+Its release record is run 26 (``runs/r26_prefix_eco.rst``): run 24
 built the ECO with every mend at commit d0a49c1, from synthesis through
-the edit and the timing ECO, and run 25 ran the same ECO pass once more on
-the timing ECO's routed extraction at commit 9be460b (two hold buffers).
-``signoff run signoff/iqa_prefix_eco.toml --record`` on that build gave
-SIGNOFF PASS (figures in ``runs/signoff.csv`` at commit 42728bb), and
-``--release`` on the same build gave SIGNOFF PASS, with setup +13.1 ps
-at SS and hold +4.1 ps at FF. The hand-off views are ``views/1.1`` (the
-abstract and the SS, TT and FF models) and the frozen table is
-``signoff/iqa_prefix_eco.frozen.toml``, both from run 25.
+the edit and the timing repair, and run 26 routed the timing ECO, ran the
+same ECO pass once more on its routed extraction (two hold buffers, as
+run 25 added first) and routed it, at commit 9eab060. Each routing took
+one try with no router stop, since the kept wires that stopped runs 24
+and 25 are taken off first. ``signoff run
+signoff/iqa_prefix_eco.toml --record`` on that build gave SIGNOFF PASS
+(figures in ``runs/signoff.csv`` at commit 9c12856), and ``--release`` on
+the same build gave SIGNOFF PASS, with setup +13.1 ps at SS and hold
++4.0 ps at FF. The hand-off views are ``views/1.1`` (the abstract and the
+SS, TT and FF models) and the frozen table is
+``signoff/iqa_prefix_eco.frozen.toml``, both from run 26.
 
 What is open:
 
-- clk_core's skew is a listed miss of the ECO's check-clocks (103.1 ps at
+- clk_core's skew is a listed miss of the ECO's check-clocks (102.9 ps at
   SS against the plan's 65 ps), as in release 1.0, so by the project's
   rule release 1.1 is not signed off.
-- The routing of both timing passes stopped once on a pin without access
-  point before it converged, against the ECO's rule of no router stop.
 - The build was made in stages on one machine, not from a clean checkout
-  in one ``make`` run, and the time of ``make signoff`` with both
-  releases is not measured.
+  in one ``make`` run. ``make signoff`` with both releases was not run
+  whole; from the stage times of runs 18, 24 and 26 it takes about 8
+  hours on this machine, against the 5 hours 30 minutes aimed at.
 
 Release 1.0
 -----------

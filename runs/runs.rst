@@ -269,12 +269,22 @@ Area is standard-cell area without the SRAMs.
      - 0 after routing; sign-off drc passes
      - 18,508 (sign-off's cell area)
      - r25_prefix_eco.rst
+   * - 26
+     - 9eab060
+     - run 24's edit and timing repair, routed again with the kept wires that stopped runs 24 and 25 taken off first (three scan-enable nets): the timing ECO in one try (3,006, 305, 168, 14, 0), the hold pass of run 25 (two hold buffers, 134 nets) in one try (263, 46, 48, 3, 3, 0), no router stop; GDS, views and frozen table; sign-off with --record passes (SIGNOFF PASS), every own check passes; then --release on the same build passes
+     - +13.1 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0 at global route (run 24)
+     - 0 after routing; sign-off drc passes
+     - 18,508 (sign-off's cell area)
+     - r26_prefix_eco.rst
 
 ``runs/signoff.csv`` holds the main figures of run 17's sign-off run, as
 ``signoff run signoff/iqa.toml --record`` wrote them (SIGNOFF PASS);
 sign-off's record check holds later runs to them, and run 18's release
 run passed it.
-Its rows ``iqa_prefix_eco`` hold release 1.1's, as run 25's
+Its rows ``iqa_prefix_eco`` hold release 1.1's, as run 26's
 ``signoff run signoff/iqa_prefix_eco.toml --record`` wrote them (SIGNOFF
 PASS).
 

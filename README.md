@@ -46,11 +46,11 @@ Release 1.1, the prefix-decision ECO on release 1.0's database, reads
 SIGNOFF PASS iqa_prefix_eco: 31 passed; not applicable: antenna, levels, faults
 ```
 
-with `signoff run signoff/iqa_prefix_eco.toml --release` on run 25's
-build (`runs/r25_prefix_eco.rst`), with setup +13.1 ps at SS and hold
-+4.1 ps at FF. All 13 detection runs pass on its RTL (run 24), and every own check of
+with `signoff run signoff/iqa_prefix_eco.toml --release` on run 26's
+build (`runs/r26_prefix_eco.rst`), with setup +13.1 ps at SS and hold
++4.0 ps at FF. All 13 detection runs pass on its RTL (runs 24 and 26), and every own check of
 the ECO passes except that clk_core's skew stays a listed miss
-(`prefix-eco-clocks-clk_core-skew`, 103.1 ps at SS against the plan's
+(`prefix-eco-clocks-clk_core-skew`, 102.9 ps at SS against the plan's
 65 ps), so by the same rule release 1.1 is not signed off either.
 
 The same `make signoff` of commit 2d54391 on another machine of this kind,
@@ -139,23 +139,28 @@ stitches the new scan flops into chains of their own clock domain. Run 24
 (`runs/r24_prefix_eco.rst`, commit d0a49c1) built it with every mend, the
 sample FIFO's wait when all three resets start a flush included: the edit
 routed in one try with no router stop, the new registers' clock pins meet
-the slew bounds, and release 1.0's timing ECO followed. Sign-off failed
-on one hold endpoint at FF (-5.0 ps), on a net that the timing ECO routed
-again after its repair had timed it. Run 25 (`runs/r25_prefix_eco.rst`,
-commit 9be460b) ran the same pass once more on that routed extraction:
-two hold buffers and 134 nets routed again. `views/1.1` and
-`signoff/iqa_prefix_eco.frozen.toml` are run 25's.
+the slew bounds, and release 1.0's timing ECO followed. Run 25
+(`runs/r25_prefix_eco.rst`, commit 9be460b) added one
+more pass of the same kind on the timing ECO's routed extraction, which
+mends the hold paths that the nets routed again beside its buffers moved
+(two hold buffers). Both timing passes had stopped the router once on a
+pin without access point. Run 26 (`runs/r26_prefix_eco.rst`, commit
+9eab060) found why: a kept wire that ends on a pin at the edge of one of
+the router's tiles, inside the tile that holds none of the pin's access
+points. It built both passes again with those wires taken off first
+(`flow/eco_pin_tiles.tcl`, three scan-enable nets), and each routed in
+one try with no router stop. `views/1.1` and
+`signoff/iqa_prefix_eco.frozen.toml` are run 26's.
 `signoff run signoff/iqa_prefix_eco.toml --record` on it gave SIGNOFF
-PASS, with setup +13.1 ps at SS and hold +4.1 ps at FF, and its figures
+PASS, with setup +13.1 ps at SS and hold +4.0 ps at FF, and its figures
 are in `runs/signoff.csv`. Every own check of the ECO passes, clk_core's
-skew with its listed miss (103.1 ps at SS). `signoff run signoff/iqa_prefix_eco.toml --release` on the same build then
-gave SIGNOFF PASS, its record check included. That build was made in
-stages (run 24 at d0a49c1, run 25's hold pass at 9be460b), not from a
-clean checkout in one `make` run, and the time of `make signoff` with
-both releases is not measured. The routing
-of both timing passes stopped once on a pin without access point and
-converged in its second try, so the ECO's rule of no router stop is not
-met there.
+skew with its listed miss (102.9 ps at SS). `signoff run
+signoff/iqa_prefix_eco.toml --release` on the same build then gave
+SIGNOFF PASS, its record check included. That build was made in stages
+(run 24 at d0a49c1, run 26 at 9eab060), not from a clean checkout in one
+`make` run. `make signoff` with both releases was not run whole; from the
+stage times of runs 18, 24 and 26 it takes about 8 hours on this machine,
+against the 5 hours 30 minutes aimed at (`runs/r26_prefix_eco.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -197,7 +202,7 @@ read apart from the passing checks.
 | `make cts-probe` | clock trees alone on the placed database, with insertion by branch and slack before repair |
 | `make signoff` | release 1.0: the flow to GDS with its ECO passes and the views, every `signoff` group of `signoff/iqa.toml` in both modes and all corners, then the project's own checks (`flow/signoff.sh`: RTL against the synthesized netlist, scan, layers, clocks, floorplan, loop latency, reset, detection and the views' checks); beside it the prefix-decision ECO (`make prefix-eco-signoff`): its build, views, `signoff/iqa_prefix_eco.toml` and its own checks (`eco/prefix_eco_signoff.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make prefix-eco-src` | copies the sources to `build/prefix_eco/src`, applies the patches of `eco/` in order, writes the cases again with the patched generators and points the copy's `design.json` at the copy |
-| `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco2`), routed and extracted, and the same pass once more on its extraction (variant `prefix_eco`), which mends the hold paths that the routed neighbour nets moved, and its GDS |
+| `make prefix-eco` | the prefix-decision ECO on release 1.0's final database: synthesis of the patched RTL, the changed registers proved apart with ABC (`flow/prefix_eco_patch.py`), the edit with the new cones, their repair and legalization and global routing (`flow/prefix_eco.tcl`, variant `prefix_eco1`), detailed routing and extraction, then release 1.0's ECO pass on that extraction (variant `prefix_eco2`), routed and extracted, and the same pass once more on its extraction (variant `prefix_eco`), which mends the hold paths that the routed neighbour nets moved, and its GDS; each of the three routings first takes the wires off kept nets that would stop the router on a pin at a tile edge (`flow/eco_pin_tiles.tcl`) |
 | `make ci-prefix-eco`, `make prefix-eco-check-*` | the copy's lock, design, bench, coverage and mutants; the own checks on the copy and on the ECO's database; `prefix-eco-check-reset-stream`, `-rec-drop` and `-num-cmul-3` for the three mended faults (the last builds the copy at NUM_CMUL = 3 and runs the design's runs against the model); each `-release` variant (and `prefix-eco-check-detection-release`) runs the same bench on release 1.0's RTL and must see it fail |
 | `bash flow/resume.sh` | in a new checkout of the commit that a surviving `build/` was made from, dates its results after the checkout so that `make` goes on from the first missing stage; it stops on any difference from `build/source.manifest` |
 | `make checks`, `make check-detection` | loop latency and four-state reset simulation, each with a negative run that must fail; the detection runs with the correlation peak off the symbol end, which pass when each figure that a run misses has its row in `tb/pending` and stays within the row's value, and fail on any other error or a row whose figure is met (`make check-detection-negative` runs it with an empty list and must see it fail; `make test-listed-misses` runs the judge on fixed logs) |
@@ -245,15 +250,18 @@ rebuilds it from the committed files.
   20 ps of hold uncertainty, a margin set before the cause of run 15's
   gap was known. In run 16 it inserted 774 buffers and routed 11,348 nets
   again, for one path that the second pass then had to mend anyway.
-- The ECO's router stops on the same scan pins without access point in
-  every run (DRT-1231 on `u_fft.g_cmul[1].u_cmul.operand_re[12]` SE in
-  runs 15, 16 and 17 and in both timing passes of runs 24 and 25, on
-  `u_fft.u_twiddle_init.angle_step[18]` SI in runs 15 and 16). In runs 15
-  to 17 a neighbour's large scan-enable or chain net was routed again
-  with its surroundings kept. In run 25 the flop stood 143 um from the
-  pass's two new cells and its scan-enable net kept its wires, so that is
-  not the whole cause, and the rest was not found. Each stop costs a
-  routing try of 7 to 17 minutes.
+- Release 1.0's ECO passes still stop the router on scan pins without
+  access point (DRT-1231 on `u_fft.g_cmul[1].u_cmul.operand_re[12]` SE in
+  runs 15 to 18, and on four SI pins in the first pass of runs 16 and
+  18), each stop costing a routing try of 7 to 17 minutes. Run 26 found
+  the cause (`flow/eco_pin_tiles.tcl`): a wire ends on a pin at the edge
+  of one of the router's tiles, inside the tile that holds none of the
+  pin's access points. The prefix-decision ECO clears the kept wires of
+  that kind before it routes; release 1.0's passes do not, since that
+  would change release 1.0's database. The four SI stops came in the
+  router's third iteration, whose tiles are shifted, on wires that the
+  router had drawn itself earlier in the same try, which no clearing
+  before routing can reach.
 - Detection with the correlation peak off the symbol end misses the plan's
   detection conditions (`make check-detection`, each failing run a listed
   miss in `tb/pending` with its figure). In four of five runs one symbol's prefix length is
