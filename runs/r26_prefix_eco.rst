@@ -19,8 +19,8 @@ pin::
 
    [ERROR DRT-1231] Pin u_fft.g_cmul\[1\].u_cmul.operand_re\[12\]$_DFF_P_/SE does not have access point
 
-The router prints this when it takes a pin into one of its tiles and
-none of the pin's access points lies in the tile's box. In an
+By the router's source, it prints this when it takes a pin into one of
+its tiles and none of the pin's access points lies in the tile's box. In an
 incremental run its first pass cuts the die into tiles of 7 global
 routing cells (3.99 um) from the lower left corner, each box holding its
 own edges, and it takes into a tile every pin on which a kept wire inside
